@@ -1,0 +1,85 @@
+{
+  "top": "axt_analyzer",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_1p_512x32.sv",
+    "rtl/mac_lane.sv",
+    "rtl/ref_accumulator.sv",
+    "rtl/normalizer.sv",
+    "rtl/power_sum.sv",
+    "rtl/margin_converter.sv",
+    "rtl/limit_checker.sv",
+    "rtl/limit_arbiter.sv",
+    "rtl/analysis_path.sv",
+    "rtl/capture_aligner.sv",
+    "rtl/ring_node.sv",
+    "rtl/control_regs.sv",
+    "rtl/mbist.sv",
+    "rtl/axt_analyzer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "axt_analyzer_tb",
+    "files": [
+      "tb/axt_tb_pkg.sv",
+      "tb/axt_analyzer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/axt_tb_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

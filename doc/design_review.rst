@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each row is a fault that they could
+show with a failing case. The plan was then changed as the fix says. Runs are named
+as in the bench (``+test=NAME``) or in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Beats taken at edges 0, 3 and 5. The third reads its power-sum word at edge
+       13, in the cycle in which the first writes its own word on the same
+       single-port macro. The limit macro's ring slot fails the same way.
+     - serious
+     - ``sp_ready`` rises only in one phase of a free-running two-cycle counter, so
+       every single-port macro reads on one parity and writes on the other.
+     - ``+test=stress`` (random valid gaps of one to five cycles, also in last
+       frames); assertion in the single-port wrappers and in the macro models that
+       no single-port macro is read and written in one cycle.
+   * - R2
+     - A bin rejected in the first frame of a combination keeps the previous
+       combination's sums, and a last-frame reject or a start in mid-frame leaves
+       old power sums in place.
+     - serious
+     - Per-bin written flags in the aligner (accumulators cleared at each
+       combination start, power sums at measurement begin). The first accepted
+       beat of a bin writes instead of adding. Last-frame misses are counted per
+       combination.
+     - ``+test=stress`` (rejects in first and last frames, a start in mid-frame),
+       checked bin by bin against the model.
+   * - R3
+     - A late beat of frame 20 after frame 21 has begun opens a new frame, so every
+       later combination boundary falls one frame early.
+     - serious
+     - Only a frame tag 1 to 127 ahead of the current one opens a frame. Other tags
+       are rejected and counted.
+     - ``+test=stress`` and ``+test=frames`` (late, duplicated and reordered beats
+       across frame boundaries at 1, 2 and 128 frames per combination).
+   * - R4
+     - With one frame per combination every frame writes without reading, so the
+       power workload leaves out all accumulator reads (about 15 mW) and the IR drop
+       limit is checked at too low a power.
+     - serious
+     - The workload runs two frames per combination. Sign-off's power window covers
+       one last frame, bounded by FIGURE lines of the run.
+     - ``+test=workload``, which asserts that all twelve macros are read and
+       written inside the window.
+   * - R5
+     - The north macro row of the first plan needed 2,950 um in a core of about
+       2,900 um.
+     - serious
+     - The limit macro moves beside the reference accumulator, back to back in the
+       east middle band.
+     - The floorplan script and the CI floorplan check (macros inside the core and
+       legal, orientations, keep-outs, utilization).
+   * - R6
+     - A macro clock lead of 0.5 ns leaves data-input hold at the macros about
+       -0.27 ns at the slow corner with 5% OCV.
+     - moderate
+     - Macros are clocked about 1.0 ns ahead of the register mean at the slow corner.
+     - Post-tree timing at the slow and fast corners with the measured lead and the
+       hold slack at macro pins. Not yet run: the tree is built in the first full
+       pass.
+   * - R7
+     - BIST after a table load leaves the table all zeros unseen, and a limit write
+       during BIST is lost.
+     - moderate
+     - BIST start clears ``limit_loaded``. A START while it is clear is refused and
+       flagged, and limit accesses during BIST are refused and flagged.
+     - ``+test=bist``.
+   * - R8
+     - ``rst_n`` falls just after the edge of a limit write, and cleared address
+       flops change within the macro's address hold.
+     - moderate
+     - Flops that drive macro pins have no asynchronous reset. The ring node's
+       holding registers are not reset and load only while no request is pending.
+       A core reset alone keeps the table.
+     - ``+test=resets`` (each reset in every phase of a limit write, then the whole
+       table read back).
+   * - R9
+     - A gated ``res_valid`` stays high through an idle cycle, and BIST capture flops
+       stay shut.
+     - moderate
+     - Valid bits are never behind a clock gate. Capture gates open for BIST reads as
+       for functional ones.
+     - Bench assertion that ``res_valid`` is high one cycle per result, and
+       ``+test=bist`` passing on good macros and failing on a stuck bit.
+   * - R10
+     - ``S_pr`` = 0 or ``S_rr`` = 0 has no defined result.
+     - minor
+     - Zero code in the power word. ``S_rr`` = 0 adds zero and is counted. A zero
+       power sum gives the largest margin and a pass.
+     - ``+test=zeros``.
+   * - R11
+     - One lane doubles the frame time and puts the last pair three cycles behind,
+       which breaks the locked goals.
+     - moderate
+     - One lane only if it is nearer 31,000 cells and a shortened pipeline meets the
+       16-cycle bound.
+     - First synthesis with both values of ``LANES``, in ``runs/``.
+
+Second review
+-------------
+
+These cases came from a second reading of the plan. Each held for the plan and was
+settled in the specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Bin 0 of the first frame is rejected. The measurement then begins one frame
+       late, and every combination mixes two disturbers. A frame lost later does the
+       same if frames are counted by their starts.
+     - serious
+     - The measurement begins at the first accepted beat of a new frame tag,
+       whatever its bin. Frames are numbered by tag distance, so a lost frame costs
+       only itself. A combination whose last frame is lost reads 512 misses.
+     - ``+test=stress`` (a rejected first beat, a lost frame and a lost last frame).
+   * - S2
+     - After a core reset alone the current tag is 0 while the front end sends tags
+       from 130 on. Every beat is rejected for up to 126 frames.
+     - serious
+     - Until the measurement begins the window check is skipped and the tracked tag
+       loads from every consistent beat.
+     - ``+test=resets`` and ``+test=stress`` (a start after a tag restart).
+   * - S3
+     - ``rst_n`` falls just before the edge of a ring limit write. The asynchronously
+       cleared slot logic changes some address bits while the write enable is still
+       captured, so the write lands on a wrong bin and is kept.
+     - serious
+     - The limit macro's write path (slot and request flops) takes a synchronously
+       asserted copy of the core reset, so a write in flight completes with its own
+       address and data or does not start.
+     - ``+test=resets`` (reset in every phase of a limit write, table read back).
+       Static timing covers the synchronous reset path.
+   * - S4
+     - A bin repeated in a last frame, beyond the two-beat guard, adds its coupled
+       power twice and gives a second result.
+     - serious
+     - A last-frame flag per bin, cleared at each combination start, rejects later
+       last-frame beats of the bin.
+     - ``+test=stress`` (a bin repeated in a last frame is added once).

@@ -1,0 +1,229 @@
+Alien-crosstalk power-sum analyzer: plan
+========================================
+
+The analyzer is the PSANEXT and PSAFEXT back end of a handheld cabling certifier.
+The capture front end on our west side delivers each 512-bin FFT frame as a
+valid/ready stream, one beat per bin with the reference and the four disturbed
+pairs. We accumulate each pair's cross-spectrum against the reference over the
+frames of one disturber combination, turn every bin into coupled power on the
+combination's last frame, add it to the pair's power sum, and send a margin against
+the limit line out of the east edge. It is one flat block, ``axt_analyzer``, in
+IHP SG13G2 at 115 MHz, with about 31,000 standard cells and 12 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface
+specification (*Interface of the alien-crosstalk power-sum analyzer*). This page
+covers the structure, the pipeline, the floorplan, the clocking and the budgets.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 115 MHz (8.695 ns), setup uncertainty 0.25 ns, hold 0.05 ns
+   * - Ring clock ``ring_clk``
+     - 20 MHz (50 ns), asynchronous to ``clk``
+   * - Scan shift
+     - 25 MHz (40 ns), both clocks
+   * - Corners
+     - slow 1.08 V 125 C for setup, fast 1.32 V -40 C for hold as well
+   * - West input and ``sp_ready`` delay
+     - 3.5 ns
+   * - East output delay
+     - 4.3 ns
+   * - Ring input and output delay
+     - 20 ns
+   * - Throughput
+     - one 512-bin frame per 1,024 cycles
+   * - Latency
+     - at most 16 cycles from a taken last-frame beat to its result
+   * - Utilization
+     - 53% (cells and macros over the core), aspect about 2:1
+   * - Static IR drop
+     - 2% per rail at 1.25 times the sustained last-frame power, so 1.6% at that
+       power
+   * - Signal layers
+     - Metal1 to Metal5, TopMetal1 where the grid leaves room; TopMetal2 is the
+       chip's
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``capture_aligner``
+     - West input register, the aligner rules, frame and combination numbering,
+       per-bin written flags, the take phase that drives ``sp_ready``.
+   * - ``mac_lane`` (two)
+     - Complex multiply-accumulate of two pairs against the reference, read-add-write
+       in each pair's real and imaginary accumulator macros.
+   * - ``ref_accumulator``
+     - Reference auto-spectrum in the ninth two-port macro.
+   * - ``normalizer`` (one slice per lane)
+     - Coupled power ``|S_pr|^2 / S_rr^2`` as a floating-point word.
+   * - ``power_sum`` (one per lane)
+     - Floating-point read-add-write of the lane's two pairs in a single-port
+       512x64 macro.
+   * - ``limit_checker``
+     - Level in dB, margin against the limit macro's word, worst margins, the
+       ``res_`` register.
+   * - ``ring_node``
+     - Ring-domain byte forwarding, frame decode, handshake to the core.
+   * - ``control_regs``
+     - Register map, commands and refusals, status.
+   * - ``mbist``
+     - March C- over all twelve macros through their own BIST pins.
+   * - Wrappers
+     - ``sram_2p_512x32``, ``sram_1p_512x64``, ``sram_1p_512x32`` (pin flops,
+       capture flops and BIST collar), ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``. No other module instantiates a kit cell.
+
+Lanes
+~~~~~
+
+The number of MAC lanes sets the throughput and most of the size. With two lanes a
+four-pair bin enters every two cycles, so a frame takes 512 x 2 = 1,024 cycles,
+which is the throughput target. One lane would take 2,048 cycles and put the
+fourth pair three cycles behind the first, which breaks both the throughput and
+the latency targets unless the pipeline is shortened. ``LANES`` is 2. The first
+synthesis counted cells for both values (see ``runs/``).
+
+Pipeline
+--------
+
+Edge 0 is the edge at which a beat is taken. Pair A of each lane is shown; pair B
+runs one cycle behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - West input register.
+   * - 1
+     - Aligner decision, beat registered towards the lanes and the reference
+       accumulator.
+   * - 2 to 4
+     - Accumulator and reference reads (pin flops, macro, capture flops), products,
+       new sums.
+   * - 5 to 9
+     - Normalizer.
+   * - 8 to 13
+     - Power-sum read-add-write, the word written once pair B is in.
+   * - 11 to 14
+     - Level in dB, margin, pass flags.
+   * - 15
+     - ``res_`` register at the east edge.
+
+The exact schedule stands in ``analysis_path``. It gives 15 cycles against the
+bound of 16. The bound rules out extra stages for the west-to-east crossing, so that
+distance must be covered by placement and buffering.
+
+Hazards
+~~~~~~~
+
+* Taken beats are an even number of cycles apart, so each single-port macro reads
+  on one parity and writes on the other.
+* A bin's accumulator is read and written within fewer than six cycles, and its
+  power sum likewise. The aligner rejects a bin repeated within two accepted
+  beats, which are at least four cycles apart, so no read sees a stale value.
+* The limit macro serves the checker on one parity and the ring on the other.
+
+Memories and their timing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - 8
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Real and imaginary accumulators, one each per pair (port A reads, port B
+       writes)
+   * - 1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Reference auto-spectrum
+   * - 2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Power sums, one per lane
+   * - 1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Limit line
+
+The slow-corner clock-to-output of these macros is 6.4 to 6.7 ns of the 8.695 ns
+period, so read data goes straight into a capture flop at the macro's pin edge. Their
+input hold is up to 1.0 ns at the slow corner against 0.37 ns of flop
+clock-to-output, so we clock the macros about 1.0 ns ahead of the register mean.
+That leaves about 2 ns of slack on the read path, and about 7 ns for address and
+data because the macros' input setup is negative. The lead is set from the first
+tree and recorded in ``runs/``.
+
+Pin flops that drive a macro have no asynchronous reset, so a reset cannot cut an
+access short. The limit macro keeps its contents over a core reset, so the logic that
+feeds its write path takes a synchronously asserted copy of the core reset.
+
+Floorplan
+---------
+
+The core is about twice as wide as it is tall, and its size follows from 53%
+utilization of cells and macros over the core, on the synthesized netlist with scan
+flops. The macros block Metal1 to Metal4 and have all their pins on one edge, so the
+floorplan is built around two west-to-east channels, one per lane.
+
+* A macro-free strip at the west edge holds the input register and the aligner. The
+  input bus fans out north and south there, not across the macros. West pins are
+  ordered by lane: pairs 0 and 1 at the north channel's height, pairs 2 and 3 at the
+  south channel's, and the reference, tags and handshake between them.
+* Two columns of accumulator macros, four high. The two middle macros sit back to
+  back and the outer ones face the middle, so each lane's four macros face its
+  channel with their pin edges. Lane 0 (pairs 0 and 1) is the north channel and
+  lane 1 (pairs 2 and 3) the south.
+* A macro-free window, full height, between the second column and the east part
+  takes the north pins (clocks, resets, ring, test), the ring node and the clock
+  trunk. No north pin lies above a macro.
+* In the east part the power-sum macros sit on the north and south edges facing
+  in. The reference accumulator and the limit macro lie back to back in the middle
+  band, the first facing the north channel and the second the south. The limit
+  checker and the ``res_`` register stand against the east edge, and east pins are
+  ordered by pair.
+
+The floorplan script places each macro by query from these rules and the measured
+macro sizes. Its figures are in ``runs/``.
+
+Power
+-----
+
+* Metal1 followpins, Metal5 horizontal straps that also cross every macro to reach
+  its Metal4 supply pins, TopMetal1 vertical straps, and a core ring on Metal5 and
+  TopMetal1. TopMetal2 carries nothing of ours.
+* The chip's TopMetal2 straps feed us at five taps per rail on TopMetal1 pins at the
+  north and south edges: VDD at 10%, 50% and 90% of the die width on the north
+  edge and at 30% and 70% on the south, VSS mirrored.
+* The static drop limit is 2% at 1.25 times the sustained last-frame power. Static
+  drop scales with current, so the limit is 1.6% (19 mV at 1.2 V) at the workload's
+  own power, which sign-off measures.
+
+Clocking and test
+-----------------
+
+* ``clk`` enters at the north window. Its tree is built to the kit's fanout limit
+  of 8, with the macro clock pins early as above. ``ring_clk`` has its own small
+  tree.
+* Clock gates (``clock_gate``) stop the lanes, normalizer and checker stages when no
+  beat is valid, configuration registers except on writes, and capture flops except
+  on reads. Valid bits are never gated.
+* Full scan in 16 chains, balanced, each in one clock domain (the ring domain has
+  its own), stitched by location after the first global placement. No chain ends on
+  a synchronizer's first stage. ``test_mode`` opens every gate, holds every
+  synchronized reset inactive and keeps the macros disabled.
+* Spare-cell groups (scan flop, NAND, NOR, mux, inverter, inputs tied) are placed
+  after global placement so that every flop lies within 150 um of one.
