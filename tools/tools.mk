@@ -1,0 +1,95 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# SYNTHESIS
+define run-synthesis
+	@mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) \
+	PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	DONT_USE_CELLS="$(KIT_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	! grep -E 'SDC-002' $(SYNTH_DIR)/synth.log
+endef
+
+# LAYOUT
+# The stock flow runs every step on laypnr, from our netlist
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v)
+
+define run-floorplan
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(LOG_DIR)/floorplan.log 2>&1 || { tail -30 $(LOG_DIR)/floorplan.log; exit 1; }
+	grep -E 'FLW-09' $(LOG_DIR)/floorplan.log
+endef
+
+define run-place
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) do-place > $(LOG_DIR)/place.log 2>&1 || { tail -30 $(LOG_DIR)/place.log; exit 1; }
+	grep -E 'FLW-0922' $(LOG_DIR)/place.log
+endef
+
+# CHECKS OF THE PLACED DESIGN
+# The check reads each mode's SDC afresh. A name that matches nothing shows
+# only as one of these warnings, so the log is searched for them.
+UNMATCHED_SDC := STA-0349|STA-0350|STA-0351|STA-0352|STA-0353|STA-0354|STA-0355|STA-0356|STA-0357|STA-0358|STA-0359|STA-0360|STA-0361|STA-0362|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0368|STA-047[0-9]
+
+define run-place-checks
+	@mkdir -p $(REPORT_DIR)
+	MODE=$(1) RESULTS_DIR=$(abspath $(RESULTS_DIR)) REPORT_DIR=$(abspath $(REPORT_DIR)) \
+	PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_place.tcl > $(REPORT_DIR)/check_place_$(1).log 2>&1 \
+		|| { tail -30 $(REPORT_DIR)/check_place_$(1).log; exit 1; }
+	! grep -E '$(UNMATCHED_SDC)' $(REPORT_DIR)/check_place_$(1).log
+	grep -E '^(placed|check)' $(REPORT_DIR)/check_place_$(1).log
+endef
+
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+define run-route-check
+	RESULTS_DIR=$(abspath $(RESULTS_DIR)) REPORT_DIR=$(abspath $(REPORT_DIR)) FASTROUTE_TCL=flow/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_routes.tcl > $(REPORT_DIR)/check_routes.log 2>&1 \
+		|| { tail -30 $(REPORT_DIR)/check_routes.log; exit 1; }
+	grep -E '^check|GRT-9011' $(REPORT_DIR)/check_routes.log
+endef
+
+# EQUIVALENCE
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one level down. The
+# reference and a copy of the netlist both lose the scan outputs, and
+# scan_en is held at 0 by the job.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+
+define run-equivalence
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) --lib $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach macro,$(SRAM_MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+		--remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v \
+		$(abspath $(RTL_FILES)) > $(EQCHECK_DIR)/ref.log 2>&1
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(PLACED_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	sed -e 's#@KIT_LIB@#$(KIT_DIR)/lib#; s#@SRAM_LIB@#$(SRAM_DIR)/lib#g; s#@THREADS@#$(THREADS)#' \
+		tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(EQCHECK_DIR)/run.log
+endef
+
+# TOOLS ON THE MACHINE
+# The landing checks stop here when a tool that the project needs is missing.
+REQUIRED_TOOLS := signoff $(GATESYN) $(LAYPNR) $(EQCHECK) poppy openroad yosys verilator klayout python3
+
+tools-present:
+	@missing=0; for tool in $(REQUIRED_TOOLS); do \
+		command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; missing=1; }; \
+	done; test $$missing -eq 0
