@@ -1,0 +1,126 @@
+DESIGN := axt_analyzer
+BUILD := build/flow
+
+# RTL in the order that design.json lists it
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC := constraints/$(DESIGN).sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+ORFS_DIR := $(BUILD)/orfs
+RESULTS_DIR := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+LOG_DIR := $(BUILD)/logs
+REPORT_DIR := $(BUILD)/reports
+STAMP_DIR := $(BUILD)/stamps
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(RESULTS_DIR)/2_floorplan.odb
+PLACED_DB := $(RESULTS_DIR)/3_place.odb
+PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
+PLACED_NETLIST := $(BUILD)/$(DESIGN)_placed.v
+
+include tools/tools.mk
+
+
+.PHONY: ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of a stage's inputs changes, so
+# a stage reruns for an edit and not for a touch.
+define content-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth.sum: FORCE
+	$(call content-stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(RTL_FILES))
+
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call content-stamp,$(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_taps.tcl flow/fastroute.tcl)
+
+$(STAMP_DIR)/place.sum: $(FLOORPLAN_DB) FORCE
+	$(call content-stamp,$(FLOORPLAN_DB) $(RESULTS_DIR)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/write_placed.tcl)
+
+$(STAMP_DIR)/place-checks.sum: $(PLACED_DB) FORCE
+	$(call content-stamp,$(PLACED_DB) $(MODE_SDCS) $(FLOW_SDC) flow/check_place.tcl flow/check_routes.tcl flow/fastroute.tcl)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
+	$(run-synthesis)
+	python3 scripts/cells_by_unit.py $@ > $(SYNTH_DIR)/cells_by_unit.txt
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# FLOORPLAN, PDN AND SCAN FLOPS
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
+	$(run-floorplan)
+
+# PLACEMENT
+place: $(PLACED_DEF) $(REPORT_DIR)/place-checks.done
+
+$(PLACED_DB): $(STAMP_DIR)/place.sum
+	$(run-place)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_DB)
+	cp $(RESULTS_DIR)/3_place.def $(PLACED_DEF)
+	cp $(RESULTS_DIR)/3_place.v $(PLACED_NETLIST)
+
+place-checks: $(REPORT_DIR)/place-checks.done
+
+$(REPORT_DIR)/place-checks.done: $(STAMP_DIR)/place-checks.sum
+	$(call run-place-checks,func)
+	$(call run-place-checks,shift)
+	$(run-route-check)
+	touch $@
+
+# FLOORPLAN CHECK
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(REPORT_DIR)/check_floorplan.log 2>&1 || { cat $(REPORT_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^(ok|FAIL)' $(REPORT_DIR)/check_floorplan.log
+
+# The check must refuse a placed design with a turned macro and a misplaced pin
+check-floorplan-bad: $(PLACED_DEF)
+	sed -f tests/cases/check_floorplan_bad.sed $(PLACED_DEF) > $(BUILD)/check_floorplan_bad.def
+	! PLACED_DEF=$(BUILD)/check_floorplan_bad.def SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(REPORT_DIR)/check_floorplan_bad.log 2>&1
+	grep -E '^FAIL' $(REPORT_DIR)/check_floorplan_bad.log
+
+# EQUIVALENCE
+equivalence: $(PLACED_NETLIST)
+	$(run-equivalence)
+
+# EARLY SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
+
+ci-flow: synth place check-floorplan check-floorplan-bad equivalence early
+
+# FUNCTION
+# Sign-off's lock, design and bench checks, with mutants, on the RTL alone
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/function
+
+# LANDING CHECKS
+# Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := tools-present function ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,52 @@
+include = "signoff/axt_analyzer.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/axt_analyzer.v"
+def = "build/flow/axt_analyzer_final.def"
+gds = "build/flow/axt_analyzer_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req$*", "u_regs.ring_ack$*", "u_core_reset.async_stage2$*"]
+modes = ["func"]
+reason = "request and acknowledge of the ring handshake, and the core reset state that the ring node watches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write$*", "u_ring.req_addr*", "u_ring.req_wdata*", "u_regs.ring_refused$*", "u_regs.ring_rdata*"]
+modes = ["func"]
+reason = "held request and answer words, loaded only while the handshake is idle and read once the synchronized request or acknowledge is seen"
