@@ -57,8 +57,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=frames",
+      "+test=reject +seed=1",
+      "+test=reject +seed=2",
+      "+test=ring",
+      "+test=bist",
+      "+test=bist +stuck=acc_im_2 +stuck_flag=6",
+      "+test=reset",
+      "+test=zero"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/axt_tb_pkg.sv",

@@ -6,6 +6,23 @@ synth = "build/flow/synth/axt_analyzer.v"
 def = "build/flow/axt_analyzer_final.def"
 gds = "build/flow/axt_analyzer_final.gds"
 
+# POWER
+# The workload's last frame, between the two FIGURE lines that the bench
+# prints. The supplies enter at the ten TopMetal1 taps of the chip's straps.
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+sources.VDD = [["TopMetal1", 302.4, 1529.37], ["TopMetal1", 1512.0, 1529.37], ["TopMetal1", 2721.6, 1529.37],
+               ["TopMetal1", 907.2, 12.87], ["TopMetal1", 2116.8, 12.87]]
+sources.VSS = [["TopMetal1", 302.4, 9.37], ["TopMetal1", 1512.0, 9.37], ["TopMetal1", 2721.6, 9.37],
+               ["TopMetal1", 907.2, 1532.87], ["TopMetal1", 2116.8, 1532.87]]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out as well
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
@@ -18,12 +35,15 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,1482 @@
+`timescale 1ns / 1ps
+
+module axt_analyzer_tb;
+
+  import axt_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 8.695;
+  real ring_period_ns = 50.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("core clock period %.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts off the core clock's grid, so their phases drift
+  initial begin
+    #7.3;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // DUT
+  logic        sp_valid = 1'b0;
+  logic        sp_ready;
+  beat_t       sp_beat = '0;
+  logic        res_valid;
+  logic [8:0]  res_bin;
+  logic [4:0]  res_comb;
+  logic        res_final;
+  logic [63:0] res_margin;
+  logic [3:0]  res_pass;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic [15:0] scan_out;
+
+  axt_analyzer dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .sp_valid       (sp_valid),
+    .sp_ready       (sp_ready),
+    .sp_ref_re      (sp_beat.ref_re),
+    .sp_ref_im      (sp_beat.ref_im),
+    .sp_ref_frame   (sp_beat.ref_frame),
+    .sp_ref_bin     (sp_beat.ref_bin),
+    .sp_dist_re     (sp_beat.dist_re),
+    .sp_dist_im     (sp_beat.dist_im),
+    .sp_dist_frame  (sp_beat.dist_frame),
+    .sp_dist_bin    (sp_beat.dist_bin),
+    .res_valid      (res_valid),
+    .res_bin        (res_bin),
+    .res_comb       (res_comb),
+    .res_final      (res_final),
+    .res_margin     (res_margin),
+    .res_pass       (res_pass),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'b0),
+    .scan_out       (scan_out)
+  );
+
+  // MODEL AND RUN STATE
+  analyzer_model model;
+  string test_name = "";
+  int seed = 1;
+
+  longint edge_count = 0;             // clk rising edges
+  longint ring_edge = 0;              // ring_clk rising edges
+  int core_since = 0;                 // clk edges since rst_n rose, 0 in reset
+  int ring_since = 0;                 // ring_clk edges since ring_rst_n rose
+  bit core_reset_seen = 1'b0;
+  bit ring_reset_seen = 1'b0;
+
+  int latency_fixed = -1;
+  int latency_worst = 0;
+  int results_seen = 0;
+  longint last_taken_edge = -1;
+  longint last_ready_edge = -1;
+  bit bist_quiet = 1'b0;              // sp_ready must stay low
+  longint frame_start_edge[256];
+  int window_tag = -1;                // the workload's power window
+  int window_combination = -1;
+  realtime window_start = 0;
+  realtime window_end = 0;
+
+  // STREAM DRIVER
+  // Each queued beat carries the number of idle cycles in front of it.
+  beat_t beat_queue[$];
+  int gap_queue[$];
+  bit beat_taken = 1'b0;
+  int gap_left = 0;
+  bit gap_loaded = 1'b0;
+  longint beats_taken = 0;
+
+  always @(negedge clk) begin
+    if (sp_valid && beat_taken)
+      sp_valid = 1'b0;
+    beat_taken = 1'b0;
+    if (!sp_valid) begin
+      sp_beat = junk_beat();
+      if (beat_queue.size() > 0) begin
+        if (!gap_loaded) begin
+          gap_left = gap_queue[0];
+          gap_loaded = 1'b1;
+        end
+        if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          sp_beat = beat_queue.pop_front();
+          void'(gap_queue.pop_front());
+          gap_loaded = 1'b0;
+          sp_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic beat_t junk_beat();
+    beat_t beat;
+    beat = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    return beat;
+  endfunction
+
+  function automatic void queue_beat(beat_t beat, int gap);
+    beat_queue.push_back(beat);
+    gap_queue.push_back(gap);
+  endfunction
+
+  // CORE MONITOR
+  expected_result front;
+  string report;
+  int latency;
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (rst_n !== 1'b1) begin
+      core_since = 0;
+      last_taken_edge = -1;
+      last_ready_edge = -1;
+    end else if (core_since < 1_000_000) begin
+      core_since++;
+    end
+
+    // results leave before this edge's beat is taken
+    if (res_valid === 1'b1) begin
+      results_seen++;
+      if (model.pending.size() == 0) begin
+        fail($sformatf("unexpected result bin %0d comb %0d", res_bin, res_comb));
+      end else begin
+        front = model.pending.pop_front();
+        latency = int'(edge_count - front.taken_edge);
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (latency_fixed < 0)
+          latency_fixed = latency;
+        if (latency > MAX_LATENCY)
+          fail($sformatf("result of bin %0d after %0d cycles", front.bin, latency));
+        if (latency != latency_fixed)
+          fail($sformatf("latency %0d, earlier results took %0d", latency, latency_fixed));
+        if (res_bin !== 9'(front.bin) || res_comb !== 5'(front.combination)
+            || res_final !== front.final_combination)
+          fail($sformatf("result bin %0d comb %0d final %0b, expected bin %0d comb %0d final %0b",
+                         res_bin, res_comb, res_final, front.bin, front.combination,
+                         front.final_combination));
+        else if (model.check_result(front, res_margin, res_pass, report) != 0)
+          fail($sformatf("bin %0d comb %0d:%s", front.bin, front.combination, report));
+        model.observe_result(front.bin, front.final_combination, res_margin);
+        if (front.combination == window_combination && front.bin == BINS - 1 && window_start > 0
+            && window_end == 0)
+          window_end = $realtime;
+      end
+    end
+    while (model.pending.size() > 0 && edge_count - model.pending[0].taken_edge >= MAX_LATENCY) begin
+      front = model.pending.pop_front();
+      fail($sformatf("no result for bin %0d comb %0d taken at edge %0d",
+                     front.bin, front.combination, front.taken_edge));
+    end
+
+    // taken beat
+    if (sp_valid === 1'b1 && sp_ready === 1'b1) begin
+      if (last_taken_edge >= 0 && ((edge_count - last_taken_edge) % 2) != 0)
+        fail($sformatf("beats taken %0d cycles apart", edge_count - last_taken_edge));
+      last_taken_edge = edge_count;
+      beats_taken++;
+      model.take_beat(sp_beat, edge_count);
+      beat_taken = 1'b1;
+      if (sp_beat.ref_bin == 9'd0 && sp_beat.ref_frame == sp_beat.dist_frame)
+        frame_start_edge[sp_beat.ref_frame] = edge_count;
+      if (sp_beat.ref_frame == window_tag && sp_beat.ref_bin == 9'd0 && window_start == 0)
+        window_start = $realtime;
+    end
+    if (sp_ready === 1'b1) begin
+      if (last_ready_edge == edge_count - 1)
+        fail("sp_ready high in two consecutive cycles");
+      last_ready_edge = edge_count;
+    end
+  end
+
+  // ASSERTIONS
+  // Core outputs are judged once rst_n has been low at a clock edge.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_reset_seen <= 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1)
+      ring_reset_seen <= 1'b1;
+  end
+
+  ready_low_in_reset: assert property (@(posedge clk) core_since < 3 |-> sp_ready !== 1'b1)
+    else fail("sp_ready high while the core is in reset");
+
+  ready_low_in_bist: assert property (@(posedge clk) bist_quiet |-> sp_ready !== 1'b1)
+    else fail("sp_ready high while BIST runs");
+
+  result_single_cycle: assert property (@(posedge clk) disable iff (!core_reset_seen)
+                                        res_valid === 1'b1 |=> res_valid !== 1'b1)
+    else fail("res_valid high in two consecutive cycles");
+
+  core_outputs_known: assert property (@(posedge clk) disable iff (!core_reset_seen)
+      !$isunknown(sp_ready) && !$isunknown(res_valid)
+      && (res_valid !== 1'b1 || !$isunknown({res_bin, res_comb, res_final, res_margin, res_pass})))
+    else fail("core output unknown after reset");
+
+  ring_outputs_known: assert property (@(posedge ring_clk) disable iff (!ring_reset_seen)
+      !$isunknown(ring_out_valid) && (ring_out_valid !== 1'b1 || !$isunknown(ring_out_data)))
+    else fail("ring output unknown after reset");
+
+  scan_outputs_known: assert property (@(posedge clk) disable iff (!core_reset_seen)
+      !$isunknown(scan_out))
+    else fail("scan_out unknown after reset");
+
+  // RING DRIVER
+  // A module process drives the bytes, so the design sees each one at the edge
+  // that follows; writes made from a class task reached it one edge late.
+  logic [8:0] ring_tx_queue[$];         // {valid, data}, an idle entry ends a frame
+  longint     ring_tx_edges[$];
+  bit         ring_tx_abort = 1'b0;
+
+  always @(negedge ring_clk) begin
+    logic [8:0] entry;
+    if (ring_tx_abort)
+      ring_tx_queue.delete();
+    // The first byte may be taken at the third edge after the ring reset rises
+    if (ring_tx_queue.size() > 0 && ring_rst_n === 1'b1 && ring_since >= 2) begin
+      entry = ring_tx_queue.pop_front();
+      ring_in_valid = entry[8];
+      ring_in_data = entry[7:0];
+      if (entry[8])
+        ring_tx_edges.push_back(ring_edge + 1);
+    end else begin
+      ring_in_valid = 1'b0;
+    end
+  end
+
+  // RESET DRIVERS
+  // Module processes drive the resets for the same reason as the ring bytes.
+  event    core_reset_request;
+  event    ring_reset_request;
+  realtime core_reset_length = 200.0;
+  realtime ring_reset_length = 200.0;
+
+  always @(core_reset_request) begin
+    rst_n = 1'b0;
+    #(core_reset_length);
+    rst_n = 1'b1;
+  end
+
+  always @(ring_reset_request) begin
+    ring_rst_n = 1'b0;
+    ring_tx_abort = 1'b1;
+    #(ring_reset_length);
+    ring_rst_n = 1'b1;
+    ring_tx_abort = 1'b0;
+  end
+
+  // RING MONITOR
+  localparam int RING_DEPTH = 1 << 16;
+  localparam int RING_DELAY = 8;
+  bit         ring_taken_at[RING_DEPTH];
+  logic [7:0] ring_data_at[RING_DEPTH];
+  bit         ring_reset_at[RING_DEPTH];
+  bit         ring_replaced_at[RING_DEPTH];
+  bit         ring_status_at[RING_DEPTH];
+  logic       ring_out_valid_at[RING_DEPTH];
+  logic [7:0] ring_out_data_at[RING_DEPTH];
+  int         ring_position = -1;
+  logic [7:0] ring_frame_node = '0;
+  logic [7:0] ring_frame_command = '0;
+  bit         ring_previous_taken = 1'b0;
+  bit         ring_trace = 1'b0;
+
+  initial
+    ring_trace = $test$plusargs("ring_trace");
+
+  always @(posedge ring_clk) begin
+    int index;
+    int source;
+    bit taken;
+    bit ours;
+    bit lost;
+    bit expected_valid;
+
+    ring_edge++;
+    index = int'(ring_edge % RING_DEPTH);
+    if (ring_rst_n !== 1'b1)
+      ring_since = 0;
+    else if (ring_since < 1_000_000)
+      ring_since++;
+
+    taken = ring_in_valid === 1'b1 && ring_since >= 3;
+    ring_taken_at[index] = taken;
+    ring_data_at[index] = ring_in_data;
+    ring_reset_at[index] = ring_rst_n !== 1'b1;
+    ring_replaced_at[index] = 1'b0;
+    ring_status_at[index] = 1'b0;
+    if (taken) begin
+      ring_position = ring_previous_taken ? ring_position + 1 : 0;
+      if (ring_position == 0)
+        ring_frame_node = ring_in_data;
+      if (ring_position == 1)
+        ring_frame_command = ring_in_data;
+      ours = ring_position >= 2 && ring_frame_node == NODE_ADDRESS
+             && (ring_frame_command == COMMAND_READ || ring_frame_command == COMMAND_WRITE);
+      ring_status_at[index] = ours && ring_position == 8;
+      ring_replaced_at[index] = ours && (ring_position == 8
+                                || (ring_frame_command == COMMAND_READ && ring_position >= 4 && ring_position <= 7));
+    end
+    ring_previous_taken = taken;
+    if (ring_trace)
+      $display("ring edge %0d in %b %02h out %b %02h", ring_edge, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data);
+    ring_out_valid_at[index] = ring_out_valid;
+    ring_out_data_at[index] = ring_out_data;
+
+    // every taken byte leaves exactly RING_DELAY cycles later unless a ring reset came between
+    if (ring_edge > RING_DELAY) begin
+      source = int'((ring_edge - RING_DELAY) % RING_DEPTH);
+      lost = 1'b0;
+      for (int back = 0; back < RING_DELAY; back++)
+        if (ring_reset_at[int'((ring_edge - back) % RING_DEPTH)])
+          lost = 1'b1;
+      expected_valid = ring_taken_at[source] && !lost;
+      if (ring_reset_seen && ring_out_valid !== expected_valid)
+        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expected_valid));
+      else if (expected_valid && !ring_replaced_at[source] && ring_out_data !== ring_data_at[source])
+        fail($sformatf("ring byte %02h forwarded as %02h", ring_data_at[source], ring_out_data));
+      else if (expected_valid && ring_status_at[source] && ring_out_data !== 8'h01 && ring_out_data !== 8'h02)
+        fail($sformatf("status byte %02h", ring_out_data));
+    end
+  end
+
+  // SEQUENCER
+  localparam int STYLE_RANDOM = 0;
+  localparam int STYLE_EXTREME = 1;
+  localparam int STYLE_ZERO_REF = 2;
+  localparam int STYLE_ZERO_DIST = 3;
+  localparam int STYLE_SMALL = 4;
+  localparam int STYLE_COUPLED = 5;
+
+  // The tasks live in a class, so the simulator builds each one once
+  // instead of copying it into every caller.
+  class bench_sequencer;
+
+    function new();
+      for (int b = 0; b < BINS; b++)
+        bin_style[b] = STYLE_RANDOM;
+    endfunction
+
+    // RING DRIVER
+    int ring_retries = 0;
+
+    typedef struct {
+      bit complete;
+      bit done;
+      logic [7:0] status;
+      logic [31:0] data;
+      bit unchanged;                    // data bytes passed as sent
+    } ring_reply_t;
+
+    task ring_frame(input logic [7:0] bytes[$], output ring_reply_t reply);
+      longint edges[$];
+      int count;
+      longint target;
+      int index;
+      logic [31:0] read_data;
+
+      ring_tx_edges.delete();
+      foreach (bytes[i])
+        ring_tx_queue.push_back({1'b1, bytes[i]});
+      ring_tx_queue.push_back({1'b0, 8'($urandom)});
+      do
+        @(negedge ring_clk);
+      while (ring_tx_queue.size() > 0);
+      @(negedge ring_clk);
+      edges = ring_tx_edges;
+      count = edges.size();
+
+      reply.complete = 1'b0;
+      reply.done = 1'b0;
+      reply.status = '0;
+      reply.data = '0;
+      reply.unchanged = 1'b1;
+      if (count == 0)
+        return;
+      target = edges[count - 1] + RING_DELAY;
+      while (ring_edge < target)
+        @(negedge ring_clk);
+
+      reply.complete = count == bytes.size();
+      for (int i = 0; i < count; i++) begin
+        index = int'((edges[i] + RING_DELAY) % RING_DEPTH);
+        if (ring_out_valid_at[index] !== 1'b1)
+          reply.complete = 1'b0;
+        if (i >= 4 && i <= 7) begin
+          read_data[8 * (7 - i) +: 8] = ring_out_data_at[index];
+          if (ring_out_data_at[index] !== bytes[i])
+            reply.unchanged = 1'b0;
+        end
+        if (i == 8)
+          reply.status = ring_out_data_at[index];
+      end
+      reply.data = read_data;
+      if (reply.complete && count >= 9)
+        reply.done = reply.status == 8'h01;
+    endtask
+
+    function void frame_bytes(ref logic [7:0] bytes[$], input logic [7:0] node,
+                              input logic [7:0] command, input int address,
+                              input logic [31:0] data, input int length = 9);
+      logic [7:0] full[$];
+      full = {node, command, 8'(address >> 8), 8'(address), data[31:24], data[23:16], data[15:8],
+              data[7:0], 8'($urandom)};
+      while (full.size() < length)
+        full.push_back(8'($urandom));
+      bytes.delete();
+      for (int i = 0; i < length; i++)
+        bytes.push_back(full[i]);
+    endfunction
+
+    task ring_gap(int cycles);
+      repeat (cycles) @(negedge ring_clk);
+    endtask
+
+    // The core may still be answering the previous request, which the node
+    // refuses; such a refusal is retried.
+    int ring_gap_cycles = 2;
+
+    task reg_read(input int address, output logic [31:0] data, output bit done,
+                  input int attempts = 4);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      done = 1'b0;
+      data = '0;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        frame_bytes(bytes, NODE_ADDRESS, COMMAND_READ, address, 32'($urandom));
+        ring_frame(bytes, reply);
+        ring_gap(ring_gap_cycles);
+        if (!reply.complete) begin
+          fail($sformatf("read of %04h lost on the ring", address));
+          return;
+        end
+        if (reply.done) begin
+          data = reply.data;
+          done = 1'b1;
+          return;
+        end
+        if (!reply.unchanged)
+          fail($sformatf("refused read of %04h changed its data bytes", address));
+        if (attempts == 1 || (model.bist_busy && address >= REG_LIMIT && address < REG_LIMIT + BINS))
+          return;
+        ring_retries++;
+        ring_gap(12);
+      end
+      fail($sformatf("read of %04h refused %0d times", address, attempts));
+    endtask
+
+    task check_read(int address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      bit done;
+      reg_read(address, data, done);
+      if (done && (data & mask) !== (expected & mask))
+        fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    endtask
+
+    task check_model_read(int address);
+      logic [31:0] mask;
+      mask = 32'hFFFF_FFFF;
+      if (address == REG_STATUS)
+        mask = model.status_mask();
+
+      // the margin and bin of an invalid worst margin are not defined
+      if (address >= REG_WORST && address < REG_WORST + PAIRS && !model.worst_valid[address - REG_WORST])
+        mask = 32'hFE00_0000;
+      check_read(address, model.read_register(address), mask);
+    endtask
+
+    // Writes go to the model once the status byte tells the outcome
+    task reg_write(input int address, input logic [31:0] data, output bit done,
+                   input int attempts = 4);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      bit refuse;
+      bit limit;
+      done = 1'b0;
+      limit = address >= REG_LIMIT && address < REG_LIMIT + BINS;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        refuse = model.refuses_write(address);
+        frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, address, data);
+        if (limit)
+          fork
+            begin
+              ring_frame(bytes, reply);
+            end
+            begin
+              // the word may change once byte 7 is in
+              repeat (8) @(negedge ring_clk);
+              model.limit_write_sent(address - REG_LIMIT, data);
+            end
+          join
+        else
+          ring_frame(bytes, reply);
+        ring_gap(ring_gap_cycles);
+        if (!reply.complete) begin
+          fail($sformatf("write of %04h lost on the ring", address));
+          return;
+        end
+        if (limit)
+          model.limit_write_ended(address - REG_LIMIT, reply.done, edge_count);
+        if (reply.done && refuse)
+          fail($sformatf("write of %04h carried out, expected refused", address));
+        if (reply.done) begin
+          model.write_register(address, data);
+          done = 1'b1;
+          return;
+        end
+        if (refuse) begin
+          model.refuse_write(address);
+          return;
+        end
+        if (attempts == 1)
+          return;
+        ring_retries++;
+        ring_gap(12);
+      end
+      fail($sformatf("write of %04h refused %0d times", address, attempts));
+    endtask
+
+    task write(int address, logic [31:0] data);
+      bit done;
+      reg_write(address, data, done);
+    endtask
+
+    task command(logic [31:0] bits);
+      write(REG_COMMAND, bits);
+    endtask
+
+    // LIMIT TABLE
+    task load_limits();
+      for (int b = 0; b < BINS; b++)
+        write(REG_LIMIT + b, random_limit());
+    endtask
+
+    // Limits from -100 dB to +20 dB, with a few at the ends of the range
+    function logic [31:0] random_limit();
+      logic [15:0] psanext;
+      logic [15:0] psafext;
+      int choice;
+      choice = $urandom_range(0, 19);
+      if (choice == 0) begin
+        psanext = 16'h7FFF;
+        psafext = 16'h8000;
+      end else if (choice == 1) begin
+        psanext = 16'h8000;
+        psafext = 16'h7FFF;
+      end else begin
+        psanext = 16'($urandom_range(0, 64 * 120) - 64 * 100);
+        psafext = 16'($urandom_range(0, 64 * 120) - 64 * 100);
+      end
+      return {psafext, psanext};
+    endfunction
+
+    task check_limit_table();
+      for (int b = 0; b < BINS; b++)
+        check_read(REG_LIMIT + b, model.limit_word[b]);
+    endtask
+
+    task check_status_registers();
+      check_model_read(REG_STATUS);
+      check_model_read(REG_CONFIG);
+      check_model_read(REG_BIST_FAIL);
+      check_model_read(REG_TAG_REJECTS);
+      check_model_read(REG_REPEAT_REJECTS);
+      check_model_read(REG_WINDOW_REJECTS);
+      check_model_read(REG_ZERO_REF_COUNT);
+      for (int p = 0; p < PAIRS; p++)
+        check_model_read(REG_WORST + p);
+      for (int c = 0; c < MAX_COMBINATIONS; c++)
+        check_model_read(REG_LAST_MISSES + c);
+    endtask
+
+    // BEATS
+    // Bin styles pick the samples of a bin; the tests set them per bin.
+    int bin_style[BINS];
+
+    function logic [11:0] random_sample(int amplitude);
+      return 12'($signed($urandom_range(0, 2 * amplitude)) - amplitude);
+    endfunction
+
+    function beat_t make_beat(logic [7:0] frame, int bin);
+      beat_t beat;
+      int amplitude;
+      int style;
+      style = bin_style[bin];
+      beat.ref_frame = frame;
+      beat.dist_frame = frame;
+      beat.ref_bin = 9'(bin);
+      beat.dist_bin = 9'(bin);
+      amplitude = 2047;
+      beat.ref_re = random_sample(amplitude);
+      beat.ref_im = random_sample(amplitude);
+      for (int p = 0; p < PAIRS; p++) begin
+        case ($urandom_range(0, 3))
+          0: amplitude = 2047;
+          1: amplitude = 200;
+          2: amplitude = 12;
+          default: amplitude = 1;
+        endcase
+        beat.dist_re[12 * p +: 12] = random_sample(amplitude);
+        beat.dist_im[12 * p +: 12] = random_sample(amplitude);
+      end
+      case (style)
+        STYLE_EXTREME: begin
+          beat.ref_re = 12'h800;
+          beat.ref_im = 12'h800;
+          for (int p = 0; p < PAIRS; p++) begin
+            beat.dist_re[12 * p +: 12] = (p == 1) ? 12'h7FF : 12'h800;
+            beat.dist_im[12 * p +: 12] = (p == 2) ? 12'h7FF : 12'h800;
+          end
+        end
+        STYLE_ZERO_REF: begin
+          beat.ref_re = '0;
+          beat.ref_im = '0;
+        end
+        STYLE_ZERO_DIST: begin
+          beat.dist_re = '0;
+          beat.dist_im = '0;
+        end
+        STYLE_SMALL: begin
+          beat.ref_re = random_sample(2047);
+          beat.ref_im = random_sample(1);
+          for (int p = 0; p < PAIRS; p++) begin
+            beat.dist_re[12 * p +: 12] = random_sample(1);
+            beat.dist_im[12 * p +: 12] = 12'(p == 3);
+          end
+        end
+        STYLE_COUPLED: begin
+          // a disturbed pair that follows the reference, near 0 dB
+          for (int p = 0; p < PAIRS; p++) begin
+            beat.dist_re[12 * p +: 12] = 12'($signed(beat.ref_re) >>> p);
+            beat.dist_im[12 * p +: 12] = 12'($signed(beat.ref_im) >>> p);
+          end
+        end
+        default: ;
+      endcase
+      return beat;
+    endfunction
+
+    function void set_styles(bit mixed);
+      for (int b = 0; b < BINS; b++) begin
+        bin_style[b] = STYLE_RANDOM;
+        if (mixed) begin
+          case ($urandom_range(0, 15))
+            0: bin_style[b] = STYLE_EXTREME;
+            1: bin_style[b] = STYLE_SMALL;
+            2: bin_style[b] = STYLE_COUPLED;
+            default: ;
+          endcase
+        end
+      end
+    endfunction
+
+    // A frame of bins first to last, with a gap in front of every beat
+    function void queue_frame(logic [7:0] frame, int first = 0, int last = BINS - 1,
+                              int gap_percent = 0);
+      for (int b = first; b <= last; b++)
+        queue_beat(make_beat(frame, b), random_gap(gap_percent));
+    endfunction
+
+    function int random_gap(int gap_percent);
+      if (gap_percent == 0 || $urandom_range(1, 100) > gap_percent)
+        return 0;
+      return $urandom_range(1, 5);
+    endfunction
+
+    task wait_stream_idle();
+      while (beat_queue.size() > 0 || sp_valid === 1'b1)
+        @(negedge clk);
+      repeat (MAX_LATENCY + 4) @(negedge clk);
+    endtask
+
+    task wait_cycles(int cycles);
+      repeat (cycles) @(negedge clk);
+    endtask
+
+    // Idle beats load the tracked tag before a START
+    task prime_tag(logic [7:0] frame);
+      queue_beat(make_beat(frame, 500), 0);
+      queue_beat(make_beat(frame, 501), 0);
+      wait_stream_idle();
+    endtask
+
+    // MEASUREMENT CONTROL
+    task start_measurement(int frames, int combinations, bit limit_type);
+      write(REG_CONFIG, {15'b0, limit_type, 3'b0, 5'(combinations - 1), 1'b0, 7'(frames - 1)});
+      command(CMD_LIMIT_LOADED);
+      command(CMD_START);
+      if (model.state != ARMED)
+        fail("START was not taken");
+      check_model_read(REG_STATUS);
+    endtask
+
+    task finish_measurement();
+      wait_stream_idle();
+      if (model.state == MEASURING) begin
+        command(CMD_STOP);
+        wait_cycles(40);
+      end
+      $display("measurement ended%s: rejects %0d tag, %0d repeat, %0d window; %0d zero reference; misses %0d %0d %0d %0d",
+               model.done ? " with done" : "", model.tag_rejects, model.repeat_rejects,
+               model.window_rejects, model.zero_ref_count, BINS - model.last_accepted[0],
+               BINS - model.last_accepted[1], BINS - model.last_accepted[2], BINS - model.last_accepted[3]);
+      check_status_registers();
+    endtask
+
+    // RESETS
+    task core_reset(realtime length = 200.0);
+      core_reset_length = length;
+      -> core_reset_request;
+      model.core_reset();
+      #(length);
+      wait (rst_n === 1'b1);
+    endtask
+
+    task ring_reset(realtime length = 200.0);
+      ring_reset_length = length;
+      -> ring_reset_request;
+      #(length);
+      wait (ring_rst_n === 1'b1);
+    endtask
+
+    task both_resets(realtime length = 200.0);
+      fork
+        core_reset(length);
+        ring_reset(length);
+      join
+    endtask
+
+    task power_on();
+      #3.1;
+      both_resets(200.0 + 37.0 * $urandom_range(0, 3));
+      repeat (3) @(posedge ring_clk);
+      wait_cycles(8);
+    endtask
+
+    // WORKLOAD
+    // Two frames per combination at full rate. The power window is the last
+    // frame of combination 1, in which every macro must read and write, so
+    // limit words are rewritten over the ring inside it.
+    task test_workload();
+      longint reads_start[MACRO_COUNT + 4];
+      longint writes_start[MACRO_COUNT + 4];
+      longint cycles;
+      longint frame_cycles;
+      int bin;
+
+      set_styles(1);
+      load_limits();
+      prime_tag(8'd40);
+      start_measurement(2, 3, 1'b0);
+      window_tag = 44;
+      window_combination = 1;
+      for (int f = 0; f < 6; f++)
+        queue_frame(8'(41 + f));
+
+      wait (window_start > 0);
+      for (int m = 0; m < macro_registered; m++) begin
+        reads_start[m] = macro_reads[m];
+        writes_start[m] = macro_writes[m];
+      end
+      wait_cycles(100);
+      for (int i = 0; i < 4; i++) begin
+        bin = $urandom_range(0, BINS - 1);
+        write(REG_LIMIT + bin, random_limit());
+      end
+      wait (window_end > 0);
+      if (macro_registered != MACRO_COUNT)
+        fail($sformatf("%0d SRAM models registered, expected %0d", macro_registered, MACRO_COUNT));
+      for (int m = 0; m < macro_registered; m++)
+        if (macro_reads[m] == reads_start[m] || macro_writes[m] == writes_start[m])
+          fail($sformatf("%s idle in the power window (%0d reads, %0d writes)", macro_name[m],
+                         macro_reads[m] - reads_start[m], macro_writes[m] - writes_start[m]));
+
+      finish_measurement();
+      if (!model.done)
+        fail("workload did not end with done");
+
+      frame_cycles = 0;
+      for (int f = 42; f <= 46; f++) begin
+        cycles = frame_start_edge[f] - frame_start_edge[f - 1];
+        if (cycles > frame_cycles)
+          frame_cycles = cycles;
+      end
+      $display("FIGURE frame_cycles %0d", frame_cycles);
+      $display("FIGURE result_latency_cycles %0d", latency_worst);
+      $display("FIGURE power_window_start_ns %0d", longint'(window_start));
+      $display("FIGURE power_window_end_ns %0d", longint'(window_end) + 1);
+    endtask
+
+    // FRAMES AND COMBINATIONS
+    task test_frames();
+      int deep[$];
+      int chosen[$];
+
+      set_styles(1);
+      load_limits();
+
+      // 128 frames in one combination; the middle frames carry a few bins only,
+      // and the tags wrap through 255
+      deep = {0, 1, 2, 255, 256, 509, 510, 511};
+      for (int i = 0; i < 8; i++)
+        deep.push_back($urandom_range(3, 508));
+      deep.sort();
+      deep = deep.unique();
+      foreach (deep[i])
+        if (i < 4)
+          bin_style[deep[i]] = STYLE_EXTREME;
+      prime_tag(8'd200);
+      start_measurement(128, 1, 1'b1);
+      queue_frame(8'd201);
+      for (int f = 1; f < 127; f++)
+        foreach (deep[i])
+          queue_beat(make_beat(8'(201 + f), deep[i]), 0);
+      queue_frame(8'(201 + 127));
+      finish_measurement();
+      if (!model.done)
+        fail("128-frame measurement did not end with done");
+
+      // 24 combinations of one frame; most carry a subset of bins
+      set_styles(1);
+      prime_tag(8'd10);
+      start_measurement(1, 24, 1'b0);
+      for (int c = 0; c < 24; c++) begin
+        if (c < 3 || c == 23) begin
+          queue_frame(8'(11 + c), 0, BINS - 1, 5);
+        end else begin
+          chosen.delete();
+          for (int i = 0; i < 40; i++)
+            chosen.push_back($urandom_range(0, BINS - 1));
+          chosen.sort();
+          chosen = chosen.unique();
+          foreach (chosen[i])
+            queue_beat(make_beat(8'(11 + c), chosen[i]), random_gap(10));
+        end
+      end
+      finish_measurement();
+      if (!model.done)
+        fail("24-combination measurement did not end with done");
+    endtask
+
+    // REJECTED AND DISORDERED BEATS
+    // Disturbances: 0 tag mismatch, 1 immediate repeat, 2 repeat of the bin
+    // before, 3 late tag, 4 far tag, 5 lost beat, 6 the bin again later.
+    int later_bin[$];
+
+    function beat_t mismatched(beat_t beat);
+      case ($urandom_range(0, 2))
+        0: beat.dist_bin = beat.dist_bin ^ 9'(1 << $urandom_range(0, 8));
+        1: beat.dist_frame = beat.dist_frame ^ 8'(1 << $urandom_range(0, 7));
+        default: beat.ref_frame = beat.ref_frame + 8'd1;
+      endcase
+      return beat;
+    endfunction
+
+    function void queue_disturbed_frame(logic [7:0] frame, int first = 0, int last = BINS - 1,
+                                        int rate = 6);
+      beat_t beat;
+      later_bin.delete();
+      for (int b = first; b <= last; b++) begin
+        beat = make_beat(frame, b);
+        if ($urandom_range(1, 100) <= rate) begin
+          case ($urandom_range(0, 6))
+            0: queue_beat(mismatched(beat), random_gap(40));
+            1: begin
+              queue_beat(beat, random_gap(40));
+              beat = make_beat(frame, b);
+            end
+            2: if (b > first)
+              queue_beat(make_beat(frame, b - 1), random_gap(40));
+            3: queue_beat(make_beat(frame - 8'($urandom_range(1, 3)), b), random_gap(40));
+            4: queue_beat(make_beat(frame + 8'($urandom_range(128, 250)), b), random_gap(40));
+            5: continue;
+            default: later_bin.push_back(b);
+          endcase
+        end
+        queue_beat(beat, random_gap(40));
+        if (later_bin.size() > 0 && $urandom_range(0, 9) == 0)
+          queue_beat(make_beat(frame, later_bin.pop_front()), random_gap(40));
+      end
+    endfunction
+
+    // Frame boundary: 0 clean, 1 a stale beat of the old frame after the new
+    // one opened, 2 the last beat of the old frame swapped with the first of
+    // the new one, 3 the old frame's last beat sent twice
+    function void queue_boundary(logic [7:0] old_frame, logic [7:0] new_frame, int kind);
+      case (kind)
+        1: begin
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+          queue_beat(make_beat(new_frame, 0), random_gap(50));
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+        end
+        2: begin
+          queue_beat(make_beat(new_frame, 0), random_gap(50));
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+        end
+        3: begin
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+          queue_beat(make_beat(new_frame, 0), random_gap(50));
+        end
+        default: begin
+          queue_beat(make_beat(old_frame, 511), random_gap(50));
+          queue_beat(make_beat(new_frame, 0), random_gap(50));
+        end
+      endcase
+    endfunction
+
+    task disturbed_measurement(int frames, int combinations, logic [7:0] first_tag,
+                               int skip_tag_a, int skip_tag_b, bit drop_last_bin);
+      int tag;
+      int kind;
+      int count;
+      count = frames * combinations;
+      for (int f = 0; f < count; f++) begin
+        tag = int'(first_tag) + f;
+        if (tag == skip_tag_a || tag == skip_tag_b)
+          continue;
+        kind = $urandom_range(0, 3);
+        queue_disturbed_frame(8'(tag), 1, (f == count - 1 && drop_last_bin) ? 509 : 510);
+        if (f < count - 1)
+          queue_boundary(8'(tag), 8'(tag + 1 + ((tag + 1 == skip_tag_a || tag + 1 == skip_tag_b) ? 1 : 0)),
+                         kind);
+        else if (!drop_last_bin)
+          queue_beat(make_beat(8'(tag), 511), random_gap(50));
+      end
+    endtask
+
+    task test_reject();
+      beat_t beat;
+      set_styles(1);
+      load_limits();
+
+      if (seed % 2 == 1) begin
+        // tag restart before the first frame, and a start in mid-frame
+        prime_tag(8'd10);
+        start_measurement(2, 3, 1'b0);
+        beat = make_beat(8'd11, 20);
+        beat.dist_frame = 8'd12;
+        queue_beat(beat, 0);
+        beat = make_beat(8'd11, 21);
+        beat.dist_bin = 9'd22;
+        queue_beat(beat, 0);
+        for (int b = 0; b < 48; b++)
+          queue_beat(make_beat(8'd150, b), random_gap(30));
+        queue_disturbed_frame(8'd151, 300, 510);
+        queue_boundary(8'd151, 8'd152, 1);
+        disturbed_measurement(2, 3, 8'd152, 154, -1, 1'b0);
+        finish_measurement();
+
+        // one frame per combination, every frame a last frame
+        prime_tag(8'd240);
+        start_measurement(1, 3, 1'b1);
+        queue_beat(make_beat(8'd241, 0), 0);
+        disturbed_measurement(1, 3, 8'd241, -1, -1, 1'b0);
+        finish_measurement();
+      end else begin
+        // 128 frames, sparse middle frames with disturbances at the boundaries
+        prime_tag(8'd90);
+        start_measurement(128, 1, 1'b0);
+        queue_disturbed_frame(8'd91, 0, 510, 10);
+        for (int f = 1; f < 127; f++) begin
+          queue_boundary(8'(90 + f), 8'(91 + f), $urandom_range(0, 3));
+          for (int b = 1; b < 8; b++)
+            queue_beat(make_beat(8'(91 + f), b * 64 - 1), random_gap(30));
+          if (f == 60)
+            f += 3;
+        end
+        queue_boundary(8'(90 + 127), 8'(91 + 127), 2);
+        queue_disturbed_frame(8'(91 + 127), 1, 510, 10);
+        queue_beat(make_beat(8'(91 + 127), 511), 0);
+        finish_measurement();
+
+        // a lost last frame, and a measurement that ends on a frame past the last
+        prime_tag(8'd3);
+        start_measurement(2, 4, 1'b1);
+        queue_beat(make_beat(8'd4, 0), 0);
+        disturbed_measurement(2, 4, 8'd4, 7, 9, 1'b1);
+        for (int b = 0; b < 8; b++)
+          queue_beat(make_beat(8'd12, b), 0);
+        finish_measurement();
+        if (!model.done)
+          fail("measurement did not end at the frame past its last");
+      end
+    endtask
+
+    // ZERO BINS
+    task test_zero();
+      set_styles(0);
+      load_limits();
+      prime_tag(8'd60);
+      start_measurement(2, 2, 1'b0);
+      for (int f = 0; f < 4; f++) begin
+        for (int b = 0; b < 16; b++)
+          bin_style[b] = STYLE_ZERO_REF;
+        for (int b = 16; b < 32; b++)
+          bin_style[b] = STYLE_ZERO_DIST;
+        for (int b = 32; b < 48; b++)
+          bin_style[b] = (f == 0 || f == 2) ? STYLE_ZERO_REF : STYLE_RANDOM;
+        for (int b = 48; b < 64; b++)
+          bin_style[b] = (f < 2) ? STYLE_ZERO_DIST : STYLE_RANDOM;
+        for (int b = 64; b < 80; b++)
+          bin_style[b] = (f < 2) ? STYLE_RANDOM : STYLE_ZERO_REF;
+        queue_frame(8'(61 + f), 0, BINS - 1, 10);
+      end
+      finish_measurement();
+      if (model.zero_ref_count == 0)
+        fail("no zero reference bin reached a result");
+    endtask
+
+    // RING ACCESS AND REGISTERS
+    task ring_passthrough(logic [7:0] node, logic [7:0] command_byte, int address, int length);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      frame_bytes(bytes, node, command_byte, address, 32'($urandom), length);
+      ring_frame(bytes, reply);
+      ring_gap(4);
+      if (!reply.complete)
+        fail("frame for another node lost");
+    endtask
+
+    task expect_refused_write(int address, logic [31:0] data);
+      bit done;
+      reg_write(address, data, done);
+      if (done)
+        fail($sformatf("write of %04h carried out, expected refused", address));
+    endtask
+
+    task test_ring();
+      logic [31:0] data;
+      bit done;
+      int unmapped[$];
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+
+      ring_gap_cycles = 12;
+
+      // reset values
+      check_read(REG_ID, ID_VALUE);
+      check_status_registers();
+      check_model_read(REG_COMMAND);
+
+      // configuration readback, unused bits read zero
+      write(REG_CONFIG, 32'hFFFF_FFFF);
+      check_model_read(REG_CONFIG);
+      write(REG_CONFIG, 32'h0001_0A05);
+      check_model_read(REG_CONFIG);
+
+      // read-only and unmapped addresses
+      write(REG_ID, 32'h1234_5678);
+      write(REG_STATUS, 32'hFFFF_FFFF);
+      write(REG_TAG_REJECTS, 32'h0000_1234);
+      write(REG_LAST_MISSES + 3, 32'h0000_0123);
+      write(REG_WORST + 1, 32'h8000_0001);
+      check_read(REG_ID, ID_VALUE);
+      check_status_registers();
+      unmapped = {'h0009, 'h000F, 'h0014, 'h001F, 'h0038, 'h01FF, 'h0400, 'h8200, 'h8201, 'hFFFF};
+      foreach (unmapped[i])
+        check_read(unmapped[i], 32'h0);
+
+      // limit table loading over the ring and its readback
+      ring_gap_cycles = 1;
+      load_limits();
+      ring_gap_cycles = 12;
+      check_limit_table();
+      write('h8201, 32'h5A5A_5A5A);
+      write('h0401, 32'h5A5A_5A5A);
+      check_model_read(REG_LIMIT + 1);
+
+      // frames that pass unchanged and are not executed
+      ring_passthrough(8'h2B, COMMAND_WRITE, REG_CONFIG, 9);
+      ring_passthrough(8'h00, COMMAND_READ, REG_ID, 9);
+      ring_passthrough(8'hAA, COMMAND_WRITE, REG_LIMIT + 2, 12);
+      ring_passthrough(NODE_ADDRESS, 8'h03, REG_CONFIG, 9);
+      ring_passthrough(NODE_ADDRESS, 8'h00, REG_CONFIG, 9);
+      ring_passthrough(NODE_ADDRESS, 8'h82, REG_CONFIG, 9);
+      ring_passthrough(NODE_ADDRESS, COMMAND_READ, REG_ID, 3);
+      ring_passthrough(NODE_ADDRESS, COMMAND_WRITE, REG_CONFIG, 7);
+      ring_passthrough(NODE_ADDRESS, COMMAND_WRITE, REG_LIMIT + 3, 7);
+      ring_passthrough(8'h2A, 8'h2A, 'h2A2A, 2);
+      check_model_read(REG_CONFIG);
+      check_model_read(REG_LIMIT + 3);
+
+      // a long frame: bytes after the ninth pass unchanged
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_READ, REG_ID, 32'h0, 13);
+      ring_frame(bytes, reply);
+      ring_gap(12);
+      if (!reply.done || reply.data !== ID_VALUE)
+        fail($sformatf("long read frame gave status %02h data %08h", reply.status, reply.data));
+
+      // back-to-back frames with one idle cycle; refusals are allowed here
+      ring_gap_cycles = 1;
+      for (int i = 0; i < 6; i++)
+        check_read(REG_LIMIT + i, model.limit_word[i]);
+      ring_gap_cycles = 12;
+
+      // refused START: C above 24
+      command(CMD_LIMIT_LOADED);
+      write(REG_CONFIG, 32'h0000_1801);
+      command(CMD_START);
+      check_model_read(REG_STATUS);
+      command(32'h0);
+      check_model_read(REG_STATUS);
+
+      // busy: configuration write refused, START and BIST_START refused, STOP ends
+      prime_tag(8'd77);
+      start_measurement(2, 1, 1'b0);
+      expect_refused_write(REG_CONFIG, 32'h0000_0003);
+      command(CMD_START);
+      command(CMD_BIST_START);
+      check_status_registers();
+      command(CMD_STOP);
+      check_status_registers();
+      command(CMD_STOP);
+      command(32'h0);
+      check_status_registers();
+      start_measurement(1, 1, 1'b1);
+      check_status_registers();
+
+      // a measurement after a START that was refused
+      queue_frame(8'd78);
+      finish_measurement();
+
+      // accesses while the core is in reset are refused
+      fork
+        core_reset(3000.0);
+        begin
+          #600.0;
+          reg_read(REG_ID, data, done, 1);
+          if (done)
+            fail("read carried out while the core was in reset");
+          reg_write(REG_LIMIT + 9, 32'h0BAD_0BAD, done, 1);
+          if (done)
+            fail("limit write carried out while the core was in reset");
+        end
+      join
+      wait_cycles(20);
+      check_model_read(REG_LIMIT + 9);
+      check_status_registers();
+    endtask
+
+    // MEMORY BIST
+    task run_bist(output logic [11:0] flags, output longint cycles);
+      logic [31:0] data;
+      bit done;
+      longint begin_edge;
+      command(CMD_BIST_START);
+      begin_edge = edge_count;
+      bist_quiet = 1'b1;
+      queue_beat(make_beat(8'd1, 1), 0);
+      wait_cycles(4000);
+      bist_quiet = 1'b0;
+      flags = '0;
+      data = '0;
+      for (int i = 0; i < 100 && !data[ST_BIST_DONE]; i++)
+        reg_read(REG_STATUS, data, done);
+      cycles = edge_count - begin_edge;
+      if (!data[ST_BIST_DONE])
+        fail("BIST did not finish");
+      reg_read(REG_BIST_FAIL, data, done);
+      flags = data[11:0];
+      model.bist_finished(flags);
+      wait_stream_idle();
+    endtask
+
+    task test_bist();
+      logic [11:0] flags;
+      longint cycles;
+      string part;
+      int stuck_flag;
+      bit done;
+      logic [31:0] data;
+
+      if ($value$plusargs("stuck=%s", part)) begin
+        stuck_flag = -1;
+        void'($value$plusargs("stuck_flag=%d", stuck_flag));
+        for (int m = 0; m < macro_registered; m++)
+          if (contains(macro_name[m], part))
+            $display("stuck bit in %s", macro_name[m]);
+        run_bist(flags, cycles);
+        if (stuck_flag < 0 || flags !== 12'(1 << stuck_flag))
+          fail($sformatf("BIST flags %03h with a stuck bit at flag %0d", flags, stuck_flag));
+        check_model_read(REG_STATUS);
+        return;
+      end
+
+      // table loaded, then BIST; writes and the START are refused while it runs
+      load_limits();
+      command(CMD_LIMIT_LOADED);
+      check_model_read(REG_STATUS);
+      fork
+        run_bist(flags, cycles);
+        begin
+          #2000.0;
+          expect_refused_write(REG_LIMIT + 5, 32'h1111_2222);
+          reg_read(REG_LIMIT + 5, data, done);
+          if (done)
+            fail("limit read carried out while BIST ran");
+          command(CMD_START);
+          write(REG_CONFIG, 32'h0000_0101);
+        end
+      join
+      $display("BIST took about %0d cycles", cycles);
+      if (flags !== 12'h0)
+        fail($sformatf("BIST failed on good macros: %03h", flags));
+      check_status_registers();
+
+      // the march leaves the table cleared, and START stays refused until reloaded
+      for (int b = 0; b < BINS; b += 37) begin
+        model.limit_word[b] = '0;
+        check_model_read(REG_LIMIT + b);
+      end
+      command(CMD_START);
+      check_status_registers();
+
+      load_limits();
+      prime_tag(8'd33);
+      start_measurement(2, 1, 1'b0);
+      queue_frame(8'd34);
+      queue_frame(8'd35);
+      finish_measurement();
+    endtask
+
+    // RESETS
+    // A limit write with a reset asserted at an offset from its first byte.
+    // Kind 0 is the core reset, 1 the ring reset, 2 both.
+    int phase_bin[$];
+    bit uncertain[BINS];
+    logic [31:0] phase_old[$];
+    logic [31:0] phase_new[$];
+
+    task reset_in_write(int kind, realtime offset, int bin);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      logic [31:0] data;
+      data = random_limit();
+      phase_bin.push_back(bin);
+      phase_old.push_back(model.limit_word[bin]);
+      phase_new.push_back(data);
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_LIMIT + bin, data);
+      @(negedge ring_clk);
+      fork
+        ring_frame(bytes, reply);
+        begin
+          #(offset);
+          if (kind == 0)
+            core_reset(200.0);
+          else if (kind == 1)
+            ring_reset(200.0);
+          else
+            both_resets(200.0);
+        end
+      join
+      ring_gap(12);
+      if (reply.complete && reply.done)
+        model.limit_word[bin] = data;
+      else
+        uncertain[bin] = 1'b1;
+      command(CMD_LIMIT_LOADED);
+    endtask
+
+    // The first beat after a core reset is taken in the first ready phase
+    task core_reset_and_beat(realtime length);
+      longint rise_edge;
+      queue_beat(make_beat(8'd250, 5), 0);
+      queue_beat(make_beat(8'd250, 6), 0);
+      core_reset(length);
+      rise_edge = edge_count;
+      wait (beats_taken > 0 && last_taken_edge > rise_edge);
+      if (last_taken_edge - rise_edge < 3 || last_taken_edge - rise_edge > 4)
+        fail($sformatf("first beat after reset taken at edge %0d after the rise",
+                       last_taken_edge - rise_edge));
+      wait_stream_idle();
+    endtask
+
+    // The first ring frame arrives at the third ring_clk edge after the reset rises
+    task ring_reset_and_read();
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      @(negedge ring_clk);
+      #3.0;
+      ring_reset(200.0);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_READ, REG_ID, 32'h0);
+      ring_frame(bytes, reply);
+      ring_gap(12);
+      if (!reply.complete || !reply.done || reply.data !== ID_VALUE)
+        fail($sformatf("read at the third edge after ring reset: complete %0b status %02h data %08h",
+                       reply.complete, reply.status, reply.data));
+    endtask
+
+    task test_reset();
+      logic [31:0] data;
+      bit done;
+      int bin;
+      realtime offset;
+
+      for (int b = 0; b < BINS; b++)
+        uncertain[b] = 1'b0;
+      ring_gap_cycles = 1;
+      load_limits();
+      ring_gap_cycles = 2;
+      set_styles(1);
+
+      // ring reset in mid-traffic: the measurement goes on
+      prime_tag(8'd20);
+      start_measurement(2, 2, 1'b0);
+      queue_frame(8'd21);
+      queue_frame(8'd22);
+      wait_cycles(300);
+      ring_reset_and_read();
+      check_model_read(REG_STATUS);
+      queue_frame(8'd23);
+      queue_frame(8'd24);
+      finish_measurement();
+
+      // core reset in mid-traffic, then a ring access at once
+      prime_tag(8'd30);
+      start_measurement(2, 2, 1'b1);
+      queue_frame(8'd31);
+      queue_frame(8'd32);
+      wait_cycles(1500);
+      fork
+        core_reset(200.0);
+        begin
+          wait (rst_n === 1'b1);
+          @(negedge ring_clk);
+          reg_read(REG_STATUS, data, done);
+          if (done && data !== 32'h0)
+            fail($sformatf("STATUS %08h just after core reset", data));
+        end
+      join
+      wait_stream_idle();
+      check_status_registers();
+      core_reset_and_beat(200.0);
+      check_status_registers();
+
+      // both resets at their minimum length, then a measurement on the kept table
+      both_resets(200.0);
+      wait_cycles(6);
+      check_status_registers();
+      prime_tag(8'd40);
+      start_measurement(1, 2, 1'b0);
+      queue_frame(8'd41);
+      queue_frame(8'd42);
+      finish_measurement();
+      core_reset_and_beat(200.0);
+
+      // each reset in every phase of a limit write
+      for (int kind = 0; kind < 3; kind++) begin
+        offset = 3.7 + 11.0 * kind;
+        while (offset < 1000.0) begin
+          bin = 8 * phase_bin.size() + kind + 1;
+          reset_in_write(kind, offset, bin % BINS);
+          offset += (kind == 2) ? 71.3 : 23.9;
+        end
+      end
+
+      // whole table: only the written words may differ, each old or new
+      ring_gap_cycles = 1;
+      for (int b = 0; b < BINS; b++) begin
+        reg_read(REG_LIMIT + b, data, done);
+        if (!done)
+          continue;
+        if (!uncertain[b] && data !== model.limit_word[b])
+          fail($sformatf("limit word %0d reads %08h, expected %08h", b, data, model.limit_word[b]));
+        if (uncertain[b]) begin
+          bin = -1;
+          foreach (phase_bin[i])
+            if (phase_bin[i] == b)
+              bin = i;
+          if (data !== phase_old[bin] && data !== phase_new[bin])
+            fail($sformatf("limit word %0d reads %08h, neither old %08h nor new %08h", b, data,
+                           phase_old[bin], phase_new[bin]));
+          model.limit_word[b] = data;
+        end
+      end
+    endtask
+
+  endclass
+
+  bench_sequencer sequencer;
+
+  // WATCHDOG
+  initial begin
+    realtime limit_us;
+    limit_us = 20000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("watchdog expired at %t in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    if (error_count >= error_limit) begin
+      $display("stopping after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // MAIN
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    model = new();
+    sequencer = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d", test_name, seed);
+
+    sequencer.power_on();
+    case (test_name)
+      "workload": sequencer.test_workload();
+      "frames":   sequencer.test_frames();
+      "reject":   sequencer.test_reject();
+      "ring":     sequencer.test_ring();
+      "bist":     sequencer.test_bist();
+      "reset":    sequencer.test_reset();
+      "zero":     sequencer.test_zero();
+      default:    fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    sequencer.wait_stream_idle();
+    if (model.pending.size() != 0)
+      fail($sformatf("%0d results still missing", model.pending.size()));
+    $display("%0d beats taken, %0d accepted, %0d results, %0d ring retries, worst latency %0d",
+             beats_taken, model.accepted_beats, results_seen, sequencer.ring_retries, latency_worst);
+    if (error_count == 0 && results_seen != model.results_expected)
+      fail("result count differs from the model");
+    if (error_count != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
