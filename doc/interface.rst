@@ -359,9 +359,9 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
    * - ``0x0010`` to ``0x0013``
      - ``WORST[p]``
      - R
-     - Worst margin of pair ``p`` over the last combination: bits 15:0 margin,
-       bits 24:16 its bin, bit 31 valid. The first result with the lowest margin
-       keeps its bin.
+     - Worst margin of pair ``p`` over the results of combination ``C - 1``:
+       bits 15:0 margin, bits 24:16 its bin, bit 31 valid. The first result with
+       the lowest margin keeps its bin. The word reads zero while not valid.
    * - ``0x0020`` to ``0x0037``
      - ``LAST_MISSES[c]``
      - R

@@ -339,8 +339,8 @@ module control_regs (
       read_value = {16'd0, window_count};
     end else if (ring_addr == 16'h0008) begin
       read_value = {16'd0, zero_ref_count};
-    end else if (ring_addr[15:2] == 14'h0004) begin
-      read_value = {worst_valid[pair], 6'd0, worst_bin[9 * pair +: 9], worst_margin[16 * pair +: 16]};
+    end else if ((ring_addr[15:2] == 14'h0004) && worst_valid[pair]) begin
+      read_value = {1'b1, 6'd0, worst_bin[9 * pair +: 9], worst_margin[16 * pair +: 16]};
     end else if ((ring_addr >= 16'h0020) && (ring_addr <= 16'h0037)) begin
       read_value = {22'd0, misses};
     end

@@ -57,6 +57,6 @@ module limit_arbiter (
   assign mem_wr_addr = lim_addr;
   assign mem_wr_data = lim_wdata;
 
-  checker_off_ring_slot: assert property (@(posedge clk) disable iff (!srst_n) !(check_read && ring_slot));
+  checker_off_ring_slot: assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(check_read && ring_slot));
 
 endmodule
