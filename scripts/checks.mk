@@ -1,0 +1,146 @@
+CHECK_DIR := build/checks
+BAD_DIR := $(CHECK_DIR)/bad
+CHECK_THREADS ?= 4
+
+.PHONY: own-checks own-checks-bad check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
+.PHONY: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-decap-bad check-spares-bad check-outline-bad
+
+# INPUTS
+# The final views are those of the sign-off configuration. Give CHECK_DEF and
+# CHECK_NETLIST the placed views to run the checks before routing.
+signoff_view = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["$(1)"])' 2>/dev/null)
+CHECK_DEF ?= $(call signoff_view,def)
+CHECK_GDS ?= $(call signoff_view,gds)
+CHECK_SYNTH ?= $(call signoff_view,synth)
+CHECK_NETLIST ?= $(BUILD)/$(DESIGN)_final.v
+CHECK_RTL ?= $(RTL_FILES)
+SPARE_PREFIX ?= spare_
+GDS_TOP ?= $(DESIGN)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# KIT VIEWS
+CHECK_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(CHECK_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+CELL_MODELS = $(CELL_VIEWS)/verilog/sg13g2_udp.v $(CELL_VIEWS)/verilog/sg13g2_stdcell.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(CHECK_MACROS),$(SRAM_VIEWS)/verilog/$(macro).v)
+
+# The testbench prints the verdict. A run that stops early, or fails an
+# assertion after a PASS, fails too. Lines that start with two spaces are
+# the details of a failure.
+define simulation-verdict
+	status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) $(1):' $(2)); \
+	if [ -z "$$verdict" ]; then \
+		echo "FAIL $(1): the simulation gave no verdict (see $(2))"; grep -m 5 -i 'error' $(2); exit 1; \
+	fi; \
+	grep -E '^  [^ ]' $(2) | head -10; \
+	case "$$verdict" in \
+		PASS*) if [ $$status -ne 0 ]; then \
+			echo "FAIL $(1): $${verdict#PASS $(1): }, but the run ended with errors"; grep -m 4 -A 1 '^ERROR' $(2); exit 1; \
+		fi ;; \
+	esac; \
+	echo "$$verdict"; \
+	test $$status -eq 0 && case "$$verdict" in PASS*) true ;; *) false ;; esac
+endef
+
+# SCAN SHIFT
+# Chain lengths come from a walk over the netlist. The simulation then
+# shifts a random pattern through all chains at once with both clocks at the
+# shift period.
+check-scan-shift:
+	@mkdir -p $(CHECK_DIR)/scan
+	@python3 -B scripts/scan_chains.py $(CHECK_NETLIST) --spare-prefix $(SPARE_PREFIX) \
+		--plusargs $(CHECK_DIR)/scan/lengths.f > $(CHECK_DIR)/scan/chains.txt \
+		|| { tail -1 $(CHECK_DIR)/scan/chains.txt; exit 1; }
+	@tail -1 $(CHECK_DIR)/scan/chains.txt
+	@$(SIMULATE) $(CELL_MODELS) $(CHECK_NETLIST) tb/scan/scan_shift_tb.sv -f $(CHECK_DIR)/scan/lengths.f \
+		--top scan_shift_tb --seed 1 > $(CHECK_DIR)/scan/sim.log 2>&1; \
+	$(call simulation-verdict,scan-shift,$(CHECK_DIR)/scan/sim.log)
+
+# RESETS AND UNKNOWNS
+RESET_X_SEED ?= 1
+RESET_X_ROUNDS ?= 16
+
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@$(SIMULATE) $(CELL_MODELS) $(CHECK_RTL) tb/reset_x_tb.sv --top reset_x_tb --seed $(RESET_X_SEED) \
+		+rounds=$(RESET_X_ROUNDS) > $(CHECK_DIR)/reset_x/sim.log 2>&1; \
+	$(call simulation-verdict,reset-x,$(CHECK_DIR)/reset_x/sim.log)
+
+# LAYOUT
+check-tm2-spacing:
+	@$(KLAYOUT_PYTHON) -B scripts/check_tm2_spacing.py $(CHECK_GDS) --top $(GDS_TOP)
+
+check-decap:
+	@python3 -B scripts/check_decap.py $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+check-spares:
+	@python3 -B scripts/check_spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --prefix $(SPARE_PREFIX)
+
+check-outline:
+	@python3 -B scripts/check_outline.py $(CHECK_DEF) $(CHECK_SYNTH) --lef $(CHECK_LEFS)
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails, and the last line counts them.
+OWN_CHECKS := check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# BAD INPUTS
+# Each check must refuse its case from tests/cases, made from the inputs
+# above or written from scratch, and say why.
+define expect-failure
+	@if $(MAKE) --no-print-directory $(1) $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+		cat $(BAD_DIR)/$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(BAD_DIR)/$(1).log || { cat $(BAD_DIR)/$(1).log; echo "$(1) failed without a verdict"; exit 1; }
+endef
+
+check-scan-shift-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(BAD_DIR)/scan_shift_bad.v
+	$(call expect-failure,check-scan-shift,CHECK_NETLIST=$(BAD_DIR)/scan_shift_bad.v CHECK_DIR=$(BAD_DIR))
+
+check-reset-x-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/reset_x_bad.sed rtl/ring_node.sv > $(BAD_DIR)/ring_node.sv
+	$(call expect-failure,check-reset-x,CHECK_RTL="$(patsubst rtl/ring_node.sv,$(BAD_DIR)/ring_node.sv,$(CHECK_RTL))" CHECK_DIR=$(BAD_DIR))
+
+check-tm2-spacing-bad:
+	@mkdir -p $(BAD_DIR)
+	$(KLAYOUT_PYTHON) -B tests/cases/tm2_spacing_bad.py $(BAD_DIR)/tm2_spacing_bad.gds
+	$(call expect-failure,check-tm2-spacing,CHECK_GDS=$(BAD_DIR)/tm2_spacing_bad.gds GDS_TOP=tm2_spacing_bad)
+
+check-decap-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/decap_bad.sed $(CHECK_DEF) > $(BAD_DIR)/decap_bad.def
+	$(call expect-failure,check-decap,CHECK_DEF=$(BAD_DIR)/decap_bad.def)
+
+check-spares-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/spares_bad.sed $(CHECK_DEF) > $(BAD_DIR)/spares_bad.def
+	$(call expect-failure,check-spares,CHECK_DEF=$(BAD_DIR)/spares_bad.def)
+
+check-outline-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/outline_bad.sed $(CHECK_DEF) > $(BAD_DIR)/outline_bad.def
+	$(call expect-failure,check-outline,CHECK_DEF=$(BAD_DIR)/outline_bad.def)
+
+own-checks-bad:
+	@refused=0; passed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check-bad; then refused=$$((refused+1)); else passed=$$((passed+1)); fi; \
+	done; \
+	echo "own-checks-bad: $$refused refused their bad input, $$passed did not"; \
+	test $$passed -eq 0
