@@ -25,7 +25,7 @@ First review
      - serious
      - ``sp_ready`` rises only in one phase of a free-running two-cycle counter, so
        every single-port macro reads on one parity and writes on the other.
-     - ``+test=stress`` (random valid gaps of one to five cycles, also in last
+     - ``+test=reject`` (random valid gaps of one to five cycles, also in last
        frames); assertion in the single-port wrappers and in the macro models that
        no single-port macro is read and written in one cycle.
    * - R2
@@ -37,7 +37,7 @@ First review
        combination start, power sums at measurement begin). The first accepted
        beat of a bin writes instead of adding. Last-frame misses are counted per
        combination.
-     - ``+test=stress`` (rejects in first and last frames, a start in mid-frame),
+     - ``+test=reject`` (rejects in first and last frames, a start in mid-frame),
        checked bin by bin against the model.
    * - R3
      - A late beat of frame 20 after frame 21 has begun opens a new frame, so every
@@ -45,7 +45,7 @@ First review
      - serious
      - Only a frame tag 1 to 127 ahead of the current one opens a frame. Other tags
        are rejected and counted.
-     - ``+test=stress`` and ``+test=frames`` (late, duplicated and reordered beats
+     - ``+test=reject`` and ``+test=frames`` (late, duplicated and reordered beats
        across frame boundaries at 1, 2 and 128 frames per combination).
    * - R4
      - With one frame per combination every frame writes without reading, so the
@@ -86,7 +86,7 @@ First review
      - Flops that drive macro pins have no asynchronous reset. The ring node's
        holding registers are not reset and load only while no request is pending.
        A core reset alone keeps the table.
-     - ``+test=resets`` (each reset in every phase of a limit write, then the whole
+     - ``+test=reset`` (each reset in every phase of a limit write, then the whole
        table read back).
    * - R9
      - A gated ``res_valid`` stays high through an idle cycle, and BIST capture flops
@@ -101,7 +101,7 @@ First review
      - minor
      - Zero code in the power word. ``S_rr`` = 0 adds zero and is counted. A zero
        power sum gives the largest margin and a pass.
-     - ``+test=zeros``.
+     - ``+test=zero``.
    * - R11
      - One lane doubles the frame time and puts the last pair three cycles behind,
        which breaks the locked goals.
@@ -133,14 +133,14 @@ settled in the specification and the reference model.
      - The measurement begins at the first accepted beat of a new frame tag,
        whatever its bin. Frames are numbered by tag distance, so a lost frame costs
        only itself. A combination whose last frame is lost reads 512 misses.
-     - ``+test=stress`` (a rejected first beat, a lost frame and a lost last frame).
+     - ``+test=reject`` (a rejected first beat, a lost frame and a lost last frame).
    * - S2
      - After a core reset alone the current tag is 0 while the front end sends tags
        from 130 on. Every beat is rejected for up to 126 frames.
      - serious
      - Until the measurement begins the window check is skipped and the tracked tag
        loads from every consistent beat.
-     - ``+test=resets`` and ``+test=stress`` (a start after a tag restart).
+     - ``+test=reset`` and ``+test=reject`` (a start after a tag restart).
    * - S3
      - ``rst_n`` falls just before the edge of a ring limit write. The asynchronously
        cleared slot logic changes some address bits while the write enable is still
@@ -149,7 +149,7 @@ settled in the specification and the reference model.
      - The limit macro's write path (slot and request flops) takes a synchronously
        asserted copy of the core reset, so a write in flight completes with its own
        address and data or does not start.
-     - ``+test=resets`` (reset in every phase of a limit write, table read back).
+     - ``+test=reset`` (reset in every phase of a limit write, table read back).
        Static timing covers the synchronous reset path.
    * - S4
      - A bin repeated in a last frame, beyond the two-beat guard, adds its coupled
@@ -157,4 +157,4 @@ settled in the specification and the reference model.
      - serious
      - A last-frame flag per bin, cleared at each combination start, rejects later
        last-frame beats of the bin.
-     - ``+test=stress`` (a bin repeated in a last frame is added once).
+     - ``+test=reject`` (a bin repeated in a last frame is added once).
