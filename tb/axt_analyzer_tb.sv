@@ -834,6 +834,7 @@ module axt_analyzer_tb;
     task test_frames();
       int deep[$];
       int chosen[$];
+      int jump_tags[$];
 
       set_styles(1);
       load_limits();
@@ -879,7 +880,30 @@ module axt_analyzer_tb;
       finish_measurement();
       if (!model.done)
         fail("24-combination measurement did not end with done");
+
+      // Lost frames give jumps of 16 to 48 tags, one of them across the wrap.
+      // The measurement begins 17 tags past the tracked tag.
+      set_styles(1);
+      prime_tag(8'd230);
+      start_measurement(4, 24, 1'b1);
+      jump_tags = {247, 248, 249, 250, 10, 11, 59, 60, 61, 62};
+      foreach (jump_tags[i])
+        queue_sparse_frame(8'(jump_tags[i]), 24);
+      queue_frame(8'd86, 0, BINS - 1, 5);
+      finish_measurement();
+      if (!model.done)
+        fail("measurement with lost frames did not end with done");
     endtask
+
+    function void queue_sparse_frame(logic [7:0] frame, int count);
+      int chosen[$];
+      for (int i = 0; i < count; i++)
+        chosen.push_back($urandom_range(0, BINS - 1));
+      chosen.sort();
+      chosen = chosen.unique();
+      foreach (chosen[i])
+        queue_beat(make_beat(frame, chosen[i]), random_gap(10));
+    endfunction
 
     // REJECTED AND DISORDERED BEATS
     // Disturbances: 0 tag mismatch, 1 immediate repeat, 2 repeat of the bin
@@ -1048,6 +1072,16 @@ module axt_analyzer_tb;
       finish_measurement();
       if (model.zero_ref_count == 0)
         fail("no zero reference bin reached a result");
+
+      // After a core reset the tracked tag is unloaded, so the first frame only
+      // loads it. Every power sum is zero, so every worst margin reads +32767.
+      core_reset(200.0);
+      for (int b = 0; b < BINS; b++)
+        bin_style[b] = STYLE_ZERO_DIST;
+      start_measurement(1, 2, 1'b0);
+      for (int f = 5; f < 8; f++)
+        queue_sparse_frame(8'(f), 32);
+      finish_measurement();
     endtask
 
     // RING ACCESS AND REGISTERS
@@ -1470,6 +1504,7 @@ module axt_analyzer_tb;
       fail($sformatf("%0d results still missing", model.pending.size()));
     $display("%0d beats taken, %0d accepted, %0d results, %0d ring retries, worst latency %0d",
              beats_taken, model.accepted_beats, results_seen, sequencer.ring_retries, latency_worst);
+    $display("worst margin error %.4f LSB", model.worst_error);
     if (error_count == 0 && results_seen != model.results_expected)
       fail("result count differs from the model");
     if (error_count != 0)

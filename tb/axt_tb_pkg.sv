@@ -196,6 +196,7 @@ package axt_tb_pkg;
     longint limit_old_until[BINS];
 
     expected_result pending[$];
+    real worst_error;                  // largest margin error seen, in LSB
     int accepted_beats;
     int ignored_beats;
     int results_expected;
@@ -207,6 +208,7 @@ package axt_tb_pkg;
         limit_old_until[b] = 0;
       end
       measurement_id = 0;
+      worst_error = 0.0;
       accepted_beats = 0;
       ignored_beats = 0;
       results_expected = 0;
@@ -600,13 +602,27 @@ package axt_tb_pkg;
             errors++;
             report = {report, $sformatf(" pair %0d margin %0d for a zero power sum;", p, observed)};
           end
-        end else if (!(close_to(observed, expected) || (old_allowed && close_to(observed, expected_old)))) begin
-          errors++;
-          report = {report, $sformatf(" pair %0d margin %0d expected %.2f (power sum %g);",
-                                      p, observed, expected, result.power_sum[p])};
+        end else begin
+          note_error(observed, expected, old_allowed ? expected_old : expected);
+          if (!(close_to(observed, expected) || (old_allowed && close_to(observed, expected_old)))) begin
+            errors++;
+            report = {report, $sformatf(" pair %0d margin %0d expected %.2f (power sum %g);",
+                                        p, observed, expected, result.power_sum[p])};
+          end
         end
       end
       return errors;
+    endfunction
+
+    function void note_error(int observed, real expected, real alternative);
+      real error;
+      real other;
+      error = (real'(observed) > expected) ? real'(observed) - expected : expected - real'(observed);
+      other = (real'(observed) > alternative) ? real'(observed) - alternative : alternative - real'(observed);
+      if (other < error)
+        error = other;
+      if (error > worst_error)
+        worst_error = error;
     endfunction
 
     function bit close_to(int observed, real expected);

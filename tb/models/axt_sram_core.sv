@@ -79,6 +79,8 @@ module axt_sram_core
 
   always @(negedge a_clk)
     if (a_bist_en !== 1'b1) begin
+      march_address = -1;
+      march_armed = 1'b1;
       a_use_bist = 1'b0;
       a_sampled = 1'b1;
       a_pins = {a_men, a_wen, a_ren, a_addr, a_din, a_bm};
@@ -104,6 +106,30 @@ module axt_sram_core
       b_sampled = 1'b1;
       b_pins = {b_bist_men, b_bist_wen, b_bist_ren, b_bist_addr, b_bist_din, b_bist_bm};
     end
+
+  // MARCH ORDER
+  // Each BIST access must follow the previous one at the same address, the
+  // next or previous address, or wrap from one end to the other between
+  // elements. Checking starts once BIST has been seen off, so a pin state left
+  // over from before the reset is not judged.
+  int march_address = -1;
+  bit march_armed = 1'b0;
+
+  function automatic void march_step(logic [8:0] address);
+    int step;
+    bit in_order;
+    if (!march_armed)
+      return;
+    step = int'(address) - march_address;
+    if (march_address < 0)
+      in_order = address == 9'd0;
+    else
+      in_order = (step >= -1 && step <= 1) || (march_address == 511 && address == 9'd0)
+                 || (march_address == 0 && address == 9'd511);
+    if (!in_order)
+      fail($sformatf("%s BIST access at %0d after %0d", macro_name[index], address, march_address));
+    march_address = int'(address);
+  endfunction
 
   // ACCESS
   logic a_port_clk;
@@ -134,6 +160,11 @@ module axt_sram_core
     b_last = b_port_clk;
     a_write = a_rise && a_pins.men === 1'b1 && a_pins.wen === 1'b1;
     b_write = b_rise && b_pins.men === 1'b1 && b_pins.wen === 1'b1;
+
+    if (a_rise && a_use_bist && a_pins.men === 1'b1 && (a_pins.ren === 1'b1 || a_pins.wen === 1'b1))
+      march_step(a_pins.addr);
+    if (b_rise && b_use_bist && b_pins.men === 1'b1 && (b_pins.ren === 1'b1 || b_pins.wen === 1'b1))
+      march_step(b_pins.addr);
 
     if (a_rise && a_pins.men === 1'b1 && a_pins.ren === 1'b1) begin
       if (!TWO_PORT && a_write)
