@@ -60,17 +60,45 @@ written, which the run asserts.
      - 19 of 20
      - 70%
 
-Survivors, each now the subject of a better test:
+The first draw left five survivors. The bench then gained a third measurement in
+``+test=frames`` (four frames per combination, 24 combinations, tag jumps of 16,
+24 and 48 across the wrap), a start with no primed tag and an all-zero
+measurement in ``+test=zero``, and a check in the macro models that BIST follows
+the March C- address order. With a second draw (``--seed 2``) as well:
 
-* ``capture_aligner``: bit 4 of the frame distance stuck at 0. No run jumps 16 to
-  31 frames inside a measurement.
-* ``mbist``: the start condition of the element sequencer inverted.
-* ``normalizer``: bit 2 of the 18-bit reciprocal stuck at 1. The error stays
-  within the 3 LSB margin tolerance, so it may not be visible at the ports.
-* ``sram_2p_512x32``: one BIST address bit inverted in one macro. A march on a good
-  memory does not see an address permutation.
-* ``capture_aligner``: the measurement start stuck at 1 in the end-of-measurement
-  selection.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default, first bench
+     - 26 of 30
+     - 19 of 20
+   * - default, bench now
+     - 28 of 30
+     - 19 of 20
+   * - seed 2, bench now
+     - 26 of 30
+     - 20 of 20
+
+Survivors of the present bench, default draw:
+
+* ``mbist``: the element sequencer's start condition inverted. It shows only when
+  BIST_START is taken in the first idle cycle after a march, which a ring command
+  cannot aim at within its 50 ns granularity. Not caught.
+* ``normalizer``: bit 2 of the 18-bit reciprocal stuck at 1. This adds at most
+  6.1e-5 of relative error (about 0.017 LSB of margin). The worst margin error of
+  every run is the same with and without it (0.53 LSB), well inside the 3 LSB of
+  the specification, so no port can show it.
+* ``capture_aligner``: the end-of-measurement selection reloaded in every cycle.
+  ``CONFIG`` cannot change while busy, so this is equivalent in function, but the
+  proof did not finish in its time.
+
+Survivors of the seed 2 draw that were not analysed: a constant in
+``power_sum``'s old-sum select, the slope product in ``margin_converter``, a bit of
+the last-frame distance in ``capture_aligner``, and a stage clock-gate enable of a
+normalizer stuck at 1 (likely no effect at the ports).
 
 Problems and fixes
 ------------------
