@@ -31,23 +31,34 @@ proc clock_port {inst} {
     return ""
 }
 
-# A flop whose data comes from a port, a constant or the other clock domain
-# may be a synchronizer's first stage, and no chain may end on one
+# A flop whose data cone reaches a port, a constant, a macro or a flop of the
+# other domain may be a synchronizer's first stage, and no chain may end on one.
+# A cone too large to walk counts as foreign too.
 proc takes_foreign_data {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    while {$net ne "NULL"} {
+    set pending [list [[$inst findITerm D] getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} { return 1 }
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[dict size $seen] > 200} { return 1 }
         lassign [driver_of $net] kind driver
         if {$kind ne "cell"} { return 1 }
         set source [$driver getInst]
         set master [$source getMaster]
         if {[string match *tie* [$master getName]]} { return 1 }
-        if {[$master getType] eq "BLOCK"} { return [expr {$domain ne "clk"}] }
-        if {[$master isSequential]} { return [expr {[clock_port $source] ne $domain}] }
-        set input [$source findITerm A]
-        if {$input eq "NULL" || [llength [$source getITerms]] > 4} { return 0 }
-        set net [$input getNet]
+        if {[$master getType] eq "BLOCK"} { return 1 }
+        if {[$master isSequential]} {
+            if {[clock_port $source] ne $domain} { return 1 }
+            continue
+        }
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { lappend pending [$iterm getNet] }
+        }
     }
-    return 1
+    return 0
 }
 
 proc centre {inst} {
