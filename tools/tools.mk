@@ -38,6 +38,61 @@ define run-place
 	grep -E 'FLW-0922' $(LOG_DIR)/place.log
 endef
 
+# laypnr's repair goes by the worst end and leaves ends within reach open when
+# that one cannot close. The flow's constraints hold such an end (test_mode
+# into the ring node's resets, with the launch at the mean register arrival),
+# so the others are closed as well. Placement is left as CI runs it.
+LAYPNR_SETTINGS = PNR_CLOSE_REACHABLE=1
+
+# CLOCK TREE
+# CTS_ARGS replaces the flow's own tree options, so the cluster size and the
+# buffer distance are repeated. laypnr builds the SRAM pins' negative latency
+# as real skew only under -latency_as_skew, and it spends skew on timing
+# unless -max_skew bounds it.
+CTS_SKEW_LIMIT ?= 0.15
+LAYPNR_CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(call flow_setting,CTS_BUF_DISTANCE) \
+	-max_skew $(CTS_SKEW_LIMIT) -latency_as_skew
+
+define run-cts
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) $(LAYPNR_SETTINGS) CTS_ARGS="$(LAYPNR_CTS_ARGS)" do-cts > $(LOG_DIR)/cts.log 2>&1 || { tail -30 $(LOG_DIR)/cts.log; exit 1; }
+	grep -E 'FLW-096|CTS-0901|CTS-0928' $(LOG_DIR)/cts.log
+endef
+
+# ROUTING
+# Global routing stops with an error on overflow. The judge then times the
+# result in the sign-off modes and refuses one whose setup or hold misses by
+# more than GRT_SLACK_FLOOR, so that no detailed route starts on a layout
+# far from closing. The flow's own constraints leave test_mode and scan_en
+# free, which sign-off never does, so their slack is only printed.
+GRT_SLACK_FLOOR ?= -0.1
+
+define run-global-route
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) $(LAYPNR_SETTINGS) do-5_1_grt > $(LOG_DIR)/global_route.log 2>&1 || { grep -E 'GRT-0|overflow' $(LOG_DIR)/global_route.log | tail -20; exit 1; }
+	STAGE_DB=$(abspath $(GRT_DB)) MODES="func shift" PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_slack.tcl > $(LOG_DIR)/global_route_modes.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/global_route_modes.log; exit 1; }
+	python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.json \
+		$(LOG_DIR)/global_route_modes.log $(GRT_SLACK_FLOOR)
+endef
+
+define run-detailed-route
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) $(LAYPNR_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOG_DIR)/route.log 2>&1 || { tail -30 $(LOG_DIR)/route.log; exit 1; }
+	grep -E 'FLW-095|DRT-0199|ANT-|Design area' $(LOG_DIR)/route.log | tail -12
+endef
+
+# FINISHING
+# The final report writes 6_final.def before extraction, then the flow's
+# KLayout step merges the SRAM layouts into 6_final.gds.
+define run-finish
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LOG_DIR)/finish.log 2>&1 || { tail -30 $(LOG_DIR)/finish.log; exit 1; }
+	$(ORFS) do-gds > $(LOG_DIR)/gds.log 2>&1 || { tail -30 $(LOG_DIR)/gds.log; exit 1; }
+endef
+
 # CHECKS OF THE PLACED DESIGN
 # The check reads each mode's SDC afresh. A name that matches nothing shows
 # only as one of these warnings, so the log is searched for them.
@@ -93,3 +148,15 @@ tools-present:
 	@missing=0; for tool in $(REQUIRED_TOOLS); do \
 		command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; missing=1; }; \
 	done; test $$missing -eq 0
+
+# CLOCK REPORT
+define run-clock-report
+	STAGE_DB=$(abspath $(1)) PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	CONSTRAINTS_SDC=$(FLOW_SDC) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_report.tcl > $(2).log 2>&1 \
+		|| { tail -20 $(2).log; exit 1; }
+	sed -n '/^clock /,$$p' $(2).log | tee $(2)
+endef
+
+# SIMULATION FOR THE OWN CHECKS
+# Four states, cells without timing, the SRAM models in their functional form
+SIMULATE = poppy sim -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS)
