@@ -29,6 +29,7 @@ export MACRO_PLACE_HALO = 10 10
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
@@ -41,3 +42,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
+
+# CLOCK TREE
+# The kit's cells allow a fanout of 8, clock nets included
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SRAM_CLOCK_LEAD = 1.0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/axt_analyzer.sdc
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DETAILED_ROUTE_END_ITERATION = 40
+export OR_SEED = 1
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# FINISHING
+# Metal fill is drawn on the GDS, and sign-off measures the static drop
+export USE_FILL = 0
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

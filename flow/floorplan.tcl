@@ -86,7 +86,10 @@ set limit [find_macro $limit_line "u_limit_mem"]
 place_at $power_sum_north $window_right [expr {$core_top - [height_of $power_sum_north]}] R0
 place_at $power_sum_south $window_right $core_bottom MX
 place_at $reference $window_right $middle MX
-place_at $limit $window_right [expr {$middle - [height_of $limit]}] R0
+# Abutted, the two macros' Metal4 supply pins touch and short VDD to VSS, and
+# their wells break NW.b1, so the limit line sits two rows lower.
+set macro_gap 7.56
+place_at $limit $window_right [expr {$middle - [height_of $limit] - $macro_gap}] R0
 
 # HALOS
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] core_straps.tcl]
+
 # SUPPLY TAPS
 # The chip's TopMetal2 straps land on five TopMetal1 pins per rail at fixed
 # shares of the die width. Each tap is a strap-wide stub from the die edge
@@ -26,15 +28,15 @@ proc ring_side {net edge} {
     return $side
 }
 
-proc crossing_via {net side width} {
-    set found ""
+proc crossing_vias {net side width} {
+    set found {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} continue
             set via [$box getBlockVia]
             if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1"} continue
             if {[$box yMin] < [$side yMin] || [$box yMax] > [$side yMax] || [$box getDX] > $width} continue
-            set found $box
+            lappend found $box
         }
     }
     return $found
@@ -56,12 +58,7 @@ proc blocked {net x1 y1 x2 y2 clearance} {
     return 0
 }
 
-set taps {
-    VDD north {0.1 0.5 0.9}
-    VDD south {0.3 0.7}
-    VSS south {0.1 0.5 0.9}
-    VSS north {0.3 0.7}
-}
+# The tap table and the trunk under each tap come from core_straps.tcl
 foreach {name edge shares} $taps {
     set net [$block findNet $name]
     set term [$block findBTerm $name]
@@ -73,8 +70,9 @@ foreach {name edge shares} $taps {
     }
     set side [ring_side $net $edge]
     if {$side eq ""} { utl::error FLW 930 "no $edge ring side for $name" }
-    set via [crossing_via $net $side $tap_width]
-    if {$via eq ""} { utl::error FLW 932 "no strap via on the $edge ring side of $name" }
+    set vias [crossing_vias $net $side $tap_width]
+    if {![llength $vias]} { utl::error FLW 932 "no strap via on the $edge ring side of $name" }
+    set via [lindex $vias end]
     if {$edge eq "north"} {
         set y1 [$side yMin]
         set y2 [$die yMax]
@@ -84,18 +82,35 @@ foreach {name edge shares} $taps {
     }
     set swire [lindex [$net getSWires] 0]
     foreach share $shares {
-        # Step aside from straps of the other net, a few microns at most
-        set nominal [expr {round($share * [$die dx])}]
+        # Step aside from straps of the other net, a few microns at most. The
+        # centre stays on a 10 nm grid so that the stub edges are on the
+        # manufacturing grid.
+        set nominal [dict get $tap_positions "$name $edge $share"]
         foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
             set x [expr {$nominal + $shift * $dbu}]
             set x1 [expr {$x - $tap_width / 2}]
             set x2 [expr {$x1 + $tap_width}]
             if {![blocked $net $x1 $y1 $x2 $y2 $clearance]} break
         }
+
+        # A tap that would come near a strap of its own net lands on that
+        # strap and shares its via, to keep the cuts apart
+        set strap_via ""
+        foreach candidate $vias {
+            set centre [expr {([$candidate xMin] + [$candidate xMax]) / 2}]
+            if {abs($centre - $x) < $tap_width + 2 * $dbu} {
+                set strap_via $candidate
+                set x $centre
+                set x1 [expr {$x - $tap_width / 2}]
+                set x2 [expr {$x1 + $tap_width}]
+            }
+        }
         odb::dbSBox_create $swire $top_layer $x1 $y1 $x2 $y2 STRIPE
-        lassign [$via getViaXY] via_x via_y
-        set via_x [expr {$via_x + $x - ([$via xMin] + [$via xMax]) / 2}]
-        odb::dbSBox_create $swire [$via getBlockVia] $via_x $via_y STRIPE
+        if {$strap_via eq ""} {
+            lassign [$via getViaXY] via_x via_y
+            set via_x [expr {$via_x + $x - ([$via xMin] + [$via xMax]) / 2}]
+            odb::dbSBox_create $swire [$via getBlockVia] $via_x $via_y STRIPE
+        }
         set pin [odb::dbBPin_create $term]
         odb::dbBox_create $pin $top_layer $x1 $y1 $x2 $y2
         $pin setPlacementStatus FIRM

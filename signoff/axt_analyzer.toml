@@ -13,10 +13,10 @@ gds = "build/flow/axt_analyzer_final.gds"
 workload = "test=workload"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
-sources.VDD = [["TopMetal1", 302.4, 1529.37], ["TopMetal1", 1512.0, 1529.37], ["TopMetal1", 2721.6, 1529.37],
-               ["TopMetal1", 907.2, 12.87], ["TopMetal1", 2116.8, 12.87]]
-sources.VSS = [["TopMetal1", 302.4, 9.37], ["TopMetal1", 1512.0, 9.37], ["TopMetal1", 2721.6, 9.37],
-               ["TopMetal1", 907.2, 1532.87], ["TopMetal1", 2116.8, 1532.87]]
+sources.VDD = [["TopMetal1", 301.94, 1536.93], ["TopMetal1", 1524.68, 1536.93], ["TopMetal1", 2735.42, 1536.93],
+               ["TopMetal1", 906.81, 12.87], ["TopMetal1", 2129.55, 12.87]]
+sources.VSS = [["TopMetal1", 301.94, 9.37], ["TopMetal1", 1524.68, 9.37], ["TopMetal1", 2735.42, 9.37],
+               ["TopMetal1", 906.81, 1540.43], ["TopMetal1", 2129.55, 1540.43]]
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out as well
