@@ -160,3 +160,15 @@ endef
 # SIMULATION FOR THE OWN CHECKS
 # Four states, cells without timing, the SRAM models in their functional form
 SIMULATE = poppy sim -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS)
+
+# HAND-OFF VIEWS
+define run-views
+	@mkdir -p $(1)
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(1)/views.sdc
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(1)) VIEW_SDC=$(abspath $(1))/views.sdc FINAL_DB=$(abspath $(FINAL_DB)) \
+		PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(1)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(1)/views_$$corner.log; exit 1; }; \
+	done
+endef
