@@ -30,7 +30,8 @@ SIGNOFF_DIR := build/signoff-full
 include tools/tools.mk
 
 
-.PHONY: ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
+
+.PHONY: handoff ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
 .PHONY: cts global-route route finish final clock-report layout-picture signoff
 
 # CONTENT STAMPS
@@ -168,6 +169,17 @@ signoff: final clock-report
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
 	exit $$status
+
+# HAND-OFF
+# GDS, abstract, Liberty and SPEF of each corner, netlist and the mode SDCs
+HANDOFF_DIR := build/handoff
+
+handoff: final
+	rm -rf $(HANDOFF_DIR)
+	$(call run-views,$(HANDOFF_DIR))
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/
+	cp $(MODE_SDCS) $(FLOW_SDC) $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)

@@ -17,21 +17,23 @@ Views
    * - View
      - Content
    * - GDS
-     - Final layout merged with the macro layouts and fill
+     - Final layout merged with the macro layouts and metal fill
    * - LEF
      - Abstract with pins, obstructions and supply pins
    * - Liberty
-     - Timing views at the slow, typical and fast corners, each written in a
-       session with that corner alone
+     - Timing models at the slow, typical and fast corners, each written in a
+       session with that corner alone, from an SDC without driving cells
    * - Netlist
-     - Final Verilog netlist with scan
+     - Final Verilog netlist with scan, spares and tree
    * - SPEF
-     - Extracted parasitics at the slow (max RC) and fast (min RC) corners
+     - Parasitics extracted with the kit's nominal rules, written with each corner
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Constraints of the ``func`` and ``shift`` modes and of the flow
 
-Committed figures for these views are listed in ``runs/`` with the run that made
-them.
+The timing models leave out the exceptions that use ``-through`` or ``-to``
+(the ring crossings and resets), so they may be tighter than the block. Sign-off
+scales the nominal extraction by 1.12 and 0.88 for its slow and fast corners,
+which the SPEF files do not.
 
 Placement and supply
 --------------------

@@ -202,8 +202,8 @@ macro sizes.
 Sizes at RTL freeze
 ~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen. The outline was sized from the synthesized netlist of the frozen
-RTL (run 01 and run 02 in ``runs/``):
+The RTL is frozen. The outline is sized by ``flow/outline.tcl`` from the
+synthesized netlist of the frozen RTL (runs 01, 02 and 05 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -211,18 +211,17 @@ RTL (run 01 and run 02 in ``runs/``):
    * - Item
      - Figure
    * - Standard cells, synthesized
-     - 37,787 cells, 603,282 um2
+     - 37,799 cells, 603,800 um2
    * - Macros
      - 12, 1,735,776 um2
-   * - Core at 53% (cells and macros over the core)
-     - 2963.52 x 1481.76 um (4.39 mm2, 53.27%)
-   * - Die, with the 30.24 um margin for the core ring
-     - 3024.00 x 1542.24 um
+   * - Core, at 53% of cells and macros over the core, aspect 2:1
+     - 2978.88 x 1489.32 um (4.44 mm2, 52.74% after rounding to the grid)
+   * - Die, with a 30.24 um margin for the core ring
+     - 3039.36 x 1549.80 um
 
-The core follows from (603,282 + 1,735,776) / 0.53 = 4.41 mm2 at an aspect of
-2:1, rounded to the row and track grid. The channels between the accumulator rows
-come out at 298 um and the east end beyond the lane 0 power-sum macro at 517 um.
-Later RTL changes need a reason from a report, a review or a failing test.
+The core follows from (603,800 + 1,735,776) / 0.53 = 4.41 mm2 at an aspect of
+2:1, rounded up to the row and track grid. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Power
 -----
