@@ -63,15 +63,17 @@ First review
      - The limit macro moves beside the reference accumulator, back to back in the
        east middle band.
      - The floorplan script and the CI floorplan check (macros inside the core and
-       legal, orientations, keep-outs, utilization).
+       legal, orientations, keep-outs, utilization). The two macros first touched
+       and shorted their supplies (run 04), so the limit macro now sits two rows
+       lower.
    * - R6
      - A macro clock lead of 0.5 ns leaves data-input hold at the macros about
        -0.27 ns at the slow corner with 5% OCV.
      - moderate
      - Macros are clocked about 1.0 ns ahead of the register mean at the slow corner.
-     - Post-tree timing at the slow and fast corners with the measured lead and the
-       hold slack at macro pins. Not yet run: the tree is built in the first full
-       pass.
+     - Post-tree timing at the slow and fast corners (run 05): lead 0.92 ns slow
+       and 0.40 ns fast, worst hold slack +0.079 ns at the fast corner, worst
+       setup slack +0.591 ns at the slow corner.
    * - R7
      - BIST after a table load leaves the table all zeros unseen, and a limit write
        during BIST is lost.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slacks are at the slow corner in the
-``func`` mode unless the record says otherwise.
+``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
+figures of run 05, written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +40,27 @@ Each row is a run that decided something. Slacks are at the slow corner in the
      - n/a
      - n/a
      - n/a
+   * - `04 <04-first-signoff.rst>`_
+     - GDS, whole sign-off (FAIL)
+     - +0.379
+     - 0
+     - +0.064
+     - 0
+     - 2 (NW.b1, M2Fil.h)
+     - 814,377
+   * - `04a <04a-layout-iterations.rst>`_
+     - tree, routing, fill and sign-off trials (S1 to S3)
+     - +0.795 (S3)
+     - 0
+     - +0.059 (S3)
+     - 0
+     - 1 (S3, NW.b1)
+     - 813,415
+   * - `05 <05-signoff.rst>`_
+     - GDS, whole sign-off (PASS)
+     - +0.591
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 808,012
