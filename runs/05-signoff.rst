@@ -33,6 +33,19 @@ Verdict
 
    own-checks: 6 passed, 0 failed
 
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` in a fresh clone of the same commit, with an empty build folder,
+rebuilt everything from synthesis and gave the same verdict, now with the record
+check comparing against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS axt_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own-checks: 6 passed, 0 failed
+
 Figures
 -------
 

@@ -10,7 +10,7 @@ a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The design is **signed off**: `make signoff` on the frozen RTL gave SIGNOFF PASS (29 checks passed, none failed) and the project's own checks passed 6 of 6 (run 05).
+The design is **signed off**: `make signoff` on the frozen RTL gave SIGNOFF PASS (29 checks passed, none failed) and the project's own checks passed 6 of 6 (run 05). The same command in a fresh clone rebuilt everything and passed again, with the record check (30 checks).
 
 The RTL is frozen. The outline of the frozen netlist is in the plan (*Sizes at RTL
 freeze*).
