@@ -121,3 +121,22 @@ Not run or not judged
   timing.
 * The hand-off timing models (``make handoff``) leave out exceptions with
   ``-through`` or ``-to``.
+
+Known weaknesses
+----------------
+
+Found by reasoning or by the bench's author, and not tested:
+
+* A register or limit write accepted by the core in the two cycles between the fall
+  of ``rst_n`` and the assertion of its synchronous copy is lost, while its ring
+  status may read ``done``.
+* The limit arbiter's first ring-slot flop samples the take phase, which ``rst_n``
+  clears asynchronously.
+* The specification leaves open whether beats in the 32 arming cycles load the
+  tracked tag, what the tracked tag is right after a measurement ends, whether
+  BIST_START clears ``bist_done`` and the fail flags, whether a refused limit read
+  sets ``limit_refused``, the combination bits of ``STATUS`` while idle, how long a
+  refused request stays pending, and what a read frame of 4 to 8 bytes does. The
+  bench accepts either outcome or does not send such traffic.
+* ``LANES`` = 1 is synthesized for its cell count only and never simulated.
+* The two single-port SRAM wrappers repeat each other apart from the width.
