@@ -101,3 +101,20 @@ max = 1024
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze: the frozen cells and macros at 53% of the core, aspect
+# 2:1, die 3039.36 x 1549.80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4710500
+
+# SUPPLY TAPS
+# The chip's TopMetal2 straps land on five TopMetal1 taps per rail: VDD at 10,
+# 50 and 90% of the width on the north edge and at 30 and 70% on the south
+# edge, VSS mirrored.
+[power]
+sources.VDD = [["TopMetal1", 301.94, 1536.93], ["TopMetal1", 1524.68, 1536.93], ["TopMetal1", 2735.42, 1536.93],
+               ["TopMetal1", 906.81, 12.87], ["TopMetal1", 2129.55, 12.87]]
+sources.VSS = [["TopMetal1", 301.94, 9.37], ["TopMetal1", 1524.68, 9.37], ["TopMetal1", 2735.42, 9.37],
+               ["TopMetal1", 906.81, 1540.43], ["TopMetal1", 2129.55, 1540.43]]
