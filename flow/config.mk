@@ -20,9 +20,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Cells and macros of the synthesized netlist over the core, in percent.
-# The outline hook turns it into DIE_AREA and CORE_AREA.
-export OUTLINE_UTILIZATION = 53
+# Core fixed at RTL freeze, 394 rows and 6,206 sites. The outline hook adds
+# the ring margin and sets DIE_AREA and CORE_AREA.
+export OUTLINE_CORE_WIDTH = 2978.88
+export OUTLINE_CORE_HEIGHT = 1489.32
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10

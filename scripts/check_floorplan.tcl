@@ -25,7 +25,8 @@ foreach line [split [read $config] \n] {
 close $config
 proc setting {name} { return [dict get $::settings $name] }
 
-verdict [expr {[setting OUTLINE_UTILIZATION] == 53}] "utilization target [setting OUTLINE_UTILIZATION]%"
+verdict [expr {[setting OUTLINE_CORE_WIDTH] == 2978.88 && [setting OUTLINE_CORE_HEIGHT] == 1489.32}] \
+    "core set to [setting OUTLINE_CORE_WIDTH] x [setting OUTLINE_CORE_HEIGHT] um"
 verdict [expr {[setting MIN_ROUTING_LAYER] eq "Metal2" && [setting MAX_ROUTING_LAYER] eq "TopMetal1"}] \
     "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
@@ -44,8 +45,9 @@ set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # OUTLINE
-# Utilization counts the synthesized netlist, which the outline was sized
-# from, before scan flops and repair buffers grew it.
+# The die is fixed at RTL freeze. Utilization counts the synthesized netlist,
+# before scan flops and repair buffers grew it, and may drift a point from the
+# 53% of the freeze with later RTL changes.
 set synth_area 0.0
 set netlist [open $synth_netlist]
 while {[gets $netlist line] >= 0} {
@@ -58,7 +60,9 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $synth_area / $core_area}]
-verdict [expr {abs($utilization - [setting OUTLINE_UTILIZATION]) <= 0.5}] \
+verdict [expr {[$die xMax] - [$die xMin] == round(3039.36 * $dbu) && [$die yMax] - [$die yMin] == round(1549.80 * $dbu)}] \
+    [format "die %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+verdict [expr {abs($utilization - 53.0) <= 1.0}] \
     [format "utilization %.2f%% of a %.1f x %.1f um core" $utilization [microns [$core dx]] [microns [$core dy]]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - 2.0) < 0.02}] [format "core %.3f times as wide as tall" $aspect]
