@@ -31,10 +31,28 @@ with open(def_file) as handle:
             break
 
 # SOURCES
-with open(config_file, "rb") as handle:
-    sources = tomllib.load(handle).get("power", {}).get("sources", {})
+# The configuration and every file it includes may list the sources, and all
+# that do must agree, as sign-off reads them together.
+listings = []
+pending = [config_file]
+while pending:
+    path = pending.pop(0)
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    if "sources" in config.get("power", {}):
+        listings.append((path, config["power"]["sources"]))
+    included = config.get("include", [])
+    pending += [included] if isinstance(included, str) else included
 
 failures = 0
+if not listings:
+    print(f"power sources: none listed in {config_file} or its includes")
+    sys.exit(1)
+sources = listings[0][1]
+for path, other in listings[1:]:
+    if other != sources:
+        print(f"power sources: {path} differs from {listings[0][0]}")
+        failures += 1
 for name in ("VDD", "VSS"):
     found = sorted(taps.get(name, []), key=lambda tap: (tap[2], tap[1]))
     listed = sorted(sources.get(name, []), key=lambda tap: (tap[2], tap[1]))
