@@ -202,8 +202,10 @@ macro sizes.
 Sizes at RTL freeze
 ~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen. The outline is sized by ``flow/outline.tcl`` from the
-synthesized netlist of the frozen RTL (runs 01, 02 and 05 in ``runs/``):
+The outline was sized from the synthesized netlist of the frozen RTL (runs 01, 02
+and 05 in ``runs/``). It is now fixed in the flow settings, and the die area and the
+supply taps are locked limits, so later RTL changes move the utilization and not the
+die:
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +222,8 @@ synthesized netlist of the frozen RTL (runs 01, 02 and 05 in ``runs/``):
      - 3039.36 x 1549.80 um
 
 The core follows from (603,800 + 1,735,776) / 0.53 = 4.41 mm2 at an aspect of
-2:1, rounded up to the row and track grid. Later RTL changes need a reason from a
-report, a review or a failing test.
+2:1, rounded up to the row and track grid (394 rows of 3.78 um, 6,206 sites of
+0.48 um). Later RTL changes need a reason from a report, a review or a failing test.
 
 Power
 -----
