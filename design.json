@@ -65,7 +65,8 @@
       "+test=bist",
       "+test=bist +stuck=acc_im_2 +stuck_flag=6",
       "+test=reset",
-      "+test=zero"
+      "+test=zero",
+      "+test=points +stuck=u_limit_mem +stuck_flag=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -363,6 +363,51 @@ module axt_analyzer_tb;
     end
   end
 
+  // CLOCK PHASE OF EACH RING EDGE
+  realtime clk_rise_time = 0;
+  realtime ring_phase_at[RING_DEPTH];      // ns since the last clk rise, by ring_edge
+  longint  ring_core_edge_at[RING_DEPTH];  // clk rises so far, by ring_edge
+  realtime ring_time_at[RING_DEPTH];
+  longint  phase_edge = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge ring_clk) begin
+    phase_edge++;
+    ring_phase_at[int'(phase_edge % RING_DEPTH)] = $realtime - clk_rise_time;
+    ring_core_edge_at[int'(phase_edge % RING_DEPTH)] = edge_count;
+    ring_time_at[int'(phase_edge % RING_DEPTH)] = $realtime;
+  end
+
+  // CORE RESET EDGES
+  longint reset_fall_edge = -1;        // last clk rise before rst_n fell
+  longint reset_rise_edge = -1;        // last clk rise before rst_n rose
+  realtime reset_fall_time = 0;
+
+  always @(negedge rst_n) begin
+    reset_fall_edge = edge_count;
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n)
+    reset_rise_edge = edge_count;
+
+  // The clk edge at which the core takes the request that a ring_clk edge issues
+  function automatic longint take_edge_of(longint issue_ring_edge);
+    return ring_core_edge_at[int'(issue_ring_edge % RING_DEPTH)] + REQUEST_TAKE_EDGES;
+  endfunction
+
+  // Class of a take against the latest core reset: 1 at an edge with rst_n
+  // high, 2 and 3 at the first and second edge after the fall, 4 later in reset
+  function automatic int take_class_in_reset(longint take);
+    longint after;
+    after = take - reset_fall_edge;
+    if (after <= 0 || (reset_rise_edge > reset_fall_edge && take > reset_rise_edge))
+      return 1;
+    return (after >= 3) ? 4 : int'(after) + 1;
+  endfunction
+
   // SEQUENCER
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_EXTREME = 1;
@@ -480,7 +525,11 @@ module axt_analyzer_tb;
         end
         if (!reply.unchanged)
           fail($sformatf("refused read of %04h changed its data bytes", address));
-        if (attempts == 1 || (model.bist_busy && address >= REG_LIMIT && address < REG_LIMIT + BINS))
+        if (model.refuses_read(address)) begin
+          model.refuse_read(address);
+          return;
+        end
+        if (attempts == 1)
           return;
         ring_retries++;
         ring_gap(12);
@@ -1164,11 +1213,18 @@ module axt_analyzer_tb;
       if (!reply.done || reply.data !== ID_VALUE)
         fail($sformatf("long read frame gave status %02h data %08h", reply.status, reply.data));
 
-      // back-to-back frames with one idle cycle; refusals are allowed here
+      // back-to-back nine-byte frames with one idle cycle are past the
+      // pending bound, so none is refused
       ring_gap_cycles = 1;
-      for (int i = 0; i < 6; i++)
-        check_read(REG_LIMIT + i, model.limit_word[i]);
+      for (int i = 0; i < 6; i++) begin
+        reg_read(REG_LIMIT + i, data, done, 1);
+        if (!done || data !== model.limit_word[i])
+          fail($sformatf("back-to-back read of limit word %0d: done %0b data %08h", i, done, data));
+      end
       ring_gap_cycles = 12;
+
+      check_short_frames();
+      check_pending_gap();
 
       // refused START: C above 24
       command(CMD_LIMIT_LOADED);
@@ -1297,27 +1353,524 @@ module axt_analyzer_tb;
       finish_measurement();
     endtask
 
-    // RESETS
-    // A limit write with a reset asserted at an offset from its first byte.
-    // Kind 0 is the core reset, 1 the ring reset, 2 both.
-    int phase_bin[$];
-    bit uncertain[BINS];
-    logic [31:0] phase_old[$];
-    logic [31:0] phase_new[$];
+    // ARMING CYCLES
+    // The model arms from the edge at which the core takes START, found from
+    // the ring_clk edge that issues it.
+    longint start_take_edge = -1;
 
-    task reset_in_write(int kind, realtime offset, int bin);
+    task start_at_take();
       logic [7:0] bytes[$];
       ring_reply_t reply;
-      logic [31:0] data;
-      data = random_limit();
-      phase_bin.push_back(bin);
-      phase_old.push_back(model.limit_word[bin]);
-      phase_new.push_back(data);
-      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_LIMIT + bin, data);
-      @(negedge ring_clk);
+      start_take_edge = -1;
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_COMMAND, CMD_START);
+      ring_tx_edges.delete();
       fork
         ring_frame(bytes, reply);
         begin
+          wait (ring_tx_edges.size() >= 8);
+          wait (phase_edge >= ring_tx_edges[7]);
+          start_take_edge = take_edge_of(ring_tx_edges[7]);
+          wait (edge_count >= start_take_edge);
+          @(negedge clk);
+          model.command(CMD_START, start_take_edge);
+        end
+      join
+      ring_gap(ring_gap_cycles);
+      if (!reply.done || model.state == IDLE)
+        fail($sformatf("START not taken: status %02h", reply.status));
+    endtask
+
+    // The first beat of a new frame lands before, in or after the arming
+    // cycles. In them it only loads the tracked tag, so the measurement then
+    // begins on the frame after.
+    task check_arming();
+      logic [7:0] tag;
+      int on_first;
+      int on_second;
+      int offset;
+      bit offset_seen[64];
+      string line;
+
+      write(REG_CONFIG, 32'h0000_0100);
+      command(CMD_LIMIT_LOADED);
+      tag = 8'd120;
+      on_first = 0;
+      on_second = 0;
+      foreach (offset_seen[i])
+        offset_seen[i] = 1'b0;
+      for (int trial = 0; trial < 24; trial++) begin
+        prime_tag(tag);
+        ring_gap(trial % 4);
+        start_take_edge = -1;
+        fork
+          start_at_take();
+          begin
+            wait (start_take_edge >= 0 && edge_count >= start_take_edge);
+            repeat (26 + trial % 12) @(negedge clk);
+            for (int b = 0; b < 8; b++)
+              queue_beat(make_beat(tag + 8'd1, b), 0);
+            for (int b = 0; b < 8; b++)
+              queue_beat(make_beat(tag + 8'd2, b), 0);
+            queue_beat(make_beat(tag + 8'd3, 0), 0);
+          end
+        join
+        wait_stream_idle();
+        offset = int'(frame_start_edge[tag + 8'd1] - start_take_edge);
+        if (offset >= 0 && offset < 64)
+          offset_seen[offset] = 1'b1;
+        if (model.begin_tag == tag + 8'd1)
+          on_first++;
+        else if (model.begin_tag == tag + 8'd2)
+          on_second++;
+        else
+          fail($sformatf("measurement began on tag %0d, the first frame was %0d", model.begin_tag,
+                         tag + 8'd1));
+        if (model.state == MEASURING)
+          command(CMD_STOP);
+        check_model_read(REG_STATUS);
+        tag += 8'd4;
+      end
+
+      // the first frame must have come at the last arming cycle and at the first armed one
+      line = "";
+      foreach (offset_seen[i])
+        if (offset_seen[i])
+          line = {line, $sformatf(" %0d", i)};
+      $display("arming: %0d starts began on the first frame, %0d on the frame after; first frame taken at edges%s after START",
+               on_first, on_second, line);
+      if (!offset_seen[ARMING_CYCLES] || !offset_seen[ARMING_CYCLES + 1])
+        fail("the first frame never came at both edges around the end of the arming cycles");
+    endtask
+
+    // TRACKED TAG AND STATUS COMBINATION
+    task check_tracked_tag();
+      // ended by bin 511: its tag is tracked, so the same tag does not begin
+      prime_tag(8'd50);
+      start_measurement(1, 1, 1'b0);
+      for (int b = 500; b < BINS; b++)
+        queue_beat(make_beat(8'd51, b), 0);
+      finish_measurement();
+      if (!model.done)
+        fail("measurement did not end at bin 511");
+      start_measurement(1, 3, 1'b1);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd51, b), 0);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd52, b), 0);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd53, b), 0);
+      wait_stream_idle();
+      check_model_read(REG_STATUS);
+
+      // ended by a frame past the last: that beat loads no tag
+      for (int b = 0; b < 4; b++)
+        queue_beat(make_beat(8'd54, b), 0);
+      queue_beat(make_beat(8'd55, 0), 0);
+      finish_measurement();
+      if (!model.done)
+        fail("measurement did not end at the frame past its last");
+      start_measurement(2, 2, 1'b0);
+      for (int b = 1; b < 8; b++)
+        queue_beat(make_beat(8'd55, b), 0);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd56, b), 0);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd57, b), 0);
+      wait_stream_idle();
+      check_model_read(REG_STATUS);
+
+      // stopped: the current tag is tracked
+      finish_measurement();
+      start_measurement(1, 1, 1'b0);
+      for (int b = 10; b < 18; b++)
+        queue_beat(make_beat(8'd57, b), 0);
+      for (int b = 0; b < 8; b++)
+        queue_beat(make_beat(8'd58, b), 0);
+      finish_measurement();
+      if (model.begin_tag != 8'd58)
+        fail($sformatf("measurement after STOP began on tag %0d", model.begin_tag));
+
+      core_reset(200.0);
+      wait_cycles(8);
+      check_model_read(REG_STATUS);
+    endtask
+
+    // BIST FLAGS
+    // Needs a stuck macro, so that the flags have something to clear.
+    task check_bist_flags();
+      logic [11:0] flags;
+      logic [11:0] expected_flags;
+      logic [31:0] data;
+      bit done;
+      longint first_cycles;
+      longint cycles;
+      longint begin_edge;
+      int stuck_flag;
+
+      stuck_flag = -1;
+      void'($value$plusargs("stuck_flag=%d", stuck_flag));
+      if (stuck_flag < 0) begin
+        fail("the BIST flag check needs +stuck and +stuck_flag");
+        return;
+      end
+      expected_flags = 12'(1 << stuck_flag);
+      run_bist(flags, first_cycles);
+      if (flags !== expected_flags)
+        fail($sformatf("BIST flags %03h, expected %03h", flags, expected_flags));
+      check_status_registers();
+
+      // accepted: done and every flag clear until a read differs
+      command(CMD_BIST_START);
+      begin_edge = edge_count;
+      bist_quiet = 1'b1;
+      check_model_read(REG_STATUS);
+      check_model_read(REG_BIST_FAIL);
+      // The stuck word is read at about cycle 700 of the march, so its flag
+      // is set again by now and the model takes it.
+      wait_cycles(1000);
+      check_read(REG_BIST_FAIL, {20'b0, expected_flags});
+      model.bist_flags = expected_flags;
+
+      // limit accesses refused while BIST runs set limit_refused
+      command(32'h0);
+      reg_read(REG_LIMIT + 5, data, done, 1);
+      if (done)
+        fail("limit read carried out while BIST ran");
+      check_model_read(REG_STATUS);
+      command(32'h0);
+      expect_refused_write(REG_LIMIT + 6, 32'h1234_5678);
+      check_model_read(REG_STATUS);
+      command(32'h0);
+      command(CMD_LIMIT_LOADED);
+      check_model_read(REG_STATUS);
+
+      // a second BIST_START while it runs neither restarts it nor clears a flag
+      command(CMD_BIST_START);
+      check_model_read(REG_STATUS);
+      check_model_read(REG_BIST_FAIL);
+      bist_quiet = 1'b0;
+      data = '0;
+      for (int i = 0; i < 100 && !data[ST_BIST_DONE]; i++)
+        reg_read(REG_STATUS, data, done);
+      cycles = edge_count - begin_edge;
+      reg_read(REG_BIST_FAIL, data, done);
+      model.bist_finished(data[11:0]);
+      $display("BIST took about %0d cycles, with a second BIST_START in its run %0d", first_cycles, cycles);
+      if (data[11:0] !== expected_flags)
+        fail($sformatf("BIST flags %03h after a second BIST_START, expected %03h", data[11:0], expected_flags));
+      if (cycles > first_cycles + 500 || cycles < first_cycles - 500)
+        fail("a BIST_START while BIST ran changed the length of the march");
+      check_status_registers();
+
+      // refused while busy: done and flags stay
+      write(REG_CONFIG, 32'h0000_0100);
+      command(CMD_LIMIT_LOADED);
+      command(CMD_START);
+      command(CMD_BIST_START);
+      check_status_registers();
+      command(CMD_STOP);
+      check_status_registers();
+    endtask
+
+    task test_points();
+      set_styles(1);
+      load_limits();
+      write(REG_LIMIT + 77, model.limit_word[77] | 32'h8);
+      check_tracked_tag();
+      check_arming();
+      check_bist_flags();
+    endtask
+
+    // SHORT READ FRAMES
+    // Every data byte that a read frame holds carries the read data, since
+    // at the rated clocks the answer is always there for byte 4.
+    task check_short_frames();
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      logic [31:0] expected;
+      logic [31:0] data;
+      int addresses[$];
+
+      addresses = {REG_ID, REG_CONFIG, REG_STATUS, REG_LIMIT + 7, REG_LIMIT + 300};
+      for (int length = 4; length <= 8; length++)
+        foreach (addresses[i]) begin
+          expected = model.read_register(addresses[i]);
+          frame_bytes(bytes, NODE_ADDRESS, COMMAND_READ, addresses[i], ~expected, length);
+          ring_frame(bytes, reply);
+          ring_gap(12);
+          if (!reply.complete)
+            fail($sformatf("%0d-byte read of %04h lost on the ring", length, addresses[i]));
+          for (int b = 4; b < length; b++)
+            if (reply.data[8 * (7 - b) +: 8] !== expected[8 * (7 - b) +: 8])
+              fail($sformatf("%0d-byte read of %04h: byte %0d is %02h, expected %02h", length,
+                             addresses[i], b, reply.data[8 * (7 - b) +: 8], expected[8 * (7 - b) +: 8]));
+        end
+      check_status_registers();
+
+      // eight bytes carry out a write, seven do not
+      data = 32'h0001_0302;
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_CONFIG, data, 8);
+      ring_frame(bytes, reply);
+      ring_gap(12);
+      model.write_register(REG_CONFIG, data);
+      check_model_read(REG_CONFIG);
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_CONFIG, 32'h0000_0505, 7);
+      ring_frame(bytes, reply);
+      ring_gap(12);
+      check_model_read(REG_CONFIG);
+      data = random_limit();
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_LIMIT + 301, data, 8);
+      ring_frame(bytes, reply);
+      ring_gap(12);
+      model.limit_word[301] = data;
+      check_model_read(REG_LIMIT + 301);
+    endtask
+
+    // PENDING REQUESTS
+    // A short first frame followed by a second after a chosen idle run. The
+    // gap counts ring_clk cycles from the byte that issued the first request
+    // to byte 2 of the second frame.
+    function void frame_reply(logic [7:0] bytes[$], longint edges[$], int first,
+                              output ring_reply_t reply);
+      int index;
+      logic [31:0] read_data;
+      reply.complete = 1'b1;
+      reply.done = 1'b0;
+      reply.status = '0;
+      reply.unchanged = 1'b1;
+      read_data = '0;
+      for (int i = 0; i < bytes.size(); i++) begin
+        index = int'((edges[first + i] + RING_DELAY) % RING_DEPTH);
+        if (ring_out_valid_at[index] !== 1'b1)
+          reply.complete = 1'b0;
+        if (i >= 4 && i <= 7) begin
+          read_data[8 * (7 - i) +: 8] = ring_out_data_at[index];
+          if (ring_out_data_at[index] !== bytes[i])
+            reply.unchanged = 1'b0;
+        end
+        if (i == 8)
+          reply.status = ring_out_data_at[index];
+      end
+      reply.data = read_data;
+      reply.done = reply.complete && bytes.size() >= 9 && reply.status == 8'h01;
+    endfunction
+
+    task ring_pair(input logic [7:0] first[$], input int idle, input logic [7:0] second[$],
+                   output ring_reply_t first_reply, output ring_reply_t second_reply,
+                   output int gap, output realtime phase);
+      longint edges[$];
+      int issue;
+      ring_tx_edges.delete();
+      foreach (first[i])
+        ring_tx_queue.push_back({1'b1, first[i]});
+      repeat (idle)
+        ring_tx_queue.push_back({1'b0, 8'($urandom)});
+      foreach (second[i])
+        ring_tx_queue.push_back({1'b1, second[i]});
+      ring_tx_queue.push_back({1'b0, 8'($urandom)});
+      do
+        @(negedge ring_clk);
+      while (ring_tx_queue.size() > 0);
+      @(negedge ring_clk);
+      edges = ring_tx_edges;
+      gap = -1;
+      phase = 0;
+      first_reply.complete = 1'b0;
+      second_reply.complete = 1'b0;
+      if (edges.size() != first.size() + second.size()) begin
+        fail("frame pair lost on the ring");
+        return;
+      end
+      while (ring_edge < edges[edges.size() - 1] + RING_DELAY)
+        @(negedge ring_clk);
+      frame_reply(first, edges, 0, first_reply);
+      frame_reply(second, edges, first.size(), second_reply);
+      issue = (first[1] == COMMAND_READ) ? 3 : 7;
+      gap = int'(edges[first.size() + 2] - edges[issue]);
+      phase = ring_phase_at[int'(edges[issue] % RING_DEPTH)];
+    endtask
+
+    localparam int GAPS = 12;
+    localparam int PHASE_BINS = 4;
+
+    // Waits for the ring_clk rise after which a frame, pushed at once, has its
+    // byte at the given position taken in the chosen quarter of a clk period.
+    // Each ring_clk cycle moves the phase by about a quarter period.
+    task wait_ring_phase(int position, int phase_bin);
+      realtime at;
+      realtime phase;
+      for (int i = 0; i < 8; i++) begin
+        @(posedge ring_clk);
+        at = $realtime + ring_period_ns * (1 + position) - clk_rise_time;
+        phase = at - period_ns * $floor(at / period_ns);
+        if (int'($floor(phase * PHASE_BINS / period_ns)) % PHASE_BINS == phase_bin)
+          return;
+      end
+    endtask
+
+    task check_pending_gap();
+      string names[4];
+      logic [7:0] first[$];
+      logic [7:0] second[$];
+      ring_reply_t first_reply;
+      ring_reply_t second_reply;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic [31:0] expected;
+      int first_bin;
+      int second_bin;
+      int second_kind;
+      int second_address;
+      int gap;
+      int bound;
+      int never_from;
+      realtime phase;
+      string line;
+      int trials[4][GAPS];
+      int refused[4][GAPS];
+      int phases[4][GAPS][PHASE_BINS];
+
+      names = '{"register read", "register write", "limit read", "limit write"};
+      foreach (trials[k, g]) begin
+        trials[k][g] = 0;
+        refused[k][g] = 0;
+        for (int p = 0; p < PHASE_BINS; p++)
+          phases[k][g][p] = 0;
+      end
+      command(32'h0);
+
+      for (int round = 0; round < 16; round++)
+        for (int kind = 0; kind < 4; kind++)
+          for (int idle = 1; idle <= 7; idle++) begin
+            first_bin = 400 + (round * 28 + kind * 7 + idle) % 100;
+            second_bin = 300 + (round * 7 + idle) % 100;
+            case (kind)
+              0: frame_bytes(first, NODE_ADDRESS, COMMAND_READ, REG_ID, 32'($urandom), 4);
+              1: begin
+                first_data = {15'b0, 1'($urandom), 3'b0, 5'($urandom_range(0, 23)), 1'b0, 7'($urandom)};
+                frame_bytes(first, NODE_ADDRESS, COMMAND_WRITE, REG_CONFIG, first_data, 8);
+              end
+              2: frame_bytes(first, NODE_ADDRESS, COMMAND_READ, REG_LIMIT + first_bin, 32'($urandom), 4);
+              default: begin
+                first_data = random_limit();
+                frame_bytes(first, NODE_ADDRESS, COMMAND_WRITE, REG_LIMIT + first_bin, first_data, 8);
+              end
+            endcase
+
+            // second: read CONFIG, read a limit word, write a limit word, write CONFIG
+            second_kind = $urandom_range(0, 3);
+            second_address = (second_kind == 0 || second_kind == 3) ? REG_CONFIG
+                           : (second_kind == 1 && kind == 3) ? REG_LIMIT + first_bin : REG_LIMIT + second_bin;
+            second_data = (second_kind == 3) ? {15'b0, 1'($urandom), 3'b0, 5'($urandom_range(0, 23)), 1'b0,
+                                               7'($urandom)}
+                        : (second_kind == 2) ? random_limit() : 32'($urandom);
+            frame_bytes(second, NODE_ADDRESS, second_kind >= 2 ? COMMAND_WRITE : COMMAND_READ, second_address,
+                        second_data);
+
+            wait_ring_phase(kind % 2 ? 7 : 3, (round + idle + kind) % PHASE_BINS);
+            ring_pair(first, idle, second, first_reply, second_reply, gap, phase);
+            ring_gap(12);
+            if (gap < 0)
+              continue;
+            if (kind == 1)
+              model.write_register(REG_CONFIG, first_data);
+            if (kind == 3)
+              model.limit_word[first_bin] = first_data;
+
+            if (!second_reply.complete || (second_reply.status !== 8'h01 && second_reply.status !== 8'h02)) begin
+              fail($sformatf("frame after a %s: complete %0b status %02h", names[kind], second_reply.complete,
+                             second_reply.status));
+              continue;
+            end
+            trials[kind][gap]++;
+            phases[kind][gap][int'($floor(phase * PHASE_BINS / period_ns)) % PHASE_BINS]++;
+            if (second_reply.done) begin
+              if (second_kind < 2) begin
+                expected = model.read_register(second_address);
+                if (second_reply.data !== expected)
+                  fail($sformatf("read of %04h after a %s reads %08h, expected %08h", second_address,
+                                 names[kind], second_reply.data, expected));
+              end else begin
+                model.write_register(second_address, second_data);
+                if (second_kind == 2)
+                  model.limit_word[second_address - REG_LIMIT] = second_data;
+              end
+            end else begin
+              refused[kind][gap]++;
+              if (!second_reply.unchanged)
+                fail($sformatf("refused frame after a %s changed its data bytes", names[kind]));
+            end
+          end
+
+      // a refusal of a pending request sets nothing in the core
+      check_status_registers();
+      for (int b = 300; b < 500; b++)
+        check_model_read(REG_LIMIT + b);
+
+      for (int kind = 0; kind < 4; kind++) begin
+        bound = (kind < 2) ? PENDING_GAP_REGISTER : PENDING_GAP_LIMIT;
+        never_from = 4;
+        line = "";
+        for (int g = 4; g < GAPS; g++) begin
+          if (trials[kind][g] == 0)
+            continue;
+          line = {line, $sformatf(" %0d:%0d/%0d", g, refused[kind][g], trials[kind][g])};
+          if (refused[kind][g] > 0)
+            never_from = g + 1;
+        end
+        $display("pending gap after a %s, refused/trials by gap:%s; never refused from gap %0d",
+                 names[kind], line, never_from);
+        for (int g = bound - 1; g <= bound; g++)
+          for (int p = 0; p < PHASE_BINS; p++)
+            if (phases[kind][g][p] == 0)
+              fail($sformatf("no %s at gap %0d with its issuing edge in quarter %0d of the clk period",
+                             names[kind], g, p));
+        if (never_from > bound)
+          fail($sformatf("a frame %0d ring_clk cycles after a %s was refused, the bound is %0d",
+                         never_from - 1, names[kind], bound));
+        else if (never_from < bound)
+          fail($sformatf("no frame %0d ring_clk cycles after a %s was refused, the bound %0d is not the smallest",
+                         bound - 1, names[kind], bound));
+      end
+    endtask
+
+    // RESETS
+    // A limit read or write with a reset asserted at an offset from its first
+    // byte, or from the byte that issues it. Kind 0 is the core reset, 1 the
+    // ring reset, 2 both.
+    int limit_trial_count = 0;
+    int limit_trials[3][2][5][2];       // kind, write, take class, done
+
+    task reset_in_limit_access(int kind, realtime offset, int bin, bit write_access,
+                               bit from_issue = 1'b0);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      logic [31:0] data;
+      logic [31:0] old_word;
+      logic [31:0] word;
+      bit done;
+      bit landed;
+      int issue;
+      longint take;
+      int take_class;
+      string name;
+
+      old_word = model.limit_word[bin];
+      data = write_access ? random_limit() : ~old_word;
+      name = write_access ? "limit write" : "limit read";
+      name = $sformatf("%s of bin %0d", name, bin);
+      issue = write_access ? 7 : 3;
+      limit_trial_count++;
+      frame_bytes(bytes, NODE_ADDRESS, write_access ? COMMAND_WRITE : COMMAND_READ, REG_LIMIT + bin, data);
+      @(negedge ring_clk);
+      ring_tx_edges.delete();
+      fork
+        ring_frame(bytes, reply);
+        begin
+          if (from_issue) begin
+            wait (ring_tx_edges.size() > issue);
+            wait (phase_edge >= ring_tx_edges[issue]);
+          end
           #(offset);
           if (kind == 0)
             core_reset(200.0);
@@ -1326,13 +1879,163 @@ module axt_analyzer_tb;
           else
             both_resets(200.0);
         end
+        begin
+          repeat (8) @(negedge ring_clk);
+          if (write_access)
+            model.limit_write_sent(bin, data);
+        end
       join
       ring_gap(12);
-      if (reply.complete && reply.done)
-        model.limit_word[bin] = data;
-      else
-        uncertain[bin] = 1'b1;
+
+      // Issued after rst_n fell, the access is refused while the core is still
+      // in reset at its take. After that the node may have refused it on its
+      // own, so take class 0 judges only that the status is truthful.
+      take = -1;
+      take_class = 0;
+      if (ring_tx_edges.size() > issue) begin
+        take = take_edge_of(ring_tx_edges[issue]);
+        take_class = (kind == 1) ? 1 : take_class_in_reset(take);
+        if (kind != 1 && ring_time_at[int'(ring_tx_edges[issue] % RING_DEPTH)] >= reset_fall_time
+            && take_class == 1)
+          take_class = 0;
+      end
+      done = reply.complete && reply.done;
+      limit_trials[kind][write_access][take_class][done]++;
+
+      // The word is read back at once, so the model follows what landed
+      landed = 1'b0;
+      if (write_access) begin
+        reg_read(REG_LIMIT + bin, word, landed);
+        if (!landed)
+          word = old_word;
+        landed = word === data;
+        model.limit_write_ended(bin, landed, edge_count);
+        if (word !== data && word !== old_word)
+          fail($sformatf("limit word %0d reads %08h after a write under reset, neither old %08h nor new %08h",
+                         bin, word, old_word, data));
+        if (done && !landed)
+          fail($sformatf("%s under reset reported done, the word reads %08h", name, word));
+      end else if (done && reply.data !== old_word) begin
+        fail($sformatf("%s under reset gave %08h, expected %08h", name, reply.data, old_word));
+      end
+
+      // A core reset alone. The limit path sees the synchronous copy of the
+      // reset from the third edge after the fall, so an access taken up to
+      // the second edge is carried out and a later one is refused.
+      if (kind == 0) begin
+        if (take_class >= 1 && take_class <= 3 && !done)
+          fail($sformatf("%s taken at edge %0d after rst_n fell was refused", name, take - reset_fall_edge));
+        if (take_class == 4 && done)
+          fail($sformatf("%s taken at edge %0d after rst_n fell was carried out", name, take - reset_fall_edge));
+        if (!done && landed)
+          fail($sformatf("%s refused under core reset, yet the word changed", name));
+      end
+    endtask
+
+    // CHECKER TRAFFIC
+    // One frame per combination keeps every accepted beat a last-frame beat,
+    // so the checker reads the limit macro every other cycle while a stream runs.
+    bit stream_on = 1'b0;
+    bit stream_hold = 1'b0;
+    logic [7:0] stream_tag = 8'd100;
+
+    task stream_frames();
+      while (stream_on) begin
+        if (!stream_hold && beat_queue.size() < 16) begin
+          stream_tag++;
+          for (int b = 0; b < 24; b++)
+            queue_beat(make_beat(stream_tag, 21 * b + $urandom_range(0, 20)), 0);
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task keep_checker_busy();
+      if (model.state == MEASURING && model.frame_number < 16)
+        return;
+      stream_hold = 1'b1;
+      wait_stream_idle();
+      if (model.busy())
+        command(CMD_STOP);
+      write(REG_CONFIG, 32'h0000_1700);
       command(CMD_LIMIT_LOADED);
+      command(CMD_START);
+      stream_hold = 1'b0;
+      for (int i = 0; i < 400 && model.state != MEASURING; i++)
+        wait_cycles(4);
+      if (model.state != MEASURING)
+        fail("checker traffic did not begin a measurement");
+    endtask
+
+    // RESET HAZARD A
+    // A register write (CONFIG, or COMMAND with LIMIT_LOADED) with rst_n
+    // falling at a swept delay after the byte that issues it. Each trial is
+    // classed by the clk edge at which the core takes the write, counted from
+    // the fall; the edges 1 and 2 come before the synchronous copy asserts.
+    // A write taken before the fall lands and is then cleared by the reset,
+    // which the ports cannot show, so only its status is judged.
+    int register_trials[2][5][2];       // kind, take class, done
+
+    task reset_in_register_write(bit loaded_bit, realtime delay, int trial);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      logic [31:0] data;
+      int address;
+      longint after;
+      int take_class;
+      string name;
+
+      address = loaded_bit ? REG_COMMAND : REG_CONFIG;
+      name = loaded_bit ? "LIMIT_LOADED" : "CONFIG";
+      data = loaded_bit ? CMD_LIMIT_LOADED
+                        : {15'b0, 1'b1, 3'b0, 5'(trial % 24), 1'b0, 7'(1 + trial % 100)};
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, address, data);
+      ring_tx_edges.delete();
+      fork
+        ring_frame(bytes, reply);
+        begin
+          wait (ring_tx_edges.size() >= 8);
+          wait (phase_edge >= ring_tx_edges[7]);
+          #(delay);
+          core_reset(200.0);
+        end
+      join
+
+      take_class = take_class_in_reset(take_edge_of(ring_tx_edges[7]));
+      after = take_edge_of(ring_tx_edges[7]) - reset_fall_edge;
+      register_trials[loaded_bit][take_class][reply.done]++;
+      if (!reply.complete)
+        fail($sformatf("%s write under reset lost on the ring", name));
+      else if (take_class == 1 && !reply.done)
+        fail($sformatf("%s write taken at edge %0d, before rst_n fell, gave status %02h, expected done",
+                       name, after, reply.status));
+      else if (take_class >= 2 && reply.status !== 8'h02)
+        fail($sformatf("%s write taken at edge %0d after rst_n fell gave status %02h, expected refused",
+                       name, after, reply.status));
+
+      ring_gap(4);
+      check_model_read(REG_CONFIG);
+      check_model_read(REG_STATUS);
+    endtask
+
+    task check_register_reset_hazard();
+      string name;
+      core_reset(200.0);
+      wait_cycles(8);
+      for (int kind = 0; kind < 2; kind++)
+        for (int step = 0; step < 50; step++)
+          reset_in_register_write(kind[0], 0.45 + 0.9 * step, step);
+      for (int kind = 0; kind < 2; kind++) begin
+        name = kind ? "LIMIT_LOADED" : "CONFIG";
+        $display("reset hazard A, %s write: rst_n high %0d/%0d, edge 1 %0d/%0d, edge 2 %0d/%0d, later %0d/%0d (refused/done)",
+                 name, register_trials[kind][1][0], register_trials[kind][1][1],
+                 register_trials[kind][2][0], register_trials[kind][2][1],
+                 register_trials[kind][3][0], register_trials[kind][3][1],
+                 register_trials[kind][4][0], register_trials[kind][4][1]);
+        for (int after = 1; after <= 2; after++)
+          if (register_trials[kind][after + 1][0] + register_trials[kind][after + 1][1] == 0)
+            fail($sformatf("no %s write was taken at edge %0d after rst_n fell", name, after));
+      end
     endtask
 
     // The first beat after a core reset is taken in the first ready phase
@@ -1371,9 +2074,9 @@ module axt_analyzer_tb;
       bit done;
       int bin;
       realtime offset;
+      string reset_name;
+      string access_name;
 
-      for (int b = 0; b < BINS; b++)
-        uncertain[b] = 1'b0;
       ring_gap_cycles = 1;
       load_limits();
       ring_gap_cycles = 2;
@@ -1423,35 +2126,58 @@ module axt_analyzer_tb;
       finish_measurement();
       core_reset_and_beat(200.0);
 
-      // each reset in every phase of a limit write
+      // register writes in the cycles after rst_n falls
+      check_register_reset_hazard();
+
+      // each reset in every phase of a limit write and read, with the checker
+      // reading the limit macro all the while
+      stream_on = 1'b1;
+      fork
+        stream_frames();
+      join_none
       for (int kind = 0; kind < 3; kind++) begin
-        offset = 3.7 + 11.0 * kind;
-        while (offset < 1000.0) begin
-          bin = 8 * phase_bin.size() + kind + 1;
-          reset_in_write(kind, offset, bin % BINS);
-          offset += (kind == 2) ? 71.3 : 23.9;
+        for (int write_access = 0; write_access < 2; write_access++) begin
+          offset = 3.7 + 11.0 * kind + 5.3 * write_access;
+          while (offset < 1000.0) begin
+            keep_checker_busy();
+            bin = 8 * limit_trial_count + 3 * kind + write_access + 1;
+            reset_in_limit_access(kind, offset, bin % BINS, write_access[0]);
+            offset += (kind == 2) ? 71.3 : 23.9;
+          end
         end
       end
 
-      // whole table: only the written words may differ, each old or new
-      ring_gap_cycles = 1;
-      for (int b = 0; b < BINS; b++) begin
-        reg_read(REG_LIMIT + b, data, done);
-        if (!done)
-          continue;
-        if (!uncertain[b] && data !== model.limit_word[b])
-          fail($sformatf("limit word %0d reads %08h, expected %08h", b, data, model.limit_word[b]));
-        if (uncertain[b]) begin
-          bin = -1;
-          foreach (phase_bin[i])
-            if (phase_bin[i] == b)
-              bin = i;
-          if (data !== phase_old[bin] && data !== phase_new[bin])
-            fail($sformatf("limit word %0d reads %08h, neither old %08h nor new %08h", b, data,
-                           phase_old[bin], phase_new[bin]));
-          model.limit_word[b] = data;
+      // the core reset swept finely after the byte that issues a limit access
+      for (int write_access = 0; write_access < 2; write_access++)
+        for (int step = 0; step < 48; step++) begin
+          keep_checker_busy();
+          bin = 8 * limit_trial_count + write_access + 5;
+          reset_in_limit_access(0, 0.45 + 0.9 * step, bin % BINS, write_access[0], 1'b1);
         end
-      end
+      stream_on = 1'b0;
+      finish_measurement();
+      for (int kind = 0; kind < 3; kind++)
+        for (int write_access = 0; write_access < 2; write_access++) begin
+          reset_name = (kind == 0) ? "core" : (kind == 1) ? "ring" : "both";
+          access_name = write_access ? "write" : "read";
+          $display("reset hazard B, %s reset, limit %s: not issued, or taken after the reset %0d/%0d, rst_n high %0d/%0d, edge 1 %0d/%0d, edge 2 %0d/%0d, later in reset %0d/%0d (refused/done)",
+                   reset_name, access_name,
+                   limit_trials[kind][write_access][0][0], limit_trials[kind][write_access][0][1],
+                   limit_trials[kind][write_access][1][0], limit_trials[kind][write_access][1][1],
+                   limit_trials[kind][write_access][2][0], limit_trials[kind][write_access][2][1],
+                   limit_trials[kind][write_access][3][0], limit_trials[kind][write_access][3][1],
+                   limit_trials[kind][write_access][4][0], limit_trials[kind][write_access][4][1]);
+          for (int take_class = 2; take_class <= 4; take_class++)
+            if (kind == 0 && limit_trials[0][write_access][take_class][0]
+                + limit_trials[0][write_access][take_class][1] == 0)
+              fail($sformatf("no limit %s was taken at %s after rst_n fell", access_name,
+                             take_class == 4 ? "edge 3 or later" : take_class == 3 ? "edge 2" : "edge 1"));
+        end
+
+      // whole table, each word as read back after its trial
+      ring_gap_cycles = 1;
+      for (int b = 0; b < BINS; b++)
+        check_read(REG_LIMIT + b, model.limit_word[b]);
     endtask
 
   endclass
@@ -1496,6 +2222,7 @@ module axt_analyzer_tb;
       "bist":     sequencer.test_bist();
       "reset":    sequencer.test_reset();
       "zero":     sequencer.test_zero();
+      "points":   sequencer.test_points();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
 

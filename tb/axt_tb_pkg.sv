@@ -9,6 +9,16 @@ package axt_tb_pkg;
   localparam int MAX_COMBINATIONS = 24;
   localparam int MACRO_COUNT = 12;
   localparam int MAX_LATENCY = 16;
+  localparam int ARMING_CYCLES = 32;
+
+  // The core takes a ring request at the third clk rise after the ring_clk
+  // rise that issues it: two synchronizer flops, then the accepting edge
+  localparam int REQUEST_TAKE_EDGES = 3;
+
+  // Smallest gap in ring_clk cycles from the byte that issues a request to
+  // byte 2 of the next frame that is never refused
+  localparam int PENDING_GAP_REGISTER = 6;
+  localparam int PENDING_GAP_LIMIT = 7;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h2A;
   localparam logic [7:0] COMMAND_READ = 8'h01;
@@ -153,6 +163,9 @@ package axt_tb_pkg;
     bit bist_done;
     logic [11:0] bist_flags;
     run_state_t state;
+    longint armed_edge;                // first edge whose beat can begin the measurement
+    logic [7:0] begin_tag;             // tag of the beat that began the latest measurement
+    int status_combination;            // combination of the latest accepted beat
 
     // aligner
     bit tracked_loaded;
@@ -242,6 +255,9 @@ package axt_tb_pkg;
       bist_done = 1'b0;
       bist_flags = '0;
       state = IDLE;
+      armed_edge = 0;
+      begin_tag = '0;
+      status_combination = 0;
       tracked_loaded = 1'b0;
       tracked_tag = '0;
       current_tag = '0;
@@ -288,6 +304,14 @@ package axt_tb_pkg;
         limit_refused = 1'b1;
     endfunction
 
+    function bit refuses_read(int address);
+      return address >= REG_LIMIT && address < REG_LIMIT + BINS && bist_busy;
+    endfunction
+
+    function void refuse_read(int address);
+      limit_refused = 1'b1;
+    endfunction
+
     function void write_register(int address, logic [31:0] data);
       if (address == REG_CONFIG)
         config_word = data & CONFIG_MASK;
@@ -295,39 +319,57 @@ package axt_tb_pkg;
         command(data);
     endfunction
 
-    function void command(logic [31:0] data);
+    // START arms from the edge at which the core took it, where the bench
+    // knows that edge, and at once otherwise
+    function void command(logic [31:0] data, longint taken_edge = -1);
       if (data[3:0] == 4'b0) begin
         limit_refused = 1'b0;
         cfg_refused = 1'b0;
         bist_refused = 1'b0;
       end
-      if (data[3])
+      if (data[3] && bist_busy)
+        limit_refused = 1'b1;
+      else if (data[3])
         limit_loaded = 1'b1;
       if (data[1] && busy())
-        state = IDLE;
+        stop();
       if (data[0]) begin
         if (!limit_loaded || bist_busy || busy() || config_word[12:8] > 23)
           start_refused = 1'b1;
         else
-          start();
+          start(taken_edge);
       end
+
+      // A BIST_START while BIST runs neither restarts it nor touches its flags
       if (data[2]) begin
         if (busy()) begin
           bist_refused = 1'b1;
         end else begin
           limit_loaded = 1'b0;
-          bist_busy = 1'b1;
-          bist_done = 1'b0;
+          if (!bist_busy) begin
+            bist_busy = 1'b1;
+            bist_done = 1'b0;
+            bist_flags = '0;
+          end
         end
       end
     endfunction
 
-    function void start();
+    function void start(longint taken_edge = -1);
       clear_measurement_status();
       frames = int'(config_word[6:0]) + 1;
       combinations = int'(config_word[12:8]) + 1;
       limit_type = config_word[16];
+      status_combination = 0;
       state = ARMED;
+      armed_edge = (taken_edge < 0) ? 0 : taken_edge + ARMING_CYCLES + 1;
+    endfunction
+
+    // After the end the current frame tag is the tracked tag
+    function void stop();
+      if (state == MEASURING)
+        tracked_tag = current_tag;
+      state = IDLE;
     endfunction
 
     function void bist_finished(logic [11:0] flags);
@@ -364,17 +406,12 @@ package axt_tb_pkg;
       word[ST_LIMIT_REFUSED] = limit_refused;
       word[ST_CFG_REFUSED] = cfg_refused;
       word[ST_BIST_REFUSED] = bist_refused;
-      word[20:16] = (state == MEASURING) ? 5'(combination) : 5'd0;
+      word[20:16] = 5'(status_combination);
       return word;
     endfunction
 
-    // Bits that can be checked in the current state
     function logic [31:0] status_mask();
-      logic [31:0] mask;
-      mask = 32'h0000_07FF;
-      if (state == MEASURING)
-        mask[20:16] = 5'h1F;
-      return mask;
+      return 32'h001F_07FF;
     endfunction
 
     function logic [31:0] read_register(int address);
@@ -452,8 +489,10 @@ package axt_tb_pkg;
       // rule 2, no measurement; an armed measurement begins here
       if (state != MEASURING) begin
         distance = int'(8'(beat.ref_frame - tracked_tag));
-        if (state == ARMED && tracked_loaded && distance >= 1 && distance <= 127) begin
+        if (state == ARMED && at_edge >= armed_edge && tracked_loaded && distance >= 1
+            && distance <= 127) begin
           state = MEASURING;
+          begin_tag = beat.ref_frame;
           measurement_id++;
           current_tag = beat.ref_frame;
           frame_number = 0;
@@ -483,7 +522,7 @@ package axt_tb_pkg;
       end
       next_frame = frame_number + distance;
       if (distance > 0 && next_frame >= frames * combinations) begin
-        state = IDLE;
+        stop();
         done = 1'b1;
         ignored_beats++;
         return;
@@ -502,12 +541,13 @@ package axt_tb_pkg;
       current_tag = beat.ref_frame;
       frame_number = next_frame;
       combination = next_combination;
+      status_combination = next_combination;
       history_bin[1] = history_bin[0];
       history_bin[0] = bin;
       accumulate(beat, bin, at_edge, last_frame);
 
       if (last_frame && bin == BINS - 1 && combination == combinations - 1) begin
-        state = IDLE;
+        stop();
         done = 1'b1;
       end
     endfunction
