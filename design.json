@@ -6,8 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/mbist_collar.sv",
     "rtl/sram_2p_512x32.sv",
-    "rtl/sram_1p_512x64.sv",
-    "rtl/sram_1p_512x32.sv",
+    "rtl/sram_1p_512.sv",
     "rtl/mac_lane.sv",
     "rtl/ref_accumulator.sv",
     "rtl/normalizer.sv",

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. Each row is a fault that they could
-show with a failing case. The plan was then changed as the fix says. Runs are named
-as in the bench (``+test=NAME``) or in ``runs/``.
+Each row is a fault in the plan or the RTL, shown with a failing case, and the fix
+that was built. The first two tables were drawn up from the requirements and the plan
+before design work, the last from the RTL at freeze. Runs are named as in the bench
+(``+test=NAME``) or in ``runs/``.
 
 First review
 ------------
@@ -160,3 +160,47 @@ settled in the specification and the reference model.
      - A last-frame flag per bin, cleared at each combination start, rejects later
        last-frame beats of the bin.
      - ``+test=reject`` (a bin repeated in a last frame is added once).
+
+Faults found in the frozen RTL
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ring writes ``CONFIG`` or ``COMMAND`` and the core takes the request at one
+       of the two ``clk`` edges between the fall of ``rst_n`` and the assertion of its
+       synchronous copy. The register is already held in reset and the write is lost,
+       but the core answers it as carried out. The ring node, which sees the core in
+       reset a little later, drops its request and reads ``refused``, also for writes
+       taken before the fall that did land, so the status byte does not tell what
+       happened.
+     - serious
+     - The core refuses every register access that it takes at an edge with ``rst_n``
+       low, and its side of the handshake answers every request it has taken, also in
+       reset. The node waits for that answer and never drops a request, so the status
+       byte always tells whether the access was carried out. A limit access taken in
+       those two edges still completes, since the limit path runs on the synchronous
+       copy and the table is kept.
+     - ``+test=reset`` (the fall of ``rst_n`` swept in 0.9 ns steps across register
+       writes, both edges hit, status and registers read back). Failed on the frozen
+       RTL with writes taken before the fall reading ``refused``.
+   * - C2
+     - ``rst_n`` falls just before an edge. The limit arbiter's first slot flop samples
+       ``take_phase``, which the aligner's phase counter clears asynchronously, and the
+       checker's read request comes from delay lines on ``rst_n``, so the limit macro's
+       pin flops can capture a half-changed enable or address.
+     - serious
+     - The phase counter, the checker's delay lines and the BIST sequencer run on the
+       synchronously asserted reset, so nothing that reaches the limit macro's pins
+       changes between edges. ``sp_ready`` still falls at once through its own flop.
+     - ``+test=reset`` (reset in every phase of limit reads and writes with beats
+       flowing, whole table read back); static timing covers the synchronous reset
+       paths.
+

@@ -67,15 +67,24 @@ it is in reset:
   is low. A frame whose first byte arrives at the third ``ring_clk`` edge after
   ``ring_rst_n`` rises is taken whole.
 * While the core is in reset, ring accesses to core registers and the limit table
-  are refused (status byte ``refused``), and ring frames are still forwarded.
+  are refused (status byte ``refused``), and ring frames are still forwarded. The
+  one exception is a limit access that the core takes at the first or second ``clk``
+  edge after ``rst_n`` falls. It is carried out and answered ``done``.
+
+The registers are reset asynchronously by ``rst_n``. The limit table's access path
+runs on a copy of the core reset that asserts synchronously two ``clk`` edges later,
+which is where the exception comes from. A register access taken at any edge in
+reset changes nothing, and a read passes its data bytes unchanged. The core answers
+every request it has taken, also in reset, so the status byte of an access always
+tells whether it was carried out.
 
 A reset of one domain alone:
 
 * Core reset alone. All core state returns to its reset value: measurement, counters,
   status, configuration, BIST result and the ``limit_loaded`` bit. The limit table's
-  contents are kept. A limit write that the core has started when ``rst_n`` falls
-  completes with its own address and data, or does not start. No other word of the
-  table changes. The ring keeps forwarding bytes.
+  contents are kept. A limit write in progress when ``rst_n`` falls either lands
+  with its own address and data and reads ``done``, or does not start and reads
+  ``refused``. No other word of the table changes. The ring keeps forwarding bytes.
 * Ring reset alone. Bytes in the ring node are lost and ``ring_out_valid`` falls.
   A core access already requested completes in the core (a write lands) or is not
   started. The handshake returns to idle in both domains. The core is otherwise
@@ -121,6 +130,9 @@ phase except while the core is in reset or memory BIST runs. Beats are taken whe
 or not a measurement runs. At full rate one beat is taken every two cycles, and a
 512-bin frame takes 1,024 cycles.
 
+The analyzer is built with ``LANES`` = 2 only. Elaboration with any other value
+stops with an error.
+
 Aligner rules
 ~~~~~~~~~~~~~
 
@@ -130,9 +142,9 @@ Each taken beat goes through these rules in order. The first that applies decide
    differs from ``sp_dist_bin``. While a measurement runs the beat is rejected and
    counted in ``TAG_REJECTS``. Otherwise it is ignored and does not load the tracked
    tag.
-2. *No measurement.* While idle, and while armed (see below) until the measurement
-   begins, the beat loads the tracked frame tag and is ignored. This is so because
-   the front end's tags need not be related to the core's reset.
+2. *No measurement.* While idle, and from an accepted START until the measurement
+   begins (see below), the beat loads the tracked frame tag and is ignored. This is
+   so because the front end's tags need not be related to the core's reset.
 3. *Repeated bin.* The bin tag equals the bin tag of one of the two previous
    accepted beats of the measurement. The beat is rejected and counted in
    ``REPEAT_REJECTS``. This guard keeps a bin's read-add-write in the accumulators
@@ -153,7 +165,9 @@ Frames and combinations
 
 A START command arms a measurement with ``F`` frames per combination and ``C``
 combinations (register ``CONFIG``). The measurement is armed 32 cycles after START
-is taken. It *begins* at the first tag-consistent beat whose frame tag is 1 to 127
+is taken. Beats taken in these 32 cycles are ignored like any beat taken while no
+measurement runs, and each tag-consistent one loads the tracked tag. The measurement
+*begins* at the first tag-consistent beat after arming whose frame tag is 1 to 127
 ahead of the tracked tag, whatever its bin. That beat is frame 0 of combination 0,
 its tag becomes the current frame tag, and it goes through rules 3 to 5 as frame 0.
 The tracked tag must have been loaded by an earlier consistent beat; a beat that
@@ -178,6 +192,11 @@ combination is frame ``F - 1`` of it.
   ``C - 1`` is accepted, or when a beat starts a frame numbered ``F * C`` or later.
   That beat is ignored. Results of beats accepted before the end still come out.
   A STOP command ends the measurement without ``done``.
+* After the end the tracked tag is the last current frame tag. When bin 511 ends
+  the measurement, that beat was accepted and its tag is the tracked tag. A beat
+  that ends it by starting frame ``F * C`` or later does not load the tag, and STOP
+  leaves the current frame tag as it is. From then on every consistent beat loads
+  the tracked tag (rule 2), so a new START can begin on the next frame.
 
 East edge: results
 ------------------
@@ -288,16 +307,39 @@ one cycle with ``ring_in_valid`` low. A frame for the analyzer has nine bytes:
        bit 1 ``refused``, bits 7:2 zero.
 
 Frames for other addresses, and frames with another command, pass unchanged. A read
-is requested once byte 3 has arrived, and a write once byte 7 has arrived. A frame
-that ends earlier is not executed and passes unchanged. Bytes after the ninth pass
-unchanged. A read that the core has not answered in time, and every refused access,
-gives ``refused`` with the data bytes passed unchanged.
+is requested once byte 3 has arrived, so a read frame of 4 to 8 bytes is executed
+too. Each data byte that such a frame holds is replaced as in a full frame, and the
+frame has no status byte. A write is requested once byte 7 has arrived, so a write
+frame of fewer than 8 bytes is not executed and passes unchanged, as does any frame
+that ends before byte 3. Bytes after the ninth pass unchanged. A read that the core
+has not answered in time for byte 4, and every refused access, gives ``refused`` with
+the data bytes passed unchanged. A read that is carried out has no effect in the
+core.
 
 An access is refused when the core is in reset, when a previous request is still
 pending (the node's holding registers load only while no request is pending), or
 when the core refuses it (a configuration write while busy, a limit write or read
-while BIST runs). Reads of unmapped addresses give zero and writes to them are
-ignored, both with ``done``.
+while BIST runs). A limit access refused because BIST runs sets ``limit_refused``.
+One refused because the core is in reset or a request is pending sets nothing in
+the core. Reads of unmapped addresses give zero and writes to them are ignored, both
+with ``done``.
+
+The core takes a request at the third ``clk`` edge after the ``ring_clk`` edge that
+issues it, through a two-flop synchronizer. A request stays pending from the
+``ring_clk`` edge that issues it (byte 3 of a read,
+byte 7 of a write) until the node has seen the core's acknowledge fall, whether the
+access was carried out or refused. A frame whose byte 2 arrives while a request is
+pending is refused whole, with its data bytes passed unchanged. At the rated clocks
+and any phase, the frame is never refused for this when its byte 2 comes 6 or more
+``ring_clk`` cycles after the issuing byte of a register access, or 7 or more after
+that of a limit access. One cycle earlier it is always refused. The bound follows
+from the synchronizers, because the core raises its acknowledge 2 to 4 ``clk``
+cycles (at most 35 ns) after the request rises and drops it as fast after the
+request falls, so each change arrives within the ``ring_clk`` cycle that caused it
+and the node needs two edges to see it and a third to act (3 + 3 cycles), and a
+limit access adds one cycle because its acknowledge rises 52 to 79 ns after the
+request, after up to one ``clk`` cycle for its ring slot and three for the macro
+read.
 
 Registers
 ~~~~~~~~~
@@ -334,7 +376,10 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
        (waiting for the first frame), bit 3 ``bist_busy``, bit 4 ``bist_done``,
        bit 5 ``bist_fail`` (any macro), bit 6 ``limit_loaded``, bit 7
        ``start_refused``, bit 8 ``limit_refused``, bit 9 ``cfg_refused``,
-       bit 10 ``bist_refused``, bits 20:16 current combination.
+       bit 10 ``bist_refused``, bits 20:16 combination of the latest accepted
+       beat of the current or last measurement. These bits read 0 after a core
+       reset and from an accepted START until its first accepted beat, and keep
+       their value after the measurement ends or stops.
    * - ``0x0004``
      - ``BIST_FAIL``
      - R
@@ -382,10 +427,13 @@ Commands
   while BIST runs, while busy, or when ``C`` > 24 (``CONFIG`` bits 12:8 above 23).
 * STOP ends an armed or running measurement. It is ignored while idle.
 * BIST_START is refused, and sets ``bist_refused``, while busy. It clears
-  ``limit_loaded``, since the march overwrites the limit table.
+  ``limit_loaded``, since the march overwrites the limit table. An accepted
+  BIST_START while BIST already runs does not restart it and changes no BIST flag,
+  but it clears ``limit_loaded`` all the same.
 * LIMIT_LOADED sets ``limit_loaded``. The table keeps its contents over a core
   reset, which clears ``limit_loaded``, so one write of this bit re-arms the
-  analyzer without a reload.
+  analyzer without a reload. While BIST runs, LIMIT_LOADED is refused and sets
+  ``limit_refused`` instead.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -394,8 +442,11 @@ BIST runs a March C- test on all twelve macros at once, at core speed:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid data
 backgrounds. Two-port macros write through port B and read through port A of their
 BIST pins. It takes about 5,200 cycles. While it runs ``sp_ready`` is low and limit
-accesses from the ring are refused. At the end ``bist_done`` is set and each
-macro's sticky fail flag tells whether any read differed.
+accesses from the ring are refused. An accepted BIST_START that starts the march
+clears ``bist_done`` and all twelve fail flags, so ``BIST_FAIL`` and
+``STATUS.bist_fail`` read zero while BIST runs until a read differs. At the end
+``bist_done`` is set and each macro's sticky fail flag tells whether any read
+differed. A refused BIST_START changes neither.
 
 .. list-table::
    :header-rows: 1

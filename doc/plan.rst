@@ -80,8 +80,8 @@ Units
    * - ``mbist``
      - March C- over all twelve macros through their own BIST pins.
    * - Wrappers
-     - ``sram_2p_512x32``, ``sram_1p_512x64``, ``sram_1p_512x32`` (pin flops,
-       capture flops and BIST collar), ``clock_gate``, ``sync_2ff``,
+     - ``sram_2p_512x32`` and ``sram_1p_512``, which takes a 32 or 64-bit macro
+       (pin flops, capture flops and BIST collar), ``clock_gate``, ``sync_2ff``,
        ``reset_sync``. No other module instantiates a kit cell.
 
 Lanes
@@ -168,8 +168,12 @@ data because the macros' input setup is negative. The lead is set from the first
 tree and recorded in ``runs/``.
 
 Pin flops that drive a macro have no asynchronous reset, so a reset cannot cut an
-access short. The limit macro keeps its contents over a core reset, so the logic that
-feeds its write path takes a synchronously asserted copy of the core reset.
+access short. The limit macro keeps its contents over a core reset, so everything
+that reaches its pins takes a synchronously asserted copy of the core reset or no
+reset. This covers the take phase that sets the ring slot, the delay lines that
+time the checker's read and the BIST sequencer. The core side of the ring handshake
+answers every request it takes, also in reset, so the status byte of a limit access
+always tells whether it was carried out.
 
 Floorplan
 ---------

@@ -4,7 +4,7 @@ module analysis_path #(
 ) (
   input  logic        clk,
   input  logic        rst_n,          // core reset, asynchronous assertion
-  input  logic        srst_n,         // core reset, synchronous assertion (limit macro write path)
+  input  logic        srst_n,         // core reset, synchronous assertion (limit macro path)
   input  logic        test_mode,
   input  logic        take_phase,     // high in the cycles whose closing edge may take a beat
 
@@ -93,12 +93,17 @@ module analysis_path #(
   localparam int PAIRS = 4 / LANES;
 
   // DELAY LINES
-  // beat_delay[k] and last_delay[k] are high k cycles after beat_valid
+  // beat_delay[k] and last_delay[k] are high k cycles after beat_valid.
+  // Both run on srst_n because they time the checker's limit read and clock
+  // the tag stages of its address, so an rst_n assertion cannot move the
+  // limit macro's inputs between edges. The first stage can catch beat_valid
+  // as rst_n clears it, but srst_n empties the lines two edges later, long
+  // before that value reaches the read.
   logic [3:1]  beat_delay;
   logic [12:1] last_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       beat_delay <= '0;
       last_delay <= '0;
     end else begin
@@ -537,7 +542,7 @@ module analysis_path #(
     .bist_fail   (bist_fail[8])
   );
 
-  sram_1p_512x64 u_ps_mem_0 (
+  sram_1p_512 #(.WIDTH(64)) u_ps_mem_0 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
@@ -557,7 +562,7 @@ module analysis_path #(
     .bist_fail   (bist_fail[9])
   );
 
-  sram_1p_512x64 u_ps_mem_1 (
+  sram_1p_512 #(.WIDTH(64)) u_ps_mem_1 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
@@ -577,7 +582,7 @@ module analysis_path #(
     .bist_fail   (bist_fail[10])
   );
 
-  sram_1p_512x32 u_limit_mem (
+  sram_1p_512 #(.WIDTH(32)) u_limit_mem (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),

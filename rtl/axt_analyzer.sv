@@ -41,6 +41,11 @@ module axt_analyzer #(
   output logic [15:0] scan_out
 );
 
+  // Only the two-lane pipeline is timed and verified
+  if (LANES != 2) begin : g_lanes_check
+    $error("axt_analyzer is built with LANES = 2 only, not %0d", LANES);
+  end
+
   // Chains are stitched by the flow
   assign scan_out = 16'd0;
 
@@ -133,6 +138,7 @@ module axt_analyzer #(
   ) u_align (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .srst_n         (core_srst_n),
     .test_mode      (test_mode),
     .sp_valid       (sp_valid),
     .sp_ready       (sp_ready),
@@ -287,7 +293,7 @@ module axt_analyzer #(
   // MEMORY BIST
   mbist u_bist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .srst_n      (core_srst_n),
     .start       (bist_start),
     .busy        (bist_busy),
     .done        (bist_done),

@@ -4,6 +4,7 @@ module capture_aligner #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,         // synchronously asserted copy, for the take phase
   input  logic        test_mode,
 
   // WEST INPUT
@@ -58,10 +59,23 @@ module capture_aligner #(
   localparam int COMBS = 24;
 
   // TAKE PHASE
+  // The limit arbiter times its ring slot from take_phase, so the counter
+  // runs on srst_n and never changes between edges. sp_ready still falls at
+  // once with rst_n through out_of_reset, a flop rather than the reset net, to
+  // keep test_mode off a path to the port.
   logic [PHASE_BITS-1:0] phase_count;
+  logic                  out_of_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       phase_count <= '0;
       take_phase  <= 1'b0;
     end else begin
@@ -70,7 +84,7 @@ module capture_aligner #(
     end
   end
 
-  assign sp_ready = take_phase & ~bist_busy;
+  assign sp_ready = take_phase & ~bist_busy & out_of_reset;
 
   // INPUT REGISTER
   logic        taken;

@@ -57,6 +57,9 @@ module control_regs (
   // HANDSHAKE
   // Everything that decides a limit access runs on srst_n, so an rst_n
   // assertion cannot change lim_req, lim_addr or lim_wdata inside a cycle.
+  // The handshake answers every request it takes, also in reset, and is
+  // cleared only while no request is up. A limit access taken before srst_n
+  // falls therefore completes and reads done, and one taken later is refused.
   typedef enum logic [1:0] {
     HS_IDLE,
     HS_LIMIT,
@@ -65,37 +68,37 @@ module control_regs (
 
   handshake_t handshake;
   logic       req_sync;
-  logic       req_seen_low;   // a request left over from before the reset is not taken
-  logic       bist_running;   // bist_busy registered on srst_n
+  logic       handshake_clear;
+  logic       bist_running;   // bist_busy registered, both on srst_n
   logic       accept;
   logic       limit_access;
   logic       limit_refuse;
+  logic       limit_in_reset;
   logic       limit_go;
 
+  // No reset, so a core reset cannot drop a request that is still up
   sync_2ff u_req_sync (
     .clk      (clk),
-    .rst_n    (srst_n),
+    .rst_n    (1'b1),
     .async_in (ring_req),
     .sync_out (req_sync)
   );
 
-  assign accept       = (handshake == HS_IDLE) && req_sync && req_seen_low;
-  assign limit_access = (ring_addr[15:9] == 7'd1);
-  assign limit_refuse = accept && limit_access && bist_running;
-  assign limit_go     = accept && limit_access && !bist_running;
+  assign handshake_clear = !srst_n && !req_sync;
+  assign accept          = (handshake == HS_IDLE) && req_sync;
+  assign limit_access    = (ring_addr[15:9] == 7'd1);
+  assign limit_refuse    = accept && limit_access && bist_running;
+  assign limit_in_reset  = limit_access && !srst_n;
+  assign limit_go        = accept && limit_access && !bist_running && srst_n;
 
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (handshake_clear) begin
       handshake    <= HS_IDLE;
       ring_ack     <= 1'b0;
       lim_req      <= 1'b0;
-      req_seen_low <= 1'b0;
       bist_running <= 1'b0;
     end else begin
       bist_running <= bist_busy;
-      if (!req_sync) begin
-        req_seen_low <= 1'b1;
-      end
 
       case (handshake)
         HS_IDLE: begin
@@ -147,11 +150,18 @@ module control_regs (
 
   // Read data and the refused bit stay put while ring_ack is high
   logic [31:0] read_value;
+  logic        register_in_reset;
+
+  // The registers are held in reset from the fall of rst_n, while the
+  // handshake still takes requests. A register access taken at an edge with
+  // rst_n low is refused so that its status tells the truth. rst_n is sampled
+  // here only, never on the way to the limit macro.
+  assign register_in_reset = !limit_access && !rst_n;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       ring_rdata   <= read_value;
-      ring_refused <= limit_refuse || config_refuse;
+      ring_refused <= limit_refuse || limit_in_reset || config_refuse || register_in_reset;
     end else if ((handshake == HS_LIMIT) && lim_ack) begin
       ring_rdata <= lim_rdata;
     end
@@ -222,7 +232,9 @@ module control_regs (
     end else begin
       meas_start <= start_go;
       meas_stop  <= stop_cmd && meas_busy;
-      bist_start <= bist_go;
+      // A BIST_START taken while the march runs must not restart it, even when
+      // the march ends at the same edge
+      bist_start <= bist_go && !bist_busy;
 
       if (bist_go) begin
         limit_loaded <= 1'b0;

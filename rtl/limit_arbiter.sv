@@ -24,30 +24,36 @@ module limit_arbiter (
 );
 
   // RING SLOT
-  // Every flop here takes the synchronous reset, so the write enable only
-  // changes at a clock edge and a reset cannot cut a write short.
+  // The slot timing takes the synchronous reset, so the enables only change
+  // at a clock edge and a reset cannot cut an access short.
   logic phase_delayed;
   logic ring_slot;              // two cycles after a take phase, never a checker read cycle
+  logic reset_quiet;            // from the third edge of a core reset, no checker reads
   logic issued;
   logic issued_delayed;
   logic issue;
 
-  assign issue = ring_slot & lim_req & ~issued & ~issued_delayed & ~lim_ack;
+  // An access taken just before the reset still gets its cycle after the
+  // slots stop, since srst_n has emptied the checker's delay lines by then
+  assign issue = (ring_slot | reset_quiet) & lim_req & ~issued & ~issued_delayed & ~lim_ack;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      phase_delayed  <= 1'b0;
-      ring_slot      <= 1'b0;
-      issued         <= 1'b0;
-      issued_delayed <= 1'b0;
-      lim_ack        <= 1'b0;
+      phase_delayed <= 1'b0;
+      ring_slot     <= 1'b0;
     end else begin
-      phase_delayed  <= take_phase;
-      ring_slot      <= phase_delayed;
-      issued         <= issue;
-      issued_delayed <= issued;
-      lim_ack        <= issued_delayed;
+      phase_delayed <= take_phase;
+      ring_slot     <= phase_delayed;
     end
+  end
+
+  // No reset, so an issued access is acknowledged even when the core reset
+  // comes between. The pipe empties itself once lim_req is low.
+  always_ff @(posedge clk) begin
+    reset_quiet    <= !srst_n;
+    issued         <= issue;
+    issued_delayed <= issued;
+    lim_ack        <= issued_delayed;
   end
 
   // Read data reaches the capture flops three cycles after the issue, with lim_ack
@@ -58,5 +64,6 @@ module limit_arbiter (
   assign mem_wr_data = lim_wdata;
 
   checker_off_ring_slot: assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(check_read && ring_slot));
+  checker_off_reset_slot: assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(check_read && reset_quiet));
 
 endmodule

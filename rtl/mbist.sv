@@ -1,7 +1,7 @@
 // March C- sequencer driving the shared BIST bundle of all twelve macros.
 module mbist (
   input  logic       clk,
-  input  logic       rst_n,
+  input  logic       srst_n,
   input  logic       start,
   output logic       busy,
   output logic       done,
@@ -41,8 +41,11 @@ module mbist (
   assign step_done = single || second;
 
   // SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The bundle also drives the limit macro's BIST pins, and busy reaches its
+  // functional port through the register block, so the sequencer runs on the
+  // synchronous reset
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       state      <= IDLE;
       wait_count <= 5'd0;
       element    <= 3'd0;

@@ -128,11 +128,10 @@ module ring_node (
   logic [1:0]  refused;
   logic [31:0] slot_data;      // of the slot that the leaving byte belongs to
   logic        capture;
-  logic        abandon;
 
+  // The core answers every request, also while it is in reset, so the node
+  // waits for the acknowledge and never drops a request on its own
   assign capture = req && ack_sync;
-  // The core in reset will not answer, so the request is dropped and refused
-  assign abandon = req && !ack_sync && !core_up;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -145,10 +144,10 @@ module ring_node (
         req            <= 1'b1;
         slot           <= !slot;
         answered[!slot] <= 1'b0;
-      end else if (capture || abandon) begin
+      end else if (capture) begin
         req            <= 1'b0;
         answered[slot] <= 1'b1;
-        refused[slot]  <= abandon || ack_refused;
+        refused[slot]  <= ack_refused;
       end
     end
   end

@@ -1,5 +1,7 @@
-// Single-port 512x64 SRAM with pin flops, read capture flops and its BIST collar.
-module sram_1p_512x64 (
+// Single-port 512-word SRAM with pin flops, read capture flops and its BIST collar.
+module sram_1p_512 #(
+  parameter int WIDTH = 32   // 32 or 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -9,8 +11,8 @@ module sram_1p_512x64 (
   input  logic [8:0]  rd_addr,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
-  input  logic [63:0] wr_data,
-  output logic [63:0] rd_data,      // two edges after rd_en is sampled
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [WIDTH-1:0] rd_data,  // two edges after rd_en is sampled
 
   // BIST
   input  logic        bist_en,
@@ -31,7 +33,7 @@ module sram_1p_512x64 (
   logic        rd_q;
   logic        wr_q;
   logic [8:0]  addr_q;
-  logic [63:0] wr_data_q;
+  logic [WIDTH-1:0] wr_data_q;
   logic        bist_en_q;
   logic [8:0]  bist_addr_q;
   logic        bist_rd_q;
@@ -53,7 +55,7 @@ module sram_1p_512x64 (
   end
 
   // MACRO
-  logic [63:0] dout;
+  logic [WIDTH-1:0] dout;
   logic        men;
   logic        bist_men;
 
@@ -61,25 +63,49 @@ module sram_1p_512x64 (
   assign men      = (rd_q | wr_q) & ~test_mode;
   assign bist_men = (bist_rd_q | bist_wr_q) & ~test_mode;
 
-  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
-    .A_CLK       (clk),
-    .A_MEN       (men),
-    .A_WEN       (wr_q),
-    .A_REN       (rd_q),
-    .A_ADDR      (addr_q),
-    .A_DIN       (wr_data_q),
-    .A_DLY       (1'b1),
-    .A_DOUT      (dout),
-    .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en_q),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wr_q),
-    .A_BIST_REN  (bist_rd_q),
-    .A_BIST_ADDR (bist_addr_q),
-    .A_BIST_DIN  ({64{bist_data_q}}),
-    .A_BIST_BM   ({64{1'b1}})
-  );
+  if (WIDTH == 64) begin : g_macro
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+      .A_CLK       (clk),
+      .A_MEN       (men),
+      .A_WEN       (wr_q),
+      .A_REN       (rd_q),
+      .A_ADDR      (addr_q),
+      .A_DIN       (wr_data_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_en_q),
+      .A_BIST_MEN  (bist_men),
+      .A_BIST_WEN  (bist_wr_q),
+      .A_BIST_REN  (bist_rd_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else if (WIDTH == 32) begin : g_macro
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_mem (
+      .A_CLK       (clk),
+      .A_MEN       (men),
+      .A_WEN       (wr_q),
+      .A_REN       (rd_q),
+      .A_ADDR      (addr_q),
+      .A_DIN       (wr_data_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_en_q),
+      .A_BIST_MEN  (bist_men),
+      .A_BIST_WEN  (bist_wr_q),
+      .A_BIST_REN  (bist_rd_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else begin : g_width_check
+    $error("sram_1p_512 has a 32 or 64 bit macro, not %0d", WIDTH);
+  end
 
   // READ CAPTURE
   logic read_pending;
@@ -89,15 +115,19 @@ module sram_1p_512x64 (
   logic expect_bit;
   logic capture_clk;
 
+  // No reset on read_pending, so that a limit read finished during a core
+  // reset still captures its word
+  always_ff @(posedge clk) begin
+    read_pending <= (rd_q & ~bist_en_q) | (bist_rd_q & bist_en_q);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending   <= 1'b0;
       check_pending  <= 1'b0;
       expect_pending <= 1'b0;
       check          <= 1'b0;
       expect_bit     <= 1'b0;
     end else begin
-      read_pending   <= (rd_q & ~bist_en_q) | (bist_rd_q & bist_en_q);
       check_pending  <= bist_rd_q & bist_en_q;
       expect_pending <= bist_expect_q;
       check          <= check_pending;
@@ -118,7 +148,7 @@ module sram_1p_512x64 (
   end
 
   // BIST COLLAR
-  mbist_collar #(.WIDTH(64)) u_collar (
+  mbist_collar #(.WIDTH(WIDTH)) u_collar (
     .clk        (clk),
     .rst_n      (rst_n),
     .check      (check),
