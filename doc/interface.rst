@@ -325,7 +325,8 @@ the core. Reads of unmapped addresses give zero and writes to them are ignored, 
 with ``done``.
 
 The core takes a request at the third ``clk`` edge after the ``ring_clk`` edge that
-issues it, through a two-flop synchronizer. A request stays pending from the
+issues it, through a two-flop synchronizer (the fourth, in silicon, when the request
+changes inside the first stage's setup window). A request stays pending from the
 ``ring_clk`` edge that issues it (byte 3 of a read,
 byte 7 of a write) until the node has seen the core's acknowledge fall, whether the
 access was carried out or refused. A frame whose byte 2 arrives while a request is
