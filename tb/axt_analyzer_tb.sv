@@ -220,6 +220,15 @@ module axt_analyzer_tb;
       ring_reset_seen <= 1'b1;
   end
 
+  int reset_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && reset_low_edges < MACRO_JUDGE_EDGES)
+      reset_low_edges <= reset_low_edges + 1;
+    if (reset_low_edges >= MACRO_JUDGE_EDGES)
+      macro_pins_judged = 1'b1;
+  end
+
   ready_low_in_reset: assert property (@(posedge clk) core_since < 3 |-> sp_ready !== 1'b1)
     else fail("sp_ready high while the core is in reset");
 

@@ -20,6 +20,12 @@ package axt_tb_pkg;
   localparam int PENDING_GAP_REGISTER = 6;
   localparam int PENDING_GAP_LIMIT = 7;
 
+  // Macro pins are judged once the core reset has been low at three clk
+  // edges. Before that the pin flops and the logic on the synchronous reset
+  // copy still hold their power-on state.
+  localparam int MACRO_JUDGE_EDGES = 3;
+  bit macro_pins_judged = 1'b0;
+
   localparam logic [7:0] NODE_ADDRESS = 8'h2A;
   localparam logic [7:0] COMMAND_READ = 8'h01;
   localparam logic [7:0] COMMAND_WRITE = 8'h02;

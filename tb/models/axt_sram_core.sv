@@ -167,7 +167,7 @@ module axt_sram_core
       march_step(b_pins.addr);
 
     if (a_rise && a_pins.men === 1'b1 && a_pins.ren === 1'b1) begin
-      if (!TWO_PORT && a_write)
+      if (!TWO_PORT && a_write && macro_pins_judged)
         fail($sformatf("%m read and written in one cycle"));
       a_dout_q <= read_word(a_pins.addr);
       macro_reads[index]++;
