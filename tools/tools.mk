@@ -162,13 +162,75 @@ endef
 SIMULATE = poppy sim -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS)
 
 # HAND-OFF VIEWS
+# Liberty, abstract and supply netlist come from the final database, each
+# corner in a session of its own, with the SPEF that OpenROAD extracted at
+# that corner. laypnr's own extraction is not used here, since it does not
+# match sign-off's. Each mode's SDC is then written out standing alone at
+# each corner and read back, and port slack must agree with the mode's own
+# SDC. The first line that names laypnr is taken off the views, so that the
+# committed copies in views/ name no tool.
+KIT_ENV = PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)"
+
+# The timer reads a SPEF of another layout with warnings only (STA-1654 for
+# each missing node), so any warning about a SPEF fails the step.
+SPEF_WARNING := WARNING STA-[0-9]+\] [^ ]+\.spef
+
 define run-views
-	@mkdir -p $(1)
-	sed '/set_driving_cell/d' $(FLOW_SDC) > $(1)/views.sdc
-	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(1)) VIEW_SDC=$(abspath $(1))/views.sdc FINAL_DB=$(abspath $(FINAL_DB)) \
-		PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(1)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(1)/views_$$corner.log; exit 1; }; \
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(1)/logs/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) \
+		VIEW_DIR=$(1) VIEW_SDC=$(1)/logs/views.sdc FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(KIT_ENV) \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
+		! grep -E '$(SPEF_WARNING)' $(1)/logs/views_$$corner.log | head -3 | grep . || exit 1; \
+		test -s $(1)/$(DESIGN)_$$corner.lib || { echo "no Liberty at $$corner"; exit 1; }; \
+		for mode in $(VIEW_MODES); do \
+			log=$(1)/logs/sdc_$${mode}_$$corner; \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			VIEW_MODE=$$mode MODE_SDC=constraints/$$mode.sdc VIEW_OUT=$(1)/$${mode}_$$corner.sdc \
+			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+			! grep -E '$(SPEF_WARNING)' $$log.log | head -3 | grep . || exit 1; \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			VIEW_MODE=$$mode MODE_SDC=$(1)/$${mode}_$$corner.sdc CHECK_ONLY=1 \
+			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $${log}_copy.log 2>&1 || { tail -20 $${log}_copy.log; exit 1; }; \
+			! grep -E '$(UNMATCHED_SDC)' $${log}_copy.log || exit 1; \
+			python3 scripts/check_standalone_sdc.py $(1)/$${mode}_$$corner.sdc --original $$log.log --copy $${log}_copy.log || exit 1; \
+		done; \
+	done
+	test -s $(1)/$(DESIGN).lef && test -s $(1)/$(DESIGN)_pg.v
+	sed -i '1{/generated-by: laypnr/d}' $(1)/$(DESIGN).lef $(1)/$(DESIGN)_*.lib $(1)/$(DESIGN)_final.v
+endef
+
+# FILL TIMING
+# Worst setup and hold of each mode and corner, before and after fill. $(1)
+# holds the SPEF files, $(2) gets the logs, $(3) is an SDC read after each
+# mode's own, or nothing.
+define run-fill-timing
+	@mkdir -p $(2)
+	for corner in $(FILL_CORNERS); do \
+		for mode in $(VIEW_MODES); do \
+			for state in before after; do \
+				log=$(2)/slack_$${mode}_$${corner}_$$state.log; \
+				TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$${state}_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+				TIMING_MODE=$$mode TIMING_STATE=$$state MODE_SDC="constraints/$$mode.sdc $(3)" \
+				$(LAYPNR) -exit -no_init -threads $(THREADS) flow/corner_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+				! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
+			done; \
+		done; \
+	done
+endef
+
+# WORST PATHS
+# The final database with sign-off's own SPEF of each corner
+define run-worst-paths
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; \
+		for mode in $(VIEW_MODES); do \
+			log=$(1)/$${mode}_$$corner.log; \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			TIMING_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/worst_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
+		done; \
 	done
 endef
