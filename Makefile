@@ -26,6 +26,9 @@ FINAL_DEF := $(BUILD)/$(DESIGN)_final.def
 FINAL_GDS := $(BUILD)/$(DESIGN)_final.gds
 FINAL_NETLIST := $(BUILD)/$(DESIGN)_final.v
 SIGNOFF_DIR := build/signoff-full
+STRICT_DIR := $(BUILD)/antenna_strict
+FILL_DIR := $(BUILD)/fill_timing
+WORST_DIR := $(BUILD)/worst_paths
 
 include tools/tools.mk
 
@@ -33,6 +36,7 @@ include tools/tools.mk
 
 .PHONY: handoff ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
 .PHONY: cts global-route route finish final clock-report layout-picture signoff
+.PHONY: views update-views views-bad antenna-strict antenna-strict-bad antenna-strict-gds fill-timing fill-timing-bad worst-paths
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of a stage's inputs changes, so
@@ -56,7 +60,7 @@ $(STAMP_DIR)/cts.sum: $(PLACED_DB) FORCE
 	$(call content-stamp,$(PLACED_DB) $(RESULTS_DIR)/3_place.sdc $(FLOW_SDC) flow/config.mk flow/pre_cts.tcl flow/cts_repair.tcl tools/tools.mk)
 
 $(STAMP_DIR)/global-route.sum: $(CTS_DB) FORCE
-	$(call content-stamp,$(CTS_DB) $(RESULTS_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl tools/tools.mk)
+	$(call content-stamp,$(CTS_DB) $(RESULTS_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/input_diodes.tcl tools/tools.mk)
 
 $(STAMP_DIR)/route.sum: $(GRT_DB) FORCE
 	$(call content-stamp,$(GRT_DB) $(RESULTS_DIR)/5_1_grt.sdc flow/config.mk flow/decap.tcl)
@@ -164,22 +168,144 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final clock-report
+signoff: final clock-report views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
 	exit $$status
 
 # HAND-OFF
-# GDS, abstract, Liberty and SPEF of each corner, netlist and the mode SDCs
-HANDOFF_DIR := build/handoff
+# The views are made ahead of sign-off, which compares the committed copies in
+# views/ with them. The reports are gathered once sign-off has run, and the
+# hand-off fails on any that is missing.
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/extract_corner.tcl flow/load_corner.tcl flow/write_views.tcl flow/mode_sdc.tcl \
+	scripts/check_standalone_sdc.py scripts/check_abstract.py tools/tools.mk
+MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-handoff: final
+# Sign-off's extraction, run by OpenROAD on a DEF
+EXTRACT = $(KIT_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract_corner.tcl
+
+views: $(HANDOFF_DIR)/views.done
+
+$(HANDOFF_DIR)/views.done: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) $(VIEW_SCRIPTS)
 	rm -rf $(HANDOFF_DIR)
-	$(call run-views,$(HANDOFF_DIR))
+	@mkdir -p $(HANDOFF_DIR)/logs
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/
-	cp $(MODE_SDCS) $(FLOW_SDC) $(HANDOFF_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+		EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef $(EXTRACT) \
+			> $(HANDOFF_DIR)/logs/extract_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/extract_$$corner.log; exit 1; }; \
+		grep -E '^extracted' $(HANDOFF_DIR)/logs/extract_$$corner.log; \
+	done
+	$(call run-views,$(HANDOFF_DIR))
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
+	touch $@
+
+handoff: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt
+	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_DIR) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
+		--clock-report $(REPORT_DIR)/clock_tree_final.txt --antenna-strict $(STRICT_DIR)/verdict.txt \
+		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(HANDOFF_DIR)/reports
 	ls $(HANDOFF_DIR)
+
+# The committed views, after a new layout
+update-views: views
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) views/
+
+# Both checks of the views must refuse their bad input: the mode SDC as
+# written, and an abstract with TopMetal2 in it
+views-bad: $(HANDOFF_DIR)/views.done
+	! python3 scripts/check_standalone_sdc.py constraints/func.sdc > $(HANDOFF_DIR)/logs/sdc_bad.log
+	grep -E '^FAIL' $(HANDOFF_DIR)/logs/sdc_bad.log
+	sed -f tests/cases/abstract_bad.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_DIR)/logs/abstract_bad.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_DIR)/logs/abstract_bad.lef --def $(FINAL_DEF) > $(HANDOFF_DIR)/logs/abstract_bad.log
+	grep -E '^FAIL' $(HANDOFF_DIR)/logs/abstract_bad.log
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck, with a diode counted only from the layer that joins
+# it to the gate. A metal ratio up to ANTENNA_ALLOWANCE may stand against the
+# rule's 200. The whole block takes about 20 minutes.
+ANTENNA_ALLOWANCE ?= 220
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+define run-antenna-strict
+	@mkdir -p $(3)
+	python3 scripts/antenna_strict_deck.py $(KIT_ANTENNA_DECK) $(3)/strict.drc
+	klayout -b -r $(3)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/antenna.lyrdb \
+		-rd threads=$(THREADS) > $(3)/antenna.log 2>&1 || { tail -20 $(3)/antenna.log; exit 1; }
+	python3 scripts/antenna_markers.py $(3)/antenna.lyrdb --allow $(ANTENNA_ALLOWANCE) > $(3)/verdict.new \
+		|| { cat $(3)/verdict.new; exit 1; }
+	mv $(3)/verdict.new $(3)/verdict.txt
+	cat $(3)/verdict.txt
+endef
+
+antenna-strict: $(STRICT_DIR)/verdict.txt
+
+$(STRICT_DIR)/verdict.txt: $(FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
+	$(call run-antenna-strict,$(FINAL_GDS),$(DESIGN),$(STRICT_DIR))
+
+# Three inverters with large input plates, one of them with a diode that only
+# Metal3 joins: the deck must refuse two of them, four gates in all
+antenna-strict-bad:
+	@mkdir -p $(STRICT_DIR)/bad
+	python3 tests/cases/antenna_strict_bad.py $(STRICT_DIR)/bad/antenna_bad.gds
+	! $(MAKE) --no-print-directory antenna-strict-gds STRICT_GDS=$(STRICT_DIR)/bad/antenna_bad.gds \
+		STRICT_TOP=antenna_strict_bad STRICT_OUT=$(STRICT_DIR)/bad > $(STRICT_DIR)/bad/make.log 2>&1
+	grep -E '^FAIL antenna-strict: 4 gates over' $(STRICT_DIR)/bad/make.log
+
+antenna-strict-gds:
+	$(call run-antenna-strict,$(STRICT_GDS),$(STRICT_TOP),$(STRICT_OUT))
+
+# FILL TIMING
+# Both modes at the slow and fast corners, extracted without and with the
+# metal fill of the merged GDS, which joins a copy of the DEF as one grounded
+# net. Any negative slack with fill fails.
+FILL_CORNERS := slow fast
+
+fill-timing: $(FILL_DIR)/fill_timing.md
+
+$(FILL_DIR)/spef.done: $(FINAL_DEF) $(FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
+	@mkdir -p $(FILL_DIR)
+	python3 scripts/fill_def.py $(FINAL_GDS) $(FINAL_DEF) $(FILL_DIR)/filled.def --top $(DESIGN) > $(FILL_DIR)/fill_def.log \
+		|| { cat $(FILL_DIR)/fill_def.log; exit 1; }
+	cat $(FILL_DIR)/fill_def.log
+	for corner in $(FILL_CORNERS); do \
+		for state in before after; do \
+			def=$(FINAL_DEF); if [ $$state = after ]; then def=$(FILL_DIR)/filled.def; fi; \
+			log=$(FILL_DIR)/extract_$${state}_$$corner.log; \
+			EXTRACT_DEF=$$def EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FILL_DIR)/$${state}_$$corner.spef $(EXTRACT) \
+				> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			grep -E '^extracted' $$log; \
+		done; \
+	done
+	touch $@
+
+$(FILL_DIR)/fill_timing.md: $(FILL_DIR)/spef.done $(FINAL_DB) $(MODE_SDCS) $(FLOW_SDC) flow/corner_slack.tcl \
+		flow/load_corner.tcl scripts/fill_table.py tools/tools.mk
+	$(call run-fill-timing,$(FILL_DIR),$(FILL_DIR)/slack,)
+	python3 scripts/fill_table.py $(FILL_DIR)/slack/*.log --modes "$(VIEW_MODES)" --corners "$(FILL_CORNERS)" --output $@.new
+	mv $@.new $@
+
+# The same timing with a core clock of 2 ns must fail
+fill-timing-bad: $(FILL_DIR)/spef.done
+	rm -rf $(FILL_DIR)/bad
+	$(call run-fill-timing,$(FILL_DIR),$(FILL_DIR)/bad,tests/cases/fill_timing_bad.sdc)
+	! python3 scripts/fill_table.py $(FILL_DIR)/bad/*.log --modes "$(VIEW_MODES)" --corners "$(FILL_CORNERS)" \
+		--output $(FILL_DIR)/bad/fill_timing.md > $(FILL_DIR)/bad/verdict.log
+	cat $(FILL_DIR)/bad/verdict.log
+	grep -E '^FAIL fill-timing' $(FILL_DIR)/bad/verdict.log
+
+# WORST PATHS
+# For the run record: the worst setup and hold path of each mode at the slow
+# and fast corners, from the final database with sign-off's parasitics
+worst-paths: $(FINAL_DB) flow/worst_paths.tcl flow/load_corner.tcl scripts/worst_paths.py
+	rm -rf $(WORST_DIR)
+	@mkdir -p $(WORST_DIR)
+	$(call run-worst-paths,$(WORST_DIR))
+	python3 scripts/worst_paths.py $(foreach mode,$(VIEW_MODES),$(WORST_DIR)/$(mode)_slow.log $(WORST_DIR)/$(mode)_fast.log) \
+		> $(WORST_DIR)/worst_paths.txt || { cat $(WORST_DIR)/worst_paths.txt; exit 1; }
+	cat $(WORST_DIR)/worst_paths.txt
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)

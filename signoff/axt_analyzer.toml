@@ -70,3 +70,21 @@ scheme = "qualified"
 from = ["u_ring.req_write$*", "u_ring.req_addr*", "u_ring.req_wdata*", "u_regs.ring_refused$*", "u_regs.ring_rdata*"]
 modes = ["func"]
 reason = "held request and answer words, loaded only while the handshake is idle and read once the synchronized request or acknowledge is seen"
+
+# HAND-OFF VIEWS
+# make views writes them before sign-off runs
+[[rebuilt]]
+committed = "views/axt_analyzer.lef"
+built = "build/handoff/axt_analyzer.lef"
+
+[[rebuilt]]
+committed = "views/axt_analyzer_slow.lib"
+built = "build/handoff/axt_analyzer_slow.lib"
+
+[[rebuilt]]
+committed = "views/axt_analyzer_typ.lib"
+built = "build/handoff/axt_analyzer_typ.lib"
+
+[[rebuilt]]
+committed = "views/axt_analyzer_fast.lib"
+built = "build/handoff/axt_analyzer_fast.lib"
