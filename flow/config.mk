@@ -55,10 +55,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/axt_analyzer.sdc
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0.0
+# Repair aims 0.2 ns past zero, so that it also sizes the minimum-size gates
+# that global route still reads as barely met
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# A diode beside each input port protects its gates from the chip's routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
