@@ -3,54 +3,111 @@ Integration notes
 
 These notes are for the chip integrator who places ``axt_analyzer`` in the
 certifier die. The ports and registers are specified in the interface specification
-(*Interface of the alien-crosstalk power-sum analyzer*). The plan gives the
-structure and floorplan.
+(*Interface of the alien-crosstalk power-sum analyzer*), and the plan gives the
+structure and floorplan. Figures name the run in ``runs/`` that gave them.
 
 Views
 -----
 
-``make handoff`` builds the views from the final database into ``build/handoff``:
+``make views`` writes the views from the final database into ``build/handoff``, and
+``make handoff`` adds the reports once sign-off has run. The abstract and the three
+Liberty files are also committed in ``views/``, and sign-off holds them equal to the
+rebuilt ones.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-   * - GDS
+   * - ``axt_analyzer_final.gds``
      - Final layout merged with the macro layouts and metal fill
-   * - LEF
-     - Abstract with pins, obstructions and supply pins
-   * - Liberty
-     - Timing models at the slow, typical and fast corners, each written in a
-       session with that corner alone, from an SDC without driving cells
-   * - Netlist
-     - Final Verilog netlist with scan, spares and tree
-   * - SPEF
-     - Parasitics extracted with the kit's nominal rules, written with each corner
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes and of the flow
+   * - ``axt_analyzer.lef``
+     - Abstract: signal pins, the supply taps, obstructions from Metal1 to
+       TopMetal1, nothing on TopMetal2, and antenna areas at every pin
+   * - ``axt_analyzer_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models, each written in a session with that corner alone, from the
+       flow SDC without driving cells and with that corner's SPEF
+   * - ``axt_analyzer_final.v``
+     - Final netlist with scan, spares, tree and repair buffers
+   * - ``axt_analyzer_pg.v``
+     - The same netlist with supply connections, for the chip's LVS (decap cells
+       kept, fill cells without devices left out)
+   * - ``axt_analyzer_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics extracted as sign-off extracts them: the kit's rules, with
+       capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
+   * - ``func_CORNER.sdc``, ``shift_CORNER.sdc``
+     - Each mode's constraints standing alone at each corner, with the port budgets
+       resolved to numbers and no file paths
+   * - ``reports/``
+     - Timing summary per mode and corner, power and IR drop, DRC, LVS, antenna
+       (sign-off's check and the strict deck) and the clock report
 
-The timing models leave out the exceptions that use ``-through`` or ``-to``
-(the ring crossings and resets), so they may be tighter than the block. Sign-off
-scales the nominal extraction by 1.12 and 0.88 for its slow and fast corners,
-which the SPEF files do not.
+Placement and pins
+------------------
 
-Placement and supply
---------------------
+The block is 3039.36 x 1549.80 um, with the core 30.24 um inside the die on every
+side.
 
-* The block is a rectangle about twice as wide as tall. Its die size is in the
-  README's table.
-* West pins take the front end's FFT bus, east pins go to the report buffer across
-  the die, and north pins carry the clocks, resets, ring and test. The south edge has
-  supply taps only.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - West
+     - Metal3
+     - The front end's beat bus, from y = 253 um to 1297 um. The disturbed pairs
+       interleave real and imaginary bits, with the tags, ``sp_valid``,
+       ``sp_ready`` and the reference bus in the middle (y = 558 to 991 um).
+   * - East
+     - Metal3
+     - ``res_margin`` by pair, from y = 254 um to 1287 um, with ``res_pass``,
+       ``res_bin``, ``res_comb``, ``res_final`` and ``res_valid`` among them in the
+       middle (y = 568 to 981 um).
+   * - North
+     - Metal2
+     - From x = 1552 um to 1680 um, west to east: ``scan_in``, ``ring_in_valid``,
+       ``ring_in_data``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``ring_out_valid``, ``ring_out_data``,
+       ``scan_out``.
+   * - South
+     - none
+     - Supply taps only.
+
+Supply
+------
+
 * Supply enters from the chip's TopMetal2 straps at five TopMetal1 taps per rail,
-  fixed along the north and south edges (VDD at 10%, 50% and 90% of the width on the
-  north edge and at 30% and 70% on the south, VSS mirrored). The block's own static
-  drop is held to 1.6% at its sustained last-frame power. The chip's grid drop adds
-  to this and must be budgeted at the top.
-* TopMetal2 over the block belongs to the chip. The block's TopMetal2 fill is kept
-  out of the strap corridors along the north and south edges and is drawn in pieces
-  under 5 um wide, so the kit's TM2.bR rule does not arise between fill and straps.
+  fixed on the north and south edges. VDD is at x = 301.94, 1524.68 and 2735.42 um
+  on the north edge and at 906.81 and 2129.55 um on the south edge. VSS is
+  mirrored. These are the abstract's supply pins and the sources of sign-off's
+  static drop analysis.
+* The block's static drop is 1.6% of 1.2 V at most at its sustained last-frame
+  power (the workload's last frame). The chip's own grid drop adds to this and
+  must be budgeted at the top.
+* TopMetal2 is left free in the abstract. In the GDS it holds only metal fill, on
+  the fill datatype (134/22), in pieces 4.9 um wide, and none in the two 30.24 um
+  bands along the north and south edges where the chip's straps come down to the
+  taps. The fill is drawn so that the block passes the kit's density rule TM2.c on
+  its own. Where the chip routes TopMetal2 over the block, its fill step must
+  remove the block's TopMetal2 fill first.
+
+Clocks and resets
+-----------------
+
+* ``clk`` is the core clock (115 MHz) and ``ring_clk`` the register ring clock
+  (20 MHz). They are asynchronous. Every crossing inside the block goes through a
+  two-flop synchronizer or a held word read after a synchronized handshake, and is
+  bounded by one ``clk`` period.
+* ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a
+  synchronizer in their own domain. Each must stay low for at least 200 ns (four
+  ``ring_clk`` periods), with both clocks running. At power-up both resets must be
+  applied.
+* Inside the block the tree delivers the SRAM clock pins ahead of the registers
+  (the SRAM lead), since the macros' read paths bind and their input setup is
+  negative. The lead is about 0.9 ns at the slow corner and 0.4 ns at the fast one
+  (clock report of the release run). It is built into the block and needs nothing
+  at the top.
 
 Timing at the boundary
 ----------------------
@@ -61,17 +118,47 @@ Timing at the boundary
    * - Interface
      - Budget outside the block
    * - ``sp_*`` inputs and ``sp_ready``
-     - 3.5 ns of the 8.695 ns period, from the mean clock arrival at our registers
+     - 3.5 ns of the 8.695 ns period
    * - ``res_*`` outputs
+     - 4.3 ns
+   * - Other ``clk`` ports
      - 4.3 ns
    * - ``ring_*``
      - 20 ns of the 50 ns ``ring_clk`` period
    * - Scan ports (``shift``)
      - 10 ns of the 40 ns shift period
 
-``clk`` and ``ring_clk`` are asynchronous. ``rst_n`` and ``ring_rst_n`` may be
-asserted at any time and must stay low for at least 200 ns. The block synchronizes
-their release itself.
+Budgets count from the mean clock arrival at the block's registers, so the chip's
+clock tree must reach ``clk`` with the block's insertion delay allowed for. The
+Liberty views carry that insertion delay in their arcs.
+
+The Liberty views leave out every exception that names ``-through`` or ``-to``
+(the ring crossings and the reset paths), so they can be tighter than the block.
+To time these paths exactly, time the block flat: read the final netlist with the
+chip's, link the top, read the block's SPEF for the corner with ``read_spef -path``
+on the block's instance, and read the mode SDC of that corner from
+``build/handoff``.
+
+Power and antennas
+------------------
+
+* Power in the workload's last frame at the typical corner, static drop, and the
+  macros' share are in ``reports/power_ir.txt``. The release run's figures are in
+  the README's table.
+* Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
+  block, so the chip's wire onto a pin is protected whatever its length. The
+  abstract gives each input its gate area and the diode's diffusion area
+  (``ANTENNADIFFAREA``), and each pin its metal areas inside the block.
+* The kit's antenna deck in its strict form (a diode counts only from the layer
+  that joins it to the gate) was run on the final merged GDS, with no marker.
+
+Not run
+-------
+
+* The kit's extra DRC rules. The release bars leave them out for a block of over
+  10,000 cells, and they were not run on their own.
+* Timing with fill is checked separately (``make fill-timing``, fill as grounded
+  metal), since sign-off extracts the layout before fill is drawn.
 
 Test
 ----
