@@ -63,6 +63,7 @@
       "+test=ring",
       "+test=bist",
       "+test=bist +stuck=acc_im_2 +stuck_flag=6",
+      "+test=bist_restart",
       "+test=reset",
       "+test=zero",
       "+test=points +stuck=u_limit_mem +stuck_flag=11"

@@ -144,3 +144,58 @@ own-checks-bad:
 	done; \
 	echo "own-checks-bad: $$refused refused their bad input, $$passed did not"; \
 	test $$passed -eq 0
+
+# MUTANT PROOFS
+# Surviving mutants that no port can show are proved equal to the design at
+# its ports. A proof passes only when sby ends it with PASS, so a timeout, an
+# undecided induction or an error fails it. The mutants are made afresh from
+# rtl/ at every run, and the folder is cleared first so that no status file
+# of an earlier run can stand in for a proof that did not start.
+PROOF_DIR ?= $(CHECK_DIR)/proofs
+PROOF_RTL := rtl/clock_gate.sv rtl/capture_aligner.sv rtl/normalizer.sv
+PROOFS := aligner:end_select aligner:last_frame normalizer:stage2_gate
+PROOFS_BAD := aligner:config_while_busy normalizer:every_cycle
+
+.PHONY: proofs proofs-bad proof-sources
+
+proof-sources:
+	@rm -rf $(PROOF_DIR)
+	@mkdir -p $(PROOF_DIR)/src
+	@cp $(PROOF_RTL) tests/proofs/*.sv tests/proofs/*.sby $(PROOF_DIR)/src/
+	@perl tests/proofs/mutants.pl rtl $(PROOF_DIR)/src > /dev/null
+
+# Runs the tasks given as JOB:TASK, those of one job side by side, and lists
+# each task's status word. The verdict comes from the status files alone.
+define run-proofs
+	@for job in $$(echo "$(1)" | tr ' ' '\n' | cut -d: -f1 | sort -u); do \
+		tasks=$$(echo "$(1)" | tr ' ' '\n' | grep "^$$job:" | cut -d: -f2 | tr '\n' ' '); \
+		(cd $(PROOF_DIR)/src && sby -f --prefix $(abspath $(PROOF_DIR))/$$job $$job.sby $$tasks) \
+			> $(PROOF_DIR)/$$job.log 2>&1 || true; \
+	done
+	@for proof in $(1); do \
+		dir=$(PROOF_DIR)/$$(echo $$proof | tr ':' '_'); \
+		status=$$(cut -d' ' -f1 $$dir/status 2>/dev/null); \
+		echo "$${status:-NONE} $$proof"; \
+	done > $(PROOF_DIR)/$(2)
+	@cat $(PROOF_DIR)/$(2)
+endef
+
+proofs: proof-sources
+	$(call run-proofs,$(PROOFS),verdicts.txt)
+	@! grep -v '^PASS ' $(PROOF_DIR)/verdicts.txt > /dev/null
+
+# Each proof must fail on its bad input with an assertion it could not
+# prove, not with an error
+proofs-bad: proof-sources
+	$(call run-proofs,$(PROOFS_BAD),verdicts_bad.txt)
+	@bad=0; \
+	for proof in $(PROOFS_BAD); do \
+		dir=$(PROOF_DIR)/$$(echo $$proof | tr ':' '_'); \
+		status=$$(cut -d' ' -f1 $$dir/status 2>/dev/null); \
+		if { [ "$$status" = FAIL ] || [ "$$status" = UNKNOWN ]; } && grep -q 'failed assertion' $$dir/logfile.txt; then \
+			echo "FAIL $$proof: $$(grep -m 1 'failed assertion' $$dir/logfile.txt | sed 's/.*summary: *//')"; \
+		else \
+			echo "$$proof did not fail on its bad input ($${status:-no status})"; bad=1; \
+		fi; \
+	done; \
+	test $$bad -eq 0

@@ -18,10 +18,18 @@ module axt_analyzer_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts off the core clock's grid, so their phases drift
+  // The ring clock starts off the core clock's grid, so their phases drift.
+  // A test can lengthen one phase by ring_stretch to place a frame against clk.
+  realtime ring_stretch = 0.0;
+
   initial begin
+    realtime stretch;
     #7.3;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      stretch = ring_stretch;
+      ring_stretch = 0.0;
+      #(ring_period_ns / 2.0 + stretch) ring_clk = ~ring_clk;
+    end
   end
 
   // DUT
@@ -416,6 +424,34 @@ module axt_analyzer_tb;
       return 1;
     return (after >= 3) ? 4 : int'(after) + 1;
   endfunction
+
+  // MARCH LENGTH
+  // While march_check is set, sp_ready low for more than one cycle means that
+  // BIST runs, and every such stretch must last a whole number of marches.
+  // The first stretch gives the length of one march.
+  bit     march_check = 1'b0;
+  longint march_low = 0;               // clk edges since sp_ready was last high
+  longint march_cycles = 0;
+  int     march_count = 0;             // stretches that have ended
+
+  always @(posedge clk) begin
+    longint marches;
+    if (!march_check) begin
+      march_low = 0;
+    end else if (sp_ready !== 1'b1) begin
+      march_low++;
+    end else begin
+      if (march_low > 1) begin
+        if (march_cycles == 0)
+          march_cycles = march_low;
+        marches = (march_low + march_cycles / 2) / march_cycles;
+        if (marches == 0 || march_low > marches * march_cycles + 3 || march_low < marches * march_cycles - 3)
+          fail($sformatf("sp_ready low for %0d cycles, one march takes %0d", march_low, march_cycles));
+        march_count++;
+      end
+      march_low = 0;
+    end
+  end
 
   // SEQUENCER
   localparam int STYLE_RANDOM = 0;
@@ -1362,6 +1398,87 @@ module axt_analyzer_tb;
       finish_measurement();
     endtask
 
+    // BIST_START AT THE END OF A MARCH
+    // A BIST_START taken in the first idle cycle after a march must start a
+    // whole new march. Ring bytes come on a 50 ns grid, so one ring_clk phase
+    // is stretched to put byte 7 of the command at the target time.
+    task bist_command_at(realtime target, output realtime placed);
+      realtime edge_time;
+
+      // byte 0 is taken two ring_clk edges after this one, byte 7 seven later
+      do
+        @(posedge ring_clk);
+      while ($realtime + 9.0 * ring_period_ns <= target);
+      edge_time = $realtime;
+      #1.0;
+      ring_stretch = target - edge_time - 8.0 * ring_period_ns;
+      command(CMD_BIST_START);
+      placed = ring_time_at[int'(ring_tx_edges[7] % RING_DEPTH)];
+      if (placed - target > 0.01 || target - placed > 0.01)
+        fail($sformatf("BIST_START byte 7 at %t, aimed at %t", placed, target));
+    endtask
+
+    // Each try puts the command a whole or half number of core cycles after
+    // the one that began the running march, so that the core takes it in one
+    // chosen cycle around the march's end. The tries sweep from 4 cycles
+    // before to 4 after the end seen at sp_ready.
+    task test_bist_restart();
+      realtime period;
+      realtime anchor;
+      realtime placed;
+      realtime target;
+      bit running;
+      int restarted;
+      int ignored;
+      logic [31:0] data;
+      bit done;
+
+      @(posedge clk);
+      period = $realtime;
+      @(posedge clk);
+      period = $realtime - period;
+
+      march_check = 1'b1;
+      command(CMD_BIST_START);
+      anchor = ring_time_at[int'(ring_tx_edges[7] % RING_DEPTH)];
+      wait (march_count == 1);
+      $display("one march holds sp_ready low for %0d cycles", march_cycles);
+
+      running = 1'b0;
+      restarted = 0;
+      ignored = 0;
+      for (int step = -8; step <= 8; step++) begin
+        if (!running) begin
+          command(CMD_BIST_START);
+          anchor = ring_time_at[int'(ring_tx_edges[7] % RING_DEPTH)];
+        end
+        target = anchor + (real'(march_cycles) + 0.5 * step) * period;
+        bist_command_at(target, placed);
+        wait_cycles(250);
+        running = march_low > 100;
+        if (running) begin
+          restarted++;
+          anchor = placed;
+        end else begin
+          ignored++;
+        end
+      end
+      do
+        @(negedge clk);
+      while (sp_ready !== 1'b1);
+      march_check = 1'b0;
+      $display("BIST_START around the end of a march: %0d started a new one, %0d came before the end",
+               restarted, ignored);
+      if (restarted == 0 || ignored == 0)
+        fail("the BIST_START sweep did not cross the end of a march");
+
+      reg_read(REG_BIST_FAIL, data, done);
+      model.bist_finished(data[11:0]);
+      if (data[11:0] !== 12'h0)
+        fail($sformatf("BIST failed on good macros: %03h", data[11:0]));
+      check_status_registers();
+    endtask
+
     // ARMING CYCLES
     // The model arms from the edge at which the core takes START, found from
     // the ring_clk edge that issues it.
@@ -2229,6 +2346,7 @@ module axt_analyzer_tb;
       "reject":   sequencer.test_reject();
       "ring":     sequencer.test_ring();
       "bist":     sequencer.test_bist();
+      "bist_restart": sequencer.test_bist_restart();
       "reset":    sequencer.test_reset();
       "zero":     sequencer.test_zero();
       "points":   sequencer.test_points();

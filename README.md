@@ -55,6 +55,7 @@ extracted timing. Three mutants survive (runs 03 and 05 give the reasons).
 | `doc/` | Plan, interface specification, integration notes, design review |
 | `runs/` | Run table, records and figures (`signoff.csv`) |
 | `tests/cases/` | Bad inputs that each own check must refuse |
+| `tests/proofs/` | Proofs that surviving mutants change no output |
 
 ## Use
 
@@ -82,5 +83,8 @@ Other targets:
 - `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF per corner,
   netlist, SDC) to `build/handoff`.
 - `make own-checks-bad` shows each own check refusing its bad input.
+- `make proofs` proves three surviving mutants of run 03 equal to the design at
+  the ports (SymbiYosys with Yices, about eight minutes), and `make proofs-bad`
+  shows each proof failing on its bad input.
 
 Build results go to `build/`, which may be a link to a cache folder.
