@@ -58,10 +58,10 @@ export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/axt_analyzer.sdc
 # Repair aims 0.2 ns past zero, so that it also sizes the minimum-size gates
 # that global route still reads as barely met
 export SETUP_SLACK_MARGIN = 0.2
-# Sign-off times port hold from its own reference register, up to 0.08 ns
-# earlier than the flow's on the scan inputs, and routing takes about 0.03 ns
-# from macro-pin hold
-export HOLD_SLACK_MARGIN = 0.2
+# Routing takes about 0.03 ns from macro-pin hold. A larger margin (0.2 ns)
+# added 28,000 um2 of buffers and did not reach the worst port paths, which the
+# flow times from another reference register than sign-off.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 # A diode beside each input port protects its gates from the chip's routing
