@@ -3,16 +3,16 @@ axt_analyzer,bench_frame_cycles,1024
 axt_analyzer,bench_power_window_end_ns,526653
 axt_analyzer,bench_power_window_start_ns,517634
 axt_analyzer,bench_result_latency_cycles,15
-axt_analyzer,cell_area_um2,808012
+axt_analyzer,cell_area_um2,812472
 axt_analyzer,core_area_um2,4.43651e+06
 axt_analyzer,die_area_um2,4.7104e+06
-axt_analyzer,excepted_endpoints,678
+axt_analyzer,excepted_endpoints,686
 axt_analyzer,exceptions,16
-axt_analyzer,hold_slack_ns,0.079378
+axt_analyzer,hold_slack_ns,0.073456
 axt_analyzer,max_delays_ns,8.695
 axt_analyzer,period_ns,8.695
-axt_analyzer,power_mw,97.3242
-axt_analyzer,setup_slack_ns,0.591197
-axt_analyzer,synth_cells,37787
-axt_analyzer,timed_endpoints,27644
-axt_analyzer,wire_length_um,2.58478e+06
+axt_analyzer,power_mw,95.3141
+axt_analyzer,setup_slack_ns,0.91388
+axt_analyzer,synth_cells,37791
+axt_analyzer,timed_endpoints,27608
+axt_analyzer,wire_length_um,2.554e+06
