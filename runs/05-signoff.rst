@@ -125,7 +125,11 @@ Not run or not judged
 Known weaknesses
 ----------------
 
-Found by reasoning or by the bench's author, and not tested:
+As seen at this run. The two reset weaknesses and the open interface points were
+settled afterwards (runs 06 and 07), and the mutant survivors answered (run 03's
+record).
+
+Found by reasoning, and not tested at this run:
 
 * A register or limit write accepted by the core in the two cycles between the fall
   of ``rst_n`` and the assertion of its synchronous copy is lost, while its ring

@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of run 05, written by ``make signoff SIGNOFF_FLAGS=--record``.
+figures of run 08, the release run, written by ``make signoff`` with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +64,27 @@ figures of run 05, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 808,012
+   * - `06 <06-reset-fixes.rst>`_
+     - GDS, whole sign-off of the changed RTL (FAIL, gatesim)
+     - +0.421
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 819,365
+   * - `07 <07-closure.rst>`_
+     - three whole runs with new repair margins and input diodes
+     - +0.914 (07b)
+     - 0
+     - +0.074 (07b)
+     - 0
+     - 0
+     - 812,472 (07b)
+   * - `08 <08-release.rst>`_
+     - release 1.0 from a clean checkout (PASS)
+     - +0.914
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 812,472
