@@ -142,9 +142,9 @@ on the block's instance, and read the mode SDC of that corner from
 Power and antennas
 ------------------
 
-* Power in the workload's last frame at the typical corner, static drop, and the
-  macros' share are in ``reports/power_ir.txt``. The release run's figures are in
-  the README's table.
+* In the workload's last frame the block takes 95.3 mW, of which the macros take
+  37.0 mW, and its static drop is 1.21% (14.5 mV) with the ten taps as sources
+  (run 08). ``reports/power_ir.txt`` has the breakdown.
 * Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
   block, so the chip's wire onto a pin is protected whatever its length. The
   abstract gives each input its gate area and the diode's diffusion area
