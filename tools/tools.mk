@@ -178,7 +178,7 @@ SPEF_WARNING := WARNING STA-[0-9]+\] [^ ]+\.spef
 define run-views
 	sed '/set_driving_cell/d' $(FLOW_SDC) > $(1)/logs/views.sdc
 	for corner in $(VIEW_CORNERS); do \
-		TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) \
+		TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(2)) \
 		VIEW_DIR=$(1) VIEW_SDC=$(1)/logs/views.sdc FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(KIT_ENV) \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
 			|| { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
@@ -186,11 +186,11 @@ define run-views
 		test -s $(1)/$(DESIGN)_$$corner.lib || { echo "no Liberty at $$corner"; exit 1; }; \
 		for mode in $(VIEW_MODES); do \
 			log=$(1)/logs/sdc_$${mode}_$$corner; \
-			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
 			VIEW_MODE=$$mode MODE_SDC=constraints/$$mode.sdc VIEW_OUT=$(1)/$${mode}_$$corner.sdc \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
 			! grep -E '$(SPEF_WARNING)' $$log.log | head -3 | grep . || exit 1; \
-			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
 			VIEW_MODE=$$mode MODE_SDC=$(1)/$${mode}_$$corner.sdc CHECK_ONLY=1 \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $${log}_copy.log 2>&1 || { tail -20 $${log}_copy.log; exit 1; }; \
 			! grep -E '$(UNMATCHED_SDC)' $${log}_copy.log || exit 1; \
@@ -204,14 +204,14 @@ endef
 # FILL TIMING
 # Worst setup and hold of each mode and corner, before and after fill. $(1)
 # holds the SPEF files, $(2) gets the logs, $(3) is an SDC read after each
-# mode's own, or nothing.
+# mode's own, or nothing, and $(4) is the final database.
 define run-fill-timing
 	@mkdir -p $(2)
 	for corner in $(FILL_CORNERS); do \
 		for mode in $(VIEW_MODES); do \
 			for state in before after; do \
 				log=$(2)/slack_$${mode}_$${corner}_$$state.log; \
-				TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$${state}_$$corner.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+				TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$${state}_$$corner.spef FINAL_DB=$(abspath $(4)) $(KIT_ENV) \
 				TIMING_MODE=$$mode TIMING_STATE=$$state MODE_SDC="constraints/$$mode.sdc $(3)" \
 				$(LAYPNR) -exit -no_init -threads $(THREADS) flow/corner_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 				! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
@@ -221,15 +221,58 @@ define run-fill-timing
 endef
 
 # WORST PATHS
-# The final database with sign-off's own SPEF of each corner
+# The final database $(2) with the SPEF of each corner from the sign-off run
+# in $(3)
 define run-worst-paths
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 		corner=$${pair%%:*}; \
 		for mode in $(VIEW_MODES); do \
 			log=$(1)/$${mode}_$$corner.log; \
-			TIMING_CORNER=$$corner TIMING_SPEF=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(FINAL_DB)) $(KIT_ENV) \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(3)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
 			TIMING_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/worst_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
+		done; \
+	done
+endef
+
+# METAL-ONLY ECO
+# The ECO script edits the routed 1.0 database and routes only the nets that
+# it touched. The flow's final report and GDS merge then run on the result as
+# a variant of their own, from 6_1_fill.odb and its SDC.
+ECO_ROUTING_LAYERS ?= Metal2-Metal4
+
+define run-eco
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
+	ECO_START_DB=$(abspath $(FINAL_DB)) ECO_SDC=$(abspath $(RESULTS_DIR)/6_final.sdc) ECO_OUT_DB=$(abspath $(ECO_DB)) \
+	ECO_NETS=$(abspath $(ECO_DIR))/eco_nets.txt ECO_CELLS=$(abspath $(ECO_DIR))/eco_cells.txt ECO_DRC_REPORT=$(abspath $(ECO_DIR))/logs/eco_drc.rpt \
+	ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) FASTROUTE_TCL=flow/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) $(KIT_ENV) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco1.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
+		|| { tail -30 $(ECO_DIR)/logs/eco.log; exit 1; }
+	grep -E 'FLW-09[6-9]|DRT-0199|ANT-' $(ECO_DIR)/logs/eco.log | tail -24
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+endef
+
+define run-eco-finish
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO) do-6_report > $(ECO_DIR)/logs/finish.log 2>&1 \
+		|| { tail -30 $(ECO_DIR)/logs/finish.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=$(ECO) do-gds > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -30 $(ECO_DIR)/logs/gds.log; exit 1; }
+endef
+
+# Every path through a cell that the ECO wired, from the ECO's final database
+# with the SPEF of each corner from its sign-off run in $(1). $(2) gets the
+# logs, and $(3) is an SDC read after each mode's own, or nothing.
+define run-eco-paths
+	@mkdir -p $(2)
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; \
+		for mode in $(VIEW_MODES); do \
+			log=$(2)/$${mode}_$$corner.log; \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(ECO_FINAL_DB)) $(KIT_ENV) \
+			TIMING_MODE=$$mode MODE_SDC="constraints/$$mode.sdc $(3)" ECO_CELLS="$$(cat $(ECO_DIR)/eco_cells.txt)" \
+			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
 		done; \
 	done
