@@ -357,7 +357,7 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
    * - ``0x0000``
      - ``ID``
      - R
-     - ``0x41585401``.
+     - ``0x41585402``. The low byte is the revision (see Revisions).
    * - ``0x0001``
      - ``CONFIG``
      - RW
@@ -377,10 +377,10 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
        (waiting for the first frame), bit 3 ``bist_busy``, bit 4 ``bist_done``,
        bit 5 ``bist_fail`` (any macro), bit 6 ``limit_loaded``, bit 7
        ``start_refused``, bit 8 ``limit_refused``, bit 9 ``cfg_refused``,
-       bit 10 ``bist_refused``, bits 20:16 combination of the latest accepted
-       beat of the current or last measurement. These bits read 0 after a core
-       reset and from an accepted START until its first accepted beat, and keep
-       their value after the measurement ends or stops.
+       bit 10 ``bist_refused``, bit 11 ``rejected``, bits 20:16 combination of
+       the latest accepted beat of the current or last measurement. Bits 20:16
+       read 0 after a core reset and from an accepted START until its first
+       accepted beat, and keep their value after the measurement ends or stops.
    * - ``0x0004``
      - ``BIST_FAIL``
      - R
@@ -416,6 +416,14 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
      - ``LIMIT[b]``
      - RW
      - Limit word of bin ``b`` = address minus ``0x0200``.
+
+``STATUS.rejected`` reads 1 exactly when ``TAG_REJECTS``, ``REPEAT_REJECTS`` or
+``WINDOW_REJECTS`` is non-zero. It changes at the same ``clk`` edge as the counters,
+so it is set by the first counted reject, stays set while a counter is saturated,
+and is cleared with the counters by an accepted START and by a core reset. Like the
+counters, a read returns the value held at the edge where the core takes it. The
+sequencer can thus tell from its one STATUS poll whether any beat of the
+measurement was rejected.
 
 The counters, ``WORST``, ``LAST_MISSES``, ``done`` and ``start_refused`` are cleared
 by an accepted START. ``limit_refused``, ``cfg_refused`` and ``bist_refused`` are
@@ -506,3 +514,23 @@ Test
        flow.
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
+
+Revisions
+---------
+
+The low byte of ``ID`` gives the revision. Release 1.1 was made as a metal-only
+change of the release 1.0 layout, so both have the same ports, pins and timing
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Change
+   * - 1.0
+     - ``0x41585401``
+     - First release.
+   * - 1.1
+     - ``0x41585402``
+     - ``STATUS`` bit 11 ``rejected``. Bit 11 read 0 in release 1.0.
