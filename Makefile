@@ -34,7 +34,7 @@ include tools/tools.mk
 
 
 
-.PHONY: handoff ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
+.PHONY: handoff handoff-base ci function synth floorplan place place-checks check-floorplan check-floorplan-bad equivalence early ci-flow clean-flow FORCE
 .PHONY: cts global-route route finish final clock-report layout-picture signoff
 .PHONY: views update-views views-bad antenna-strict antenna-strict-bad antenna-strict-gds fill-timing fill-timing-bad worst-paths
 
@@ -163,15 +163,18 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# One whole run takes most of an hour on this design. The project's own
-# checks run after it whatever its verdict, and either one failing fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 1.0 and then release 1.1, each with its own configuration. The
+# project's own checks run on both layouts after sign-off whatever its
+# verdict, and any one failing fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final clock-report views
+signoff: final clock-report views eco-final eco-synth eco-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -190,20 +193,29 @@ EXTRACT = $(KIT_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow
 
 views: $(HANDOFF_DIR)/views.done
 
-$(HANDOFF_DIR)/views.done: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) $(VIEW_SCRIPTS)
-	rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/logs
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/
+# $(1) gets the views of the final database $(2), with its DEF $(3), GDS $(4)
+# and netlist $(5)
+define make-views
+	rm -rf $(1)
+	@mkdir -p $(1)/logs
+	cp $(4) $(1)/$(DESIGN)_final.gds
+	cp $(5) $(1)/$(DESIGN)_final.v
 	for corner in $(VIEW_CORNERS); do \
-		EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef $(EXTRACT) \
-			> $(HANDOFF_DIR)/logs/extract_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/extract_$$corner.log; exit 1; }; \
-		grep -E '^extracted' $(HANDOFF_DIR)/logs/extract_$$corner.log; \
+		EXTRACT_DEF=$(3) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(1)/$(DESIGN)_$$corner.spef $(EXTRACT) \
+			> $(1)/logs/extract_$$corner.log 2>&1 || { tail -20 $(1)/logs/extract_$$corner.log; exit 1; }; \
+		grep -E '^extracted' $(1)/logs/extract_$$corner.log; \
 	done
-	$(call run-views,$(HANDOFF_DIR))
-	python3 scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
-	touch $@
+	$(call run-views,$(1),$(2))
+	python3 scripts/check_abstract.py $(1)/$(DESIGN).lef --def $(3)
+	touch $(1)/views.done
+endef
 
-handoff: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt
+$(HANDOFF_DIR)/views.done: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) $(VIEW_SCRIPTS)
+	$(call make-views,$(HANDOFF_DIR),$(FINAL_DB),$(FINAL_DEF),$(FINAL_GDS),$(FINAL_NETLIST))
+
+handoff: handoff-base eco-handoff
+
+handoff-base: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt
 	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_DIR) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
 		--clock-report $(REPORT_DIR)/clock_tree_final.txt --antenna-strict $(STRICT_DIR)/verdict.txt \
 		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(HANDOFF_DIR)/reports
@@ -265,32 +277,43 @@ FILL_CORNERS := slow fast
 
 fill-timing: $(FILL_DIR)/fill_timing.md
 
-$(FILL_DIR)/spef.done: $(FINAL_DEF) $(FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
-	@mkdir -p $(FILL_DIR)
-	python3 scripts/fill_def.py $(FINAL_GDS) $(FINAL_DEF) $(FILL_DIR)/filled.def --top $(DESIGN) > $(FILL_DIR)/fill_def.log \
-		|| { cat $(FILL_DIR)/fill_def.log; exit 1; }
-	cat $(FILL_DIR)/fill_def.log
+# $(1) gets the SPEF files of the final DEF $(2) without and with the fill
+# of its GDS $(3)
+define make-fill-spef
+	@mkdir -p $(1)
+	python3 scripts/fill_def.py $(3) $(2) $(1)/filled.def --top $(DESIGN) > $(1)/fill_def.log \
+		|| { cat $(1)/fill_def.log; exit 1; }
+	cat $(1)/fill_def.log
 	for corner in $(FILL_CORNERS); do \
 		for state in before after; do \
-			def=$(FINAL_DEF); if [ $$state = after ]; then def=$(FILL_DIR)/filled.def; fi; \
-			log=$(FILL_DIR)/extract_$${state}_$$corner.log; \
-			EXTRACT_DEF=$$def EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FILL_DIR)/$${state}_$$corner.spef $(EXTRACT) \
+			def=$(2); if [ $$state = after ]; then def=$(1)/filled.def; fi; \
+			log=$(1)/extract_$${state}_$$corner.log; \
+			EXTRACT_DEF=$$def EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(1)/$${state}_$$corner.spef $(EXTRACT) \
 				> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			grep -E '^extracted' $$log; \
 		done; \
 	done
-	touch $@
+	touch $(1)/spef.done
+endef
+
+# $(1) holds the SPEF files, $(2) is the final database
+define make-fill-table
+	$(call run-fill-timing,$(1),$(1)/slack,,$(2))
+	python3 scripts/fill_table.py $(1)/slack/*.log --modes "$(VIEW_MODES)" --corners "$(FILL_CORNERS)" --output $(1)/fill_timing.md.new
+	mv $(1)/fill_timing.md.new $(1)/fill_timing.md
+endef
+
+$(FILL_DIR)/spef.done: $(FINAL_DEF) $(FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
+	$(call make-fill-spef,$(FILL_DIR),$(FINAL_DEF),$(FINAL_GDS))
 
 $(FILL_DIR)/fill_timing.md: $(FILL_DIR)/spef.done $(FINAL_DB) $(MODE_SDCS) $(FLOW_SDC) flow/corner_slack.tcl \
 		flow/load_corner.tcl scripts/fill_table.py tools/tools.mk
-	$(call run-fill-timing,$(FILL_DIR),$(FILL_DIR)/slack,)
-	python3 scripts/fill_table.py $(FILL_DIR)/slack/*.log --modes "$(VIEW_MODES)" --corners "$(FILL_CORNERS)" --output $@.new
-	mv $@.new $@
+	$(call make-fill-table,$(FILL_DIR),$(FINAL_DB))
 
 # The same timing with a core clock of 2 ns must fail
 fill-timing-bad: $(FILL_DIR)/spef.done
 	rm -rf $(FILL_DIR)/bad
-	$(call run-fill-timing,$(FILL_DIR),$(FILL_DIR)/bad,tests/cases/fill_timing_bad.sdc)
+	$(call run-fill-timing,$(FILL_DIR),$(FILL_DIR)/bad,tests/cases/fill_timing_bad.sdc,$(FINAL_DB))
 	! python3 scripts/fill_table.py $(FILL_DIR)/bad/*.log --modes "$(VIEW_MODES)" --corners "$(FILL_CORNERS)" \
 		--output $(FILL_DIR)/bad/fill_timing.md > $(FILL_DIR)/bad/verdict.log
 	cat $(FILL_DIR)/bad/verdict.log
@@ -300,12 +323,168 @@ fill-timing-bad: $(FILL_DIR)/spef.done
 # For the run record: the worst setup and hold path of each mode at the slow
 # and fast corners, from the final database with sign-off's parasitics
 worst-paths: $(FINAL_DB) flow/worst_paths.tcl flow/load_corner.tcl scripts/worst_paths.py
-	rm -rf $(WORST_DIR)
-	@mkdir -p $(WORST_DIR)
-	$(call run-worst-paths,$(WORST_DIR))
-	python3 scripts/worst_paths.py $(foreach mode,$(VIEW_MODES),$(WORST_DIR)/$(mode)_slow.log $(WORST_DIR)/$(mode)_fast.log) \
-		> $(WORST_DIR)/worst_paths.txt || { cat $(WORST_DIR)/worst_paths.txt; exit 1; }
-	cat $(WORST_DIR)/worst_paths.txt
+	$(call make-worst-paths,$(WORST_DIR),$(FINAL_DB),$(SIGNOFF_DIR))
+
+# $(1) gets the report of the final database $(2), timed with the SPEF files
+# of the sign-off run in $(3)
+define make-worst-paths
+	rm -rf $(1)
+	@mkdir -p $(1)
+	$(call run-worst-paths,$(1),$(2),$(3))
+	python3 scripts/worst_paths.py $(foreach mode,$(VIEW_MODES),$(1)/$(mode)_slow.log $(1)/$(mode)_fast.log) \
+		> $(1)/worst_paths.txt || { cat $(1)/worst_paths.txt; exit 1; }
+	cat $(1)/worst_paths.txt
+endef
+
+# RELEASE 1.1
+# A metal-only ECO of the routed 1.0 layout. The RTL, reference model and
+# bench changes are patches in eco/, applied to a copy of rtl/ and tb/ under
+# build/eco1/src, which the ECO's configuration reads. Sign-off compares the
+# ECO layout with the resynthesized patched RTL and with the 1.0 layout.
+ECO := eco1
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(ECO)
+ECO_DB := $(ECO_RESULTS)/6_1_fill.odb
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_final.def
+ECO_FINAL_GDS := $(ECO_DIR)/$(DESIGN)_final.gds
+ECO_FINAL_NETLIST := $(ECO_DIR)/$(DESIGN)_final.v
+ECO_HANDOFF_DIR := build/handoff_$(ECO)
+ECO_SIGNOFF_DIR := build/signoff-$(ECO)
+ECO_CHECK_DIR := build/checks_$(ECO)
+ECO_FILL_DIR := $(ECO_DIR)/fill_timing
+ECO_WORST_DIR := $(ECO_DIR)/worst_paths
+ECO_PATHS_DIR := $(ECO_DIR)/eco_paths
+ECO_STRICT_DIR := $(ECO_DIR)/antenna_strict
+
+.PHONY: eco-src eco-synth eco-layout eco-final eco-views eco-update-views eco-fill-timing eco-worst-paths eco-paths
+.PHONY: eco-paths-bad eco-antenna-strict eco-handoff eco-signoff own-checks-eco function-eco
+
+# PATCHED SOURCES
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_STAMPS)/src.sum: FORCE
+	$(call content-stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)))
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# RESYNTHESIS
+# The netlist of the patched RTL, for sign-off's equivalence check only
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_STAMPS)/synth.sum: $(ECO_SRC)/patched FORCE
+	$(call content-stamp,$(ECO_RTL) $(FLOW_SDC) tools/synth.tcl,$(ECO_RTL))
+
+$(ECO_SYNTH): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH): RTL_FILES := $(ECO_RTL)
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.sum
+	$(run-synthesis)
+
+# ECO LAYOUT
+# The ECO script works on the routed 1.0 database and writes the variant's
+# 6_1_fill.odb. The final report and the GDS merge follow as for 1.0.
+eco-layout: $(ECO_FINAL_DB)
+
+$(ECO_STAMPS)/eco.sum: $(FINAL_DB) FORCE
+	$(call content-stamp,$(FINAL_DB) $(RESULTS_DIR)/6_final.sdc flow/eco1.tcl flow/fastroute.tcl)
+
+$(ECO_DB): $(ECO_STAMPS)/eco.sum
+	$(run-eco)
+
+$(ECO_STAMPS)/finish.sum: $(ECO_DB) FORCE
+	$(call content-stamp,$(ECO_DB) $(ECO_RESULTS)/6_1_fill.sdc flow/config.mk)
+
+$(ECO_FINAL_DB): $(ECO_STAMPS)/finish.sum
+	$(run-eco-finish)
+
+$(ECO_STAMPS)/final.sum: $(ECO_FINAL_DB) FORCE
+	$(call content-stamp,$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v scripts/fill_metal.py)
+
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) &: $(ECO_STAMPS)/final.sum
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
+	klayout -b -r scripts/fill_metal.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_FINAL_GDS) \
+		-rd top=$(DESIGN) > $(ECO_DIR)/logs/fill.log 2>&1 || { tail -20 $(ECO_DIR)/logs/fill.log; exit 1; }
+	grep -E '^fill' $(ECO_DIR)/logs/fill.log
+	python3 scripts/power_sources.py $(ECO_FINAL_DEF) $(ECO_CONFIG)
+
+$(ECO_DIR)/clock_tree_final.txt: $(ECO_FINAL_DB) flow/clock_report.tcl
+	$(call run-clock-report,$(ECO_FINAL_DB),$@)
+
+# ECO VIEWS AND REPORTS
+eco-views: $(ECO_HANDOFF_DIR)/views.done
+
+$(ECO_HANDOFF_DIR)/views.done: $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) \
+		$(VIEW_SCRIPTS)
+	$(call make-views,$(ECO_HANDOFF_DIR),$(ECO_FINAL_DB),$(ECO_FINAL_DEF),$(ECO_FINAL_GDS),$(ECO_FINAL_NETLIST))
+
+eco-update-views: eco-views
+	@mkdir -p views/$(ECO)
+	cp $(ECO_HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF_DIR)/$(DESIGN)_$(corner).lib) views/$(ECO)/
+
+eco-fill-timing: $(ECO_FILL_DIR)/fill_timing.md
+
+$(ECO_FILL_DIR)/spef.done: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
+	$(call make-fill-spef,$(ECO_FILL_DIR),$(ECO_FINAL_DEF),$(ECO_FINAL_GDS))
+
+$(ECO_FILL_DIR)/fill_timing.md: $(ECO_FILL_DIR)/spef.done $(ECO_FINAL_DB) $(MODE_SDCS) $(FLOW_SDC) flow/corner_slack.tcl \
+		flow/load_corner.tcl scripts/fill_table.py tools/tools.mk
+	$(call make-fill-table,$(ECO_FILL_DIR),$(ECO_FINAL_DB))
+
+eco-worst-paths: $(ECO_FINAL_DB) flow/worst_paths.tcl flow/load_corner.tcl scripts/worst_paths.py
+	$(call make-worst-paths,$(ECO_WORST_DIR),$(ECO_FINAL_DB),$(ECO_SIGNOFF_DIR))
+
+# Setup and hold of every path through a cell that the ECO wired
+eco-paths: $(ECO_FINAL_DB) flow/eco_paths.tcl flow/load_corner.tcl scripts/eco_paths.py
+	rm -rf $(ECO_PATHS_DIR)
+	$(call run-eco-paths,$(ECO_SIGNOFF_DIR),$(ECO_PATHS_DIR),)
+	python3 scripts/eco_paths.py $(ECO_PATHS_DIR)/*.log > $(ECO_PATHS_DIR)/eco_paths.txt \
+		|| { cat $(ECO_PATHS_DIR)/eco_paths.txt; exit 1; }
+	cat $(ECO_PATHS_DIR)/eco_paths.txt
+
+# The same report with a core clock of 2 ns must fail
+eco-paths-bad: $(ECO_FINAL_DB)
+	rm -rf $(ECO_PATHS_DIR)/bad
+	$(call run-eco-paths,$(ECO_SIGNOFF_DIR),$(ECO_PATHS_DIR)/bad,tests/cases/fill_timing_bad.sdc)
+	! python3 scripts/eco_paths.py $(ECO_PATHS_DIR)/bad/*.log > $(ECO_PATHS_DIR)/bad/verdict.log
+	tail -3 $(ECO_PATHS_DIR)/bad/verdict.log
+	grep -E '^FAIL eco-paths' $(ECO_PATHS_DIR)/bad/verdict.log
+
+eco-antenna-strict: $(ECO_STRICT_DIR)/verdict.txt
+
+$(ECO_STRICT_DIR)/verdict.txt: $(ECO_FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
+	$(call run-antenna-strict,$(ECO_FINAL_GDS),$(DESIGN),$(ECO_STRICT_DIR))
+
+eco-handoff: eco-views $(ECO_DIR)/clock_tree_final.txt $(ECO_STRICT_DIR)/verdict.txt
+	python3 scripts/handoff_reports.py --signoff $(ECO_SIGNOFF_DIR) --gds $(ECO_FINAL_GDS) --def $(ECO_FINAL_DEF) \
+		--clock-report $(ECO_DIR)/clock_tree_final.txt --antenna-strict $(ECO_STRICT_DIR)/verdict.txt \
+		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(ECO_HANDOFF_DIR)/reports
+	ls $(ECO_HANDOFF_DIR)
+
+# ECO SIGN-OFF
+eco-signoff: final eco-final eco-synth eco-views
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+own-checks-eco: eco-final eco-src
+	$(MAKE) --no-print-directory own-checks SIGNOFF_CONFIG=$(ECO_CONFIG) CHECK_NETLIST=$(ECO_FINAL_NETLIST) \
+		CHECK_RTL="$(ECO_RTL)" CHECK_DIR=$(ECO_CHECK_DIR)
+
+function-eco: eco-src
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS_ECO) --out build/function-$(ECO)
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)
@@ -333,13 +512,14 @@ ci-flow: synth place check-floorplan check-floorplan-bad equivalence early
 # FUNCTION
 # Sign-off's lock, design, bench, coverage and mutants checks on the RTL alone
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_ECO ?= lock,design,bench
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/function
 
 # LANDING CHECKS
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := tools-present function ci-flow
+CI_STEPS := tools-present function function-eco ci-flow
 
 ci:
 	@passed=0; failed=0; \

@@ -54,9 +54,55 @@ def main():
     if not groups:
         verdict(False, f"no instance named {args.prefix}* in {args.def_file}")
 
+    # TIED INPUTS
+    # A cell is unused while every input but the flop clock sits on a net
+    # driven by a tie cell or on a supply net, and its outputs drive nothing.
+    # A group with a used cell has been taken by an ECO: it need not be whole
+    # or tied, and serves no flop. An input on no net, or on a net that
+    # nothing drives, fails in any group.
+    drivers = {}
+    tied = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            component = layout.components.get(instance)
+            if component and masters[component.master].pins.get(pin) == "OUTPUT":
+                drivers[net] = component.master
+                if TIE.match(component.master):
+                    tied[net] = component.master
+    net_of = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+
+    def loaded(net):
+        return any(masters[layout.components[instance].master].pins.get(pin) == "INPUT"
+                   for instance, pin in layout.nets.get(net, []) if instance in layout.components)
+
+    untied = []
+    used = set()
+    used_cells = set()
+    for name, cells in groups.items():
+        for cell in cells:
+            if TIE.match(cell.master):
+                continue
+            for pin, direction in masters[cell.master].pins.items():
+                net = net_of.get((cell.name, pin))
+                if direction == "OUTPUT" and net is not None and loaded(net):
+                    used_cells.add(cell.name)
+                if direction != "INPUT" or (pin == "CLK" and FLOP.match(cell.master)):
+                    continue
+                if net is None or (net not in drivers and net not in layout.supply_nets):
+                    untied.append(f"{cell.name}/{pin}")
+                elif net not in tied and net not in layout.supply_nets:
+                    used_cells.add(cell.name)
+            if cell.name in used_cells:
+                used.add(name)
+
     incomplete = []
     members = {}
     for name, cells in groups.items():
+        if name in used:
+            continue
         members[name] = {}
         for kind, pattern in KINDS.items():
             found = [centre(cell) for cell in cells if pattern.match(cell.master)]
@@ -65,36 +111,15 @@ def main():
             else:
                 incomplete.append(f"{args.prefix}{name} has no {kind}")
 
-    # TIED INPUTS
-    # Every input but the flop clock must sit on a net driven by a tie cell
-    # or on a supply net. The spare flop stays on the clock tree.
-    drivers = {}
-    for net, pins in layout.nets.items():
-        for instance, pin in pins:
-            component = layout.components.get(instance)
-            if component and TIE.match(component.master):
-                drivers[net] = component.master
-    net_of = {}
-    for net, pins in layout.nets.items():
-        for instance, pin in pins:
-            net_of[(instance, pin)] = net
-    untied = []
-    for cells in groups.values():
-        for cell in cells:
-            if TIE.match(cell.master):
-                continue
-            for pin, direction in masters[cell.master].pins.items():
-                if direction != "INPUT" or (pin == "CLK" and FLOP.match(cell.master)):
-                    continue
-                net = net_of.get((cell.name, pin))
-                if net is None or (net not in drivers and net not in layout.supply_nets):
-                    untied.append(f"{cell.name}/{pin}")
-
     # REACH
     # Distances run centre to centre along the axes, as a route would. A flop
     # is served by a group when every kind in it lies within the reach.
+    def spare_of(component):
+        match = group_name.match(component.name)
+        return match and component.name not in used_cells
+
     flops = numpy.array([centre(component) for component in layout.components.values()
-                         if FLOP.match(component.master) and not group_name.match(component.name)])
+                         if FLOP.match(component.master) and not spare_of(component)])
     if not len(flops):
         verdict(False, f"no flops in {args.def_file}")
     complete = [kinds for kinds in members.values() if len(kinds) == len(KINDS)]
@@ -114,7 +139,9 @@ def main():
     if outside and complete:
         print(f"  farthest flop at ({worst_at[0]:.1f}, {worst_at[1]:.1f}) um, {worst:.1f} um from a whole group")
     passed = not incomplete and not untied and not outside
-    figure = (f"{len(groups)} groups ({len(incomplete)} incomplete, {len(untied)} inputs not tied), "
+    taken = f", {len(used)} taken by an ECO ({' '.join(args.prefix + name for name in sorted(used, key=str))})" if used else ""
+    figure = (f"{len(groups) - len(used)} unused groups of {len(groups)}{taken} ({len(incomplete)} incomplete, "
+              f"{len(untied)} inputs not tied), "
               f"{outside} of {len(flops)} flops beyond {args.reach:g} um of a whole group")
     if not outside:
         figure += f", farthest {worst:.1f} um"

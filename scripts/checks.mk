@@ -6,9 +6,11 @@ CHECK_THREADS ?= 4
 .PHONY: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-decap-bad check-spares-bad check-outline-bad
 
 # INPUTS
-# The final views are those of the sign-off configuration. Give CHECK_DEF and
-# CHECK_NETLIST the placed views to run the checks before routing.
-signoff_view = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["$(1)"])' 2>/dev/null)
+# The final views are those of the sign-off configuration SIGNOFF_CONFIG. Give
+# CHECK_DEF and CHECK_NETLIST the placed views to run the checks before
+# routing.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+signoff_view = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]["$(1)"])' 2>/dev/null)
 CHECK_DEF ?= $(call signoff_view,def)
 CHECK_GDS ?= $(call signoff_view,gds)
 CHECK_SYNTH ?= $(call signoff_view,synth)

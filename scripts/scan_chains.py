@@ -97,9 +97,12 @@ def main():
             print(f"chain {chain:2d}: {len(flops):4d} flops from {flops[0] if flops else '-'} "
                   f"to {flops[-1] if flops else '-'}{' (inverted)' if inverted else ''}")
 
-    # Every scan flop but the spares must sit on a chain
+    # Every scan flop must sit on a chain, but a spare whose scan input is still
+    # on a tie cell. A spare that an ECO wired counts as any other flop.
+    tied = {pins["L_LO"][0] for master, pins in netlist.instances.values() if "L_LO" in pins}
+    tied |= {pins["L_HI"][0] for master, pins in netlist.instances.values() if "L_HI" in pins}
     scan_flops = [name for name, (master, pins) in netlist.instances.items()
-                  if "SCD" in pins and not name.startswith(args.spare_prefix)]
+                  if "SCD" in pins and not (name.startswith(args.spare_prefix) and pins["SCD"][0] in tied)]
     if sum(lengths) != len(scan_flops):
         fail(f"{sum(lengths)} flops on the chains, but the netlist holds {len(scan_flops)} scan flops")
     print(f"chain lengths {' '.join(str(length) for length in lengths)} ({sum(lengths)} flops)")

@@ -1,0 +1,122 @@
+include = "signoff/axt_analyzer.limits.toml"
+name = "axt_analyzer_eco1"
+design = "eco/design.json"
+
+# Release 1.1: the 1.0 layout after a metal-only ECO, against the patched RTL
+# and its resynthesized netlist
+[files]
+synth = "build/eco1/synth/axt_analyzer.v"
+def = "build/eco1/axt_analyzer_final.def"
+gds = "build/eco1/axt_analyzer_final.gds"
+
+# ECO TARGETS
+# Metal only: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# FROZEN
+# Every cell of 1.0 stays where it is, spares and fill cells included. The ECO
+# wires spare cells on Metal1 to Metal4 and Via1 to Via3. The layers listed
+# here are compared with 1.0 and must not change: the grid's Metal5,
+# TopMetal1 and TopVia1, with Via4 and the unused TopMetal2 and TopVia2.
+[frozen]
+start = "build/flow/axt_analyzer_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO of release 1.0: STATUS bit 11 and ID revision 02 from spare cells"
+
+# POWER
+# The workload's last frame, between the two FIGURE lines that the bench
+# prints. The supplies enter at the ten TopMetal1 taps of the chip's straps.
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+sources.VDD = [["TopMetal1", 301.94, 1536.93], ["TopMetal1", 1524.68, 1536.93], ["TopMetal1", 2735.42, 1536.93],
+               ["TopMetal1", 906.81, 12.87], ["TopMetal1", 2129.55, 12.87]]
+sources.VSS = [["TopMetal1", 301.94, 9.37], ["TopMetal1", 1524.68, 9.37], ["TopMetal1", 2735.42, 9.37],
+               ["TopMetal1", 906.81, 1540.43], ["TopMetal1", 2129.55, 1540.43]]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out as well
+[decks]
+extra_rules = false
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req$*", "u_regs.ring_ack$*", "u_core_reset.async_stage2$*"]
+modes = ["func"]
+reason = "request and acknowledge of the ring handshake, and the core reset state that the ring node watches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write$*", "u_ring.req_addr*", "u_ring.req_wdata*", "u_regs.ring_refused$*", "u_regs.ring_rdata*"]
+modes = ["func"]
+reason = "held request and answer words, loaded only while the handshake is idle and read once the synchronized request or acknowledge is seen"
+
+# HAND-OFF VIEWS
+# make views writes them before sign-off runs
+[[rebuilt]]
+committed = "views/eco1/axt_analyzer.lef"
+built = "build/handoff_eco1/axt_analyzer.lef"
+
+[[rebuilt]]
+committed = "views/eco1/axt_analyzer_slow.lib"
+built = "build/handoff_eco1/axt_analyzer_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/axt_analyzer_typ.lib"
+built = "build/handoff_eco1/axt_analyzer_typ.lib"
+
+[[rebuilt]]
+committed = "views/eco1/axt_analyzer_fast.lib"
+built = "build/handoff_eco1/axt_analyzer_fast.lib"
