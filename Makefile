@@ -175,6 +175,7 @@ signoff: final clock-report views eco-final eco-synth eco-views
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory eco-mask-diff || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -365,7 +366,7 @@ ECO_PATHS_DIR := $(ECO_DIR)/eco_paths
 ECO_STRICT_DIR := $(ECO_DIR)/antenna_strict
 
 .PHONY: eco-src eco-synth eco-layout eco-final eco-views eco-update-views eco-fill-timing eco-worst-paths eco-paths
-.PHONY: eco-paths-bad eco-antenna-strict eco-handoff eco-signoff own-checks-eco function-eco
+.PHONY: eco-paths-bad eco-picture eco-mask-diff eco-mask-diff-bad eco-antenna-strict eco-handoff eco-signoff own-checks-eco function-eco
 
 # PATCHED SOURCES
 eco-src: $(ECO_SRC)/patched
@@ -464,6 +465,17 @@ eco-paths-bad: $(ECO_FINAL_DB)
 	tail -3 $(ECO_PATHS_DIR)/bad/verdict.log
 	grep -E '^FAIL eco-paths' $(ECO_PATHS_DIR)/bad/verdict.log
 
+# The ECO's wires alone, over the cells around the register block
+ECO_PICTURE_AREA ?= 2240 640 2600 880
+
+eco-picture: $(ECO_DIR)/eco1.png
+
+$(ECO_DIR)/eco1.png: $(ECO_FINAL_DEF) scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_FINAL_DEF) IMAGE=$@ PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		SRAM_MACROS="$(SRAM_MACROS)" ECO_NETS=$(ECO_DIR)/eco_nets.txt AREA="$(ECO_PICTURE_AREA)" \
+		openroad -exit -no_splash scripts/eco_picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
 eco-antenna-strict: $(ECO_STRICT_DIR)/verdict.txt
 
 $(ECO_STRICT_DIR)/verdict.txt: $(ECO_FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
@@ -474,6 +486,25 @@ eco-handoff: eco-views $(ECO_DIR)/clock_tree_final.txt $(ECO_STRICT_DIR)/verdict
 		--clock-report $(ECO_DIR)/clock_tree_final.txt --antenna-strict $(ECO_STRICT_DIR)/verdict.txt \
 		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(ECO_HANDOFF_DIR)/reports
 	ls $(ECO_HANDOFF_DIR)
+
+# MASKS
+# The masks that differ between the merged GDS of 1.0 and of 1.1. Only the
+# metals and vias that the ECO routes on may change.
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+eco-mask-diff: $(FINAL_GDS) $(ECO_FINAL_GDS) scripts/mask_diff.py
+	@$(KLAYOUT_PYTHON) -B scripts/mask_diff.py $(FINAL_GDS) $(ECO_FINAL_GDS) --layers $(KIT_LAYERS) --allow $(ECO_MASKS) \
+		> $(ECO_DIR)/mask_diff.txt || { cat $(ECO_DIR)/mask_diff.txt; exit 1; }
+	@grep -E 'changed|mask-diff' $(ECO_DIR)/mask_diff.txt
+
+# The 1.0 GDS with a Metal5 box added must fail
+eco-mask-diff-bad: $(FINAL_GDS)
+	@mkdir -p $(ECO_DIR)/bad
+	$(KLAYOUT_PYTHON) -B tests/cases/mask_diff_bad.py $(FINAL_GDS) $(ECO_DIR)/bad/mask_diff_bad.gds $(DESIGN)
+	! $(KLAYOUT_PYTHON) -B scripts/mask_diff.py $(FINAL_GDS) $(ECO_DIR)/bad/mask_diff_bad.gds --layers $(KIT_LAYERS) \
+		--allow $(ECO_MASKS) > $(ECO_DIR)/bad/mask_diff.txt
+	grep -E '^FAIL mask-diff: .*Metal5' $(ECO_DIR)/bad/mask_diff.txt
 
 # ECO SIGN-OFF
 eco-signoff: final eco-final eco-synth eco-views
