@@ -176,6 +176,7 @@ signoff: final clock-report views eco-final eco-synth eco-views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory eco-mask-diff || status=1; \
+	$(MAKE) --no-print-directory eco-proofs || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -366,7 +367,7 @@ ECO_PATHS_DIR := $(ECO_DIR)/eco_paths
 ECO_STRICT_DIR := $(ECO_DIR)/antenna_strict
 
 .PHONY: eco-src eco-synth eco-layout eco-final eco-views eco-update-views eco-fill-timing eco-worst-paths eco-paths
-.PHONY: eco-paths-bad eco-picture eco-mask-diff eco-mask-diff-bad eco-antenna-strict eco-handoff eco-signoff own-checks-eco function-eco
+.PHONY: eco-paths-bad eco-picture eco-mask-diff eco-mask-diff-bad eco-proofs eco-antenna-strict eco-handoff eco-signoff own-checks-eco function-eco
 
 # PATCHED SOURCES
 eco-src: $(ECO_SRC)/patched
@@ -506,6 +507,31 @@ eco-mask-diff-bad: $(FINAL_GDS)
 		--allow $(ECO_MASKS) > $(ECO_DIR)/bad/mask_diff.txt
 	grep -E '^FAIL mask-diff: .*Metal5' $(ECO_DIR)/bad/mask_diff.txt
 
+# FLAG PROOF
+# STATUS.rejected equals the OR of "counter is non-zero" over the three
+# reject counters at every edge: the patched control_regs' own assertion,
+# proved by induction. The configuration's clock gate is held open for the
+# proof, since no gated clock reaches the flag or the counters, and the
+# configuration then takes any value. The same proof must fail when START no
+# longer clears the flag.
+ECO_PROOF_DIR := $(ECO_DIR)/proofs
+
+eco-proofs: $(ECO_SRC)/patched tests/proofs/rejected.sby tests/proofs/icg_open_model.sv tests/cases/rejected_no_clear.sed
+	rm -rf $(ECO_PROOF_DIR)
+	@mkdir -p $(ECO_PROOF_DIR)/src
+	cp tests/proofs/rejected.sby tests/proofs/icg_open_model.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
+		$(ECO_SRC)/rtl/control_regs.sv $(ECO_PROOF_DIR)/src/
+	sed -f tests/cases/rejected_no_clear.sed $(ECO_SRC)/rtl/control_regs.sv > $(ECO_PROOF_DIR)/src/control_regs_no_clear.sv
+	! cmp -s $(ECO_SRC)/rtl/control_regs.sv $(ECO_PROOF_DIR)/src/control_regs_no_clear.sv
+	(cd $(ECO_PROOF_DIR)/src && sby -f --prefix $(abspath $(ECO_PROOF_DIR))/rejected rejected.sby) > $(ECO_PROOF_DIR)/sby.log 2>&1 || true
+	@flag=$$(cut -d' ' -f1 $(ECO_PROOF_DIR)/rejected_flag/status 2>/dev/null); \
+	bad=$$(cut -d' ' -f1 $(ECO_PROOF_DIR)/rejected_no_clear/status 2>/dev/null); \
+	echo "$${flag:-NONE} rejected:flag"; \
+	if grep -q 'failed assertion' $(ECO_PROOF_DIR)/rejected_no_clear/logfile.txt 2>/dev/null; then \
+		echo "FAIL rejected:no_clear, as it must: $$(grep -m 1 'failed assertion' $(ECO_PROOF_DIR)/rejected_no_clear/logfile.txt | sed 's/.*summary: *//')"; \
+	else echo "rejected:no_clear did not fail on its bad input ($${bad:-no status})"; exit 1; fi; \
+	test "$$flag" = PASS
+
 # ECO SIGN-OFF
 eco-signoff: final eco-final eco-synth eco-views
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
@@ -550,7 +576,7 @@ function:
 
 # LANDING CHECKS
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := tools-present function function-eco ci-flow
+CI_STEPS := tools-present function function-eco eco-proofs ci-flow
 
 ci:
 	@passed=0; failed=0; \
