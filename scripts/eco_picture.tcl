@@ -15,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getName] in $eco_nets || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
 }
-save_image -area $::env(AREA) -resolution 0.25 $::env(IMAGE)
+save_image -area $::env(AREA) -resolution 0.35 $::env(IMAGE)
