@@ -2,17 +2,22 @@ Integration notes
 =================
 
 These notes are for the chip integrator who places ``axt_analyzer`` in the
-certifier die. The ports and registers are specified in the interface specification
-(*Interface of the alien-crosstalk power-sum analyzer*), and the plan gives the
-structure and floorplan. Figures name the run in ``runs/`` that gave them.
+certifier die. They describe release 1.1, which is the release 1.0 layout after a
+metal-only change (see Revisions). The ports and registers are specified in the
+interface specification (*Interface of the alien-crosstalk power-sum analyzer*),
+and the plan gives the structure and floorplan. Figures name the run in ``runs/``
+that gave them.
 
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/handoff``, and
-``make handoff`` adds the reports once sign-off has run. The abstract and the three
-Liberty files are also committed in ``views/``, and sign-off holds them equal to the
-rebuilt ones.
+``make views`` writes the views of release 1.0 from its final database into
+``build/handoff``, and ``make eco-views`` those of release 1.1 into
+``build/handoff_eco1``. ``make handoff`` adds the reports to both once sign-off has
+run. The abstract and the three Liberty files are also committed, those of 1.0 in
+``views/`` and those of 1.1 in ``views/eco1/``, and each configuration's sign-off
+holds them equal to the rebuilt ones. The file names are the same in both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -165,5 +170,50 @@ Test
 
 Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 25 MHz with
 ``scan_en`` and ``test_mode`` high. Chain 15 holds the ``ring_clk`` domain, the
-others the ``clk`` domain. Memory BIST is started over the ring (``COMMAND``
+others the ``clk`` domain. In release 1.1 chain 8 holds 406 flops, one more than in
+1.0, since the new ``STATUS.rejected`` register joins it; test patterns of 1.0 must
+be generated again for 1.1. Memory BIST is started over the ring (``COMMAND``
 bit 2) and runs at core speed in functional mode.
+
+Revisions
+---------
+
+Release 1.1 is the release 1.0 layout after a metal-only ECO (run 09). The chip
+team receives a new GDS and new views, and nothing at the block's boundary moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ``ID``
+     - ``0x41585401``
+     - ``0x41585402``
+   * - ``STATUS`` bit 11
+     - reads 0
+     - ``rejected`` (interface specification, Registers)
+   * - Cells
+     - as placed
+     - the same cells in the same places, fill and decap included; eight spare
+       cells of four groups are wired
+   * - Masks
+     - as released
+     - Metal1 to Metal4 and Via1 to Via3 change; the base layers, Via4, Metal5,
+       TopVia1, TopMetal1 and TopMetal2 are unchanged (GDS compared mask by mask)
+   * - Abstract
+     - ``views/axt_analyzer.lef``
+     - ``views/eco1/axt_analyzer.lef``: the same pins and taps, and Metal4
+       obstructions that differ by a few rectangles near the register block
+   * - Timing views
+     - ``views/axt_analyzer_*.lib``
+     - ``views/eco1/axt_analyzer_*.lib``: no arc moves by more than 8 ps at the
+       slow corner, 4 ps at the typical and 2 ps at the fast one
+   * - Scan
+     - chain 8 of 405 flops
+     - chain 8 of 406 flops
+   * - Hand-off folder
+     - ``build/handoff``
+     - ``build/handoff_eco1``
+
+Both releases are built and signed off by ``make signoff`` from the same checkout.

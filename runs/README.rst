@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of run 08, the release run, written by ``make signoff`` with ``--record``.
+figures of both configurations, release 1.0 (``axt_analyzer``) and release 1.1
+(``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,22 @@ figures of run 08, the release run, written by ``make signoff`` with ``--record`
      - 812,472 (07b)
    * - `08 <08-release.rst>`_
      - release 1.0 from a clean checkout (PASS)
+     - +0.914
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 812,472
+   * - `09 <09-eco1.rst>`_
+     - release 1.1: metal-only ECO of the 1.0 layout, both signed off, recorded
+     - +0.914
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 812,472 (no cell changed)
+   * - `10 <10-release-1.1.rst>`_
+     - release 1.1 and 1.0 from a clean checkout (PASS)
      - +0.914
      - 0
      - +0.073

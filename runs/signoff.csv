@@ -16,3 +16,20 @@ axt_analyzer,setup_slack_ns,0.91388
 axt_analyzer,synth_cells,37791
 axt_analyzer,timed_endpoints,27608
 axt_analyzer,wire_length_um,2.554e+06
+axt_analyzer_eco1,bench_frame_cycles,1024
+axt_analyzer_eco1,bench_power_window_end_ns,526653
+axt_analyzer_eco1,bench_power_window_start_ns,517634
+axt_analyzer_eco1,bench_result_latency_cycles,15
+axt_analyzer_eco1,cell_area_um2,812472
+axt_analyzer_eco1,core_area_um2,4.43651e+06
+axt_analyzer_eco1,die_area_um2,4.7104e+06
+axt_analyzer_eco1,excepted_endpoints,686
+axt_analyzer_eco1,exceptions,16
+axt_analyzer_eco1,hold_slack_ns,0.073456
+axt_analyzer_eco1,max_delays_ns,8.695
+axt_analyzer_eco1,period_ns,8.695
+axt_analyzer_eco1,power_mw,95.3149
+axt_analyzer_eco1,setup_slack_ns,0.91388
+axt_analyzer_eco1,synth_cells,37776
+axt_analyzer_eco1,timed_endpoints,27613
+axt_analyzer_eco1,wire_length_um,2.55492e+06
