@@ -10,38 +10,82 @@ a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The design is **released as 1.0**. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit `7a55728`, with an empty build folder, rebuilt everything
-from the RTL and gave SIGNOFF PASS with nothing open, and the project's own checks
-passed 6 of 6 (run 08, `runs/08-release.rst`). Every figure below comes from that
-run unless its row names another. `runs/signoff.csv`, which the release compares
-with, was written from the same layout by a `--record` run of commit `ac886cd`.
+The design is **released as 1.1**, which is the 1.0 layout after a metal-only
+ECO: `STATUS` bit 11 (`rejected`) and revision 02 in `ID`, built from spare cells
+and new wires on Metal1 to Metal4, with every cell of 1.0 in its place and Metal5,
+TopMetal1 and the base layers unchanged (run 09). Release 1.0 is still built and
+signed off: `make signoff` builds 1.0 from the RTL, runs the ECO on its routed
+database, and signs off both, each with its own configuration
+(`signoff/axt_analyzer.toml` and `signoff/axt_analyzer_eco1.toml`), followed by
+the project's own checks on both layouts.
+
+| Release | Layout | Sign-off | Run |
+| --- | --- | --- | --- |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS with the release bars, own checks 6 of 6, masks 7 of 23 changed | 10 (`f3eccf3`) |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS with the release bars, own checks 6 of 6 | 10 (`f3eccf3`); first released in run 08 (`7a55728`) |
+
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`f3eccf3`, with an empty build folder, gave SIGNOFF PASS on both
+configurations with nothing open (run 10, `runs/10-release-1.1.rst`).
+`runs/signoff.csv`, which both compare with, holds the record rows of both,
+written by `--record` runs on one build of commits `d6624ee` (1.0) and `2f41e2e`
+(1.1), whose layouts are byte for byte the release's (run 09). Every figure below
+comes from run 10 unless its row names another.
 
 ## Targets and results
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | 1.0 | 1.1 |
 | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted | worst setup slack +0.914 ns (func), +2.469 ns (shift) | 08 |
-| Hold | slow and fast corners, both modes | worst hold slack +0.073 ns (func, fast), +0.073 ns (shift, fast), 6 ps under run 05's | 08, 07 |
-| Scan shift | 25 MHz | met in the shift mode at every corner | 08 |
-| Throughput | 1,024 cycles per frame | 1,024 cycles | 08 (bench `workload`) |
-| Latency | at most 16 cycles | 15 cycles on every result | 08 (bench `workload`) |
-| Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | 08 |
-| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% of the core by the synthesized netlist, 57.4% placed | 08 |
-| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 08 |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 08 |
-| Macro clock lead | about 1.0 ns at the slow corner | 0.95 ns slow, 0.39 ns fast | 08 |
-| Decap | at least half of the free row area | 97.0% | 08 (own check) |
-| Spare groups | every flop within 150 um of one | farthest flop 116.8 um | 08 (own check) |
-| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density; extra rules not run), LVS clean | 08 |
-| Antenna | no violation | sign-off's check passed; the kit's strict deck found 0 markers | 08 |
-| Timing with fill | no negative slack | func slow setup +0.913 ns before fill and +0.814 ns with it, no negative slack in either mode or corner | 08 (`make fill-timing`) |
-| Coverage | 90% of lines and branches | 100% and 100% | 08 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 19 of 20 (95%) | 08 |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) |
+| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) |
+| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) |
+| Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles |
+| Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result |
+| Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order |
+| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places |
+| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW |
+| Macro clock lead | about 1.0 ns at the slow corner | 0.95 ns slow, 0.39 ns fast | unchanged |
+| Decap | at least half of the free row area | 97.0% | 97.0% |
+| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) |
+| Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again |
+| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers |
+| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) |
+| Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) |
+| `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 Nothing stands in `signoff/pending`.
 
 ## Not run, open or weak
+
+Release 1.1:
+
+- A reject counted in the cycle of an accepted START cannot be made from the
+  ports, since START is taken only while no measurement runs. The bench checks
+  the nearest case that can be made (run 09).
+- The sign-off command compares the layers listed under `[frozen] layers` and
+  fails on any change there, so the ECO's configuration lists the masks that must
+  stay unchanged (Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2). The
+  changed masks come from `make eco-mask-diff` on the merged GDS files.
+- The bench's reference model takes one COMMAND write with both STOP and START
+  while busy as a stop followed by an accepted START, where the RTL refuses the
+  START. No run sends that command.
+- The ECO script finds the ID and STATUS selects and the three read-multiplexer
+  gates by their names in the 1.0 netlist (`u_regs._0167_`, `net6258`,
+  `u_regs._1856_`, `u_regs._1924_`, `u_regs._2207_`), and registers by their own
+  names. It checks the gates' cell types and stops on any missing name; sign-off's
+  equivalence check proves the result against the patched RTL. It serves this
+  database only.
+- `logic_cells` and `synth_cells` in the 1.1 sign-off count the resynthesized
+  patched RTL (35,809 and 37,776), which the equivalence check compares with. The
+  layout's cells are those of 1.0.
+- Everything listed for 1.0 below holds for 1.1 as well.
+
+Release 1.0:
+
 
 - The kit's extra DRC rules were not run. The release bars leave them out for a
   block of over 10,000 cells.
@@ -90,6 +134,8 @@ Nothing stands in `signoff/pending`.
 | `runs/` | Run table, records and figures (`signoff.csv`) |
 | `tests/cases/` | Bad inputs that each own check must refuse |
 | `tests/proofs/` | Proofs that surviving mutants change no output |
+| `eco/` | Release 1.1: RTL, model and bench changes as patches, and the design file of the patched copy |
+| `views/` | Committed abstract and Liberty of 1.0, and of 1.1 in `views/eco1/` |
 
 ## Use
 
@@ -103,27 +149,43 @@ The test command, which CI runs:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL,
+its lock, design and bench checks on the patched RTL and bench of release 1.1,
+the proof of the new status flag,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), equivalence
 of the placed netlist with the RTL, early sign-off on the placed DEF and the
-floorplan check, and ends with a count of passed and failed steps (about four
+floorplan check, and ends with a count of passed and failed steps (about five
 minutes).
 
 Other targets:
 
-- `make signoff` rebuilds everything from a clean checkout to the final GDS, writes
-  the hand-off views, and runs the whole sign-off and the project's own checks
-  (`own-checks`), under an hour. `SIGNOFF_FLAGS=--record` renews
+- `make signoff` rebuilds release 1.0 from a clean checkout to the final GDS,
+  runs the ECO of release 1.1 on its routed database, writes the hand-off views of
+  both, and runs the whole sign-off of each configuration, the project's own
+  checks on both layouts (`own-checks`, `own-checks-eco`) and the mask comparison
+  (`eco-mask-diff`), in about an hour and a half. `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars.
 - `make handoff`, after sign-off, adds the reports to the views in
-  `build/handoff` (GDS, abstract, Liberty, SPEF and standalone SDCs per corner,
-  netlists) and runs the strict antenna deck if it has not run on this GDS.
-  `make update-views` copies the abstract and Liberty of a new layout into
-  `views/`, which sign-off holds equal to the rebuilt ones.
-- `make fill-timing` times both modes at the slow and fast corners with the fill
-  in the parasitics, and `make worst-paths` prints the worst path of each mode and
-  corner.
-- `make own-checks-bad` shows each own check refusing its bad input.
+  `build/handoff` (1.0) and `build/handoff_eco1` (1.1): GDS, abstract, Liberty,
+  SPEF and standalone SDCs per corner, netlists. It runs the strict antenna deck
+  on each GDS if it has not run there. `make update-views` and
+  `make eco-update-views` copy the abstract and Liberty of a new layout into
+  `views/` and `views/eco1/`, which sign-off holds equal to the rebuilt ones.
+- The ECO's stages alone: `make eco-src` (the patched RTL and bench),
+  `make eco-synth` (the patched RTL resynthesized, for the equivalence check),
+  `make eco-final` (the ECO on the routed 1.0 database, its final report, GDS and
+  fill), and `make eco-paths` (every path through a wired spare cell, after
+  sign-off).
+- `make fill-timing` and `make eco-fill-timing` time both modes at the slow and
+  fast corners with the fill in the parasitics, and `make worst-paths` and
+  `make eco-worst-paths` print the worst path of each mode and corner.
+- `make own-checks-bad` shows each own check refusing its bad input, and
+  `make eco-mask-diff-bad` and `make eco-paths-bad` do the same for the ECO's
+  mask comparison and path report.
+- `make eco-proofs` proves that `STATUS.rejected` equals the OR of "counter is
+  non-zero" over the three reject counters at every edge of the patched RTL (by
+  induction, seconds), and shows the proof failing when START no longer clears
+  the flag. It runs in CI and after sign-off.
 - `make proofs` proves three surviving mutants of run 03 equal to the design at
   the ports (SymbiYosys with Yices, about eight minutes), and `make proofs-bad`
   shows each proof failing on its bad input.
