@@ -24,7 +24,7 @@ endef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v)
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v) $(ORFS_VARIANT)
 
 define run-floorplan
 	@mkdir -p $(LOG_DIR)
@@ -60,6 +60,38 @@ define run-cts
 	grep -E 'FLW-096|CTS-0901|CTS-0928' $(LOG_DIR)/cts.log
 endef
 
+# CLOCK TREE OF RELEASE 2.0
+# The tree is built by our own script from the placed database, in place of
+# the tree builder, then repaired with 2.0's margins and power recovery.
+define run-clock-tree
+	@mkdir -p $(LOG_DIR)
+	TREE_START_DB=$(abspath $(RESULTS_DIR)/3_place.odb) TREE_START_SDC=$(abspath $(RESULTS_DIR)/3_place.sdc) \
+	TREE_OUT_DB=$(abspath $(RESULTS_DIR)/4_cts.odb) TREE_OUT_SDC=$(abspath $(RESULTS_DIR)/4_cts.sdc) \
+	PRE_CTS_TCL=flow/pre_cts.tcl CONSTRAINTS_SDC=$(FLOW_SDC) SRAM_CLOCK_LEAD=$(call flow_setting,SRAM_CLOCK_LEAD) \
+	SETUP_SLACK_MARGIN=$(R2_SETUP_MARGIN) RECOVER_SETUP_MARGIN=$(R2_RECOVER_MARGIN) \
+	HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	DONT_USE_CELLS="$(KIT_DONT_USE)" $(LAYPNR_SETTINGS) $(KIT_ENV) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/r2_clock_tree.tcl > $(LOG_DIR)/clock_tree.log 2>&1 \
+		|| { tail -30 $(LOG_DIR)/clock_tree.log; exit 1; }
+	grep -E 'FLW-09[68]|FLW-9[89]|RSZ-00[34]|worst slack' $(LOG_DIR)/clock_tree.log | tail -40
+endef
+
+# CLOCK TREE REPORT
+# One session a corner on the database $(1), with the SPEF of the sign-off
+# run in $(3), or with placement estimates where $(3) is empty. $(2) gets the
+# logs and the table.
+define run-clock-tree-report
+	rm -rf $(2)
+	@mkdir -p $(2)
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; \
+		TIMING_CORNER=$$corner STAGE_DB=$(abspath $(1)) $(if $(3),TIMING_SPEF=$(3)/parasitics/$${pair#*:}.spef) $(KIT_ENV) \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_tree_report.tcl > $(2)/$$corner.log 2>&1 \
+			|| { tail -20 $(2)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_tree_report.py $(2)/slow.log $(2)/fast.log --output $(2)/clock_tree.md
+endef
+
 # ROUTING
 # Global routing stops with an error on overflow. The judge then times the
 # result in the sign-off modes and refuses one whose setup or hold misses by
@@ -74,7 +106,7 @@ define run-global-route
 	STAGE_DB=$(abspath $(GRT_DB)) MODES="func shift" PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_slack.tcl > $(LOG_DIR)/global_route_modes.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/global_route_modes.log; exit 1; }
-	python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.json \
+	python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)/5_1_grt.json \
 		$(LOG_DIR)/global_route_modes.log $(GRT_SLACK_FLOOR)
 endef
 
