@@ -1,5 +1,6 @@
 DESIGN := axt_analyzer
 BUILD := build/flow
+VARIANT := base
 
 # RTL in the order that design.json lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -163,18 +164,26 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# Release 1.0 and then release 1.1, each with its own configuration. The
-# project's own checks run on both layouts after sign-off whatever its
+# Release 1.0, then release 1.1, each with its own configuration, and
+# release 2.0 beside them, since its layout does not depend on theirs. The
+# project's own checks run on all three layouts after sign-off whatever its
 # verdict, and any one failing fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv, and R2_SIGNOFF_FLAGS gives 2.0's run flags of its own.
 SIGNOFF_FLAGS ?=
+R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CORES ?= 7
 
-signoff: final clock-report views eco-final eco-synth eco-views
+signoff: final clock-report views eco-final eco-synth eco-views r2-final r2-views
+	@mkdir -p build
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(R2_SIGNOFF_FLAGS) > build/signoff-$(R2).log 2>&1 & r2=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$r2 || status=1; \
+	cat build/signoff-$(R2).log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-r2 || status=1; \
 	$(MAKE) --no-print-directory eco-mask-diff || status=1; \
 	$(MAKE) --no-print-directory eco-proofs || status=1; \
 	exit $$status
@@ -215,7 +224,7 @@ endef
 $(HANDOFF_DIR)/views.done: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) $(VIEW_SCRIPTS)
 	$(call make-views,$(HANDOFF_DIR),$(FINAL_DB),$(FINAL_DEF),$(FINAL_GDS),$(FINAL_NETLIST))
 
-handoff: handoff-base eco-handoff
+handoff: handoff-base eco-handoff r2-handoff
 
 handoff-base: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt
 	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_DIR) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
@@ -542,6 +551,230 @@ own-checks-eco: eco-final eco-src
 
 function-eco: eco-src
 	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS_ECO) --out build/function-$(ECO)
+
+
+# RELEASE 2.0
+# The function of 1.1 laid out again from its RTL as the flow variant r2:
+# the patched sources, synthesized once for both releases, with the limit
+# checker against the east edge and a clock tree of our own from the
+# floorplan in place of the tree builder's. The outline, ports and pins are
+# those of 1.0.
+R2 := r2
+R2_DIR := build/$(R2)
+R2_STAMPS := $(R2_DIR)/stamps
+R2_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R2)
+R2_CONFIG := signoff/$(DESIGN)_$(R2).toml
+R2_FLOORPLAN_DB := $(R2_RESULTS)/2_floorplan.odb
+R2_PLACED_DB := $(R2_RESULTS)/3_place.odb
+R2_CTS_DB := $(R2_RESULTS)/4_cts.odb
+R2_GRT_DB := $(R2_RESULTS)/5_1_grt.odb
+R2_ROUTED_DB := $(R2_RESULTS)/5_route.odb
+R2_FINAL_DB := $(R2_RESULTS)/6_final.odb
+R2_FINAL_DEF := $(R2_DIR)/$(DESIGN)_final.def
+R2_FINAL_GDS := $(R2_DIR)/$(DESIGN)_final.gds
+R2_FINAL_NETLIST := $(R2_DIR)/$(DESIGN)_final.v
+
+# Repair after the tree aims this far past zero, and power recovery then
+# gives back the sizing of every path that keeps it. Extraction took about
+# 0.1 ns from the slack of the tree stage's estimate.
+R2_SETUP_MARGIN := 0.6
+R2_RECOVER_MARGIN := 0.4
+
+# Every stage of the variant runs the recipes of 1.0 with these settings
+$(R2_RESULTS)/%: ORFS_VARIANT = FLOW_VARIANT=$(R2) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/r2_east_strip.tcl)
+$(R2_RESULTS)/%: VARIANT = $(R2)
+$(R2_RESULTS)/%: LOG_DIR = $(R2_DIR)/logs
+$(R2_RESULTS)/%: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(R2_RESULTS)/%: RESULTS_DIR = $(R2_RESULTS)
+$(R2_RESULTS)/%: GRT_DB = $(R2_GRT_DB)
+
+.PHONY: r2-floorplan r2-place r2-cts r2-global-route r2-route r2-finish r2-final
+
+$(R2_STAMPS)/floorplan.sum: $(ECO_SYNTH) FORCE
+	$(call content-stamp,$(ECO_SYNTH) $(FLOW_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
+		flow/scan_replace.tcl flow/pdn.tcl flow/supply_taps.tcl flow/core_straps.tcl flow/make_tracks.tcl flow/fastroute.tcl)
+
+r2-floorplan: $(R2_FLOORPLAN_DB)
+
+$(R2_FLOORPLAN_DB): $(R2_STAMPS)/floorplan.sum
+	$(run-floorplan)
+
+$(R2_STAMPS)/place.sum: $(R2_FLOORPLAN_DB) FORCE
+	$(call content-stamp,$(R2_FLOORPLAN_DB) $(R2_RESULTS)/2_floorplan.sdc flow/config.mk flow/r2_east_strip.tcl flow/scan_stitch.tcl \
+		flow/write_placed.tcl)
+
+r2-place: $(R2_PLACED_DB)
+
+$(R2_PLACED_DB): $(R2_STAMPS)/place.sum
+	$(run-place)
+
+$(R2_STAMPS)/cts.sum: $(R2_PLACED_DB) FORCE
+	$(call content-stamp,$(R2_PLACED_DB) $(R2_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk flow/pre_cts.tcl \
+		flow/r2_clock_tree.tcl tools/tools.mk,setup margins $(R2_SETUP_MARGIN) $(R2_RECOVER_MARGIN))
+
+r2-cts: $(R2_CTS_DB)
+
+$(R2_CTS_DB): $(R2_STAMPS)/cts.sum
+	$(run-clock-tree)
+
+$(R2_STAMPS)/global-route.sum: $(R2_CTS_DB) FORCE
+	$(call content-stamp,$(R2_CTS_DB) $(R2_RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/input_diodes.tcl tools/tools.mk)
+
+r2-global-route: $(R2_GRT_DB)
+
+$(R2_GRT_DB): $(R2_STAMPS)/global-route.sum
+	$(run-global-route)
+
+$(R2_STAMPS)/route.sum: $(R2_GRT_DB) FORCE
+	$(call content-stamp,$(R2_GRT_DB) $(R2_RESULTS)/5_1_grt.sdc flow/config.mk flow/decap.tcl)
+
+r2-route: $(R2_ROUTED_DB)
+
+$(R2_ROUTED_DB): $(R2_STAMPS)/route.sum
+	$(run-detailed-route)
+
+$(R2_STAMPS)/finish.sum: $(R2_ROUTED_DB) FORCE
+	$(call content-stamp,$(R2_ROUTED_DB) $(R2_RESULTS)/5_route.sdc flow/config.mk)
+
+r2-finish: $(R2_FINAL_DB)
+
+$(R2_FINAL_DB): $(R2_STAMPS)/finish.sum
+	$(run-finish)
+
+$(R2_STAMPS)/final.sum: $(R2_FINAL_DB) FORCE
+	$(call content-stamp,$(R2_RESULTS)/6_final.def $(R2_RESULTS)/6_final.gds $(R2_RESULTS)/6_final.v scripts/fill_metal.py)
+
+# The TopMetal2 fill of 2.0 stands in a cell of its own, placed once in the
+# top cell, so that the chip can drop it in one step
+R2_TM2_FILL_CELL := $(DESIGN)_topmetal2_fill
+
+r2-final: $(R2_FINAL_DEF) $(R2_FINAL_GDS) $(R2_FINAL_NETLIST)
+
+$(R2_FINAL_DEF) $(R2_FINAL_GDS) $(R2_FINAL_NETLIST) &: $(R2_STAMPS)/final.sum
+	cp $(R2_RESULTS)/6_final.def $(R2_FINAL_DEF)
+	cp $(R2_RESULTS)/6_final.v $(R2_FINAL_NETLIST)
+	klayout -b -r scripts/fill_metal.py -rd input=$(R2_RESULTS)/6_final.gds -rd output=$(R2_FINAL_GDS) \
+		-rd top=$(DESIGN) -rd tm2_cell=$(R2_TM2_FILL_CELL) > $(R2_DIR)/logs/fill.log 2>&1 \
+		|| { tail -20 $(R2_DIR)/logs/fill.log; exit 1; }
+	grep -E '^fill' $(R2_DIR)/logs/fill.log
+	python3 scripts/power_sources.py $(R2_FINAL_DEF) $(R2_CONFIG)
+
+# VIEWS AND REPORTS OF 2.0
+R2_HANDOFF_DIR := build/handoff_$(R2)
+R2_SIGNOFF_DIR := build/signoff-$(R2)
+R2_CHECK_DIR := build/checks_$(R2)
+
+.PHONY: r2-views r2-update-views r2-signoff own-checks-r2
+
+r2-views: $(R2_HANDOFF_DIR)/views.done
+
+$(R2_HANDOFF_DIR)/views.done: $(R2_FINAL_DB) $(R2_FINAL_DEF) $(R2_FINAL_GDS) $(R2_FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) \
+		$(VIEW_SCRIPTS)
+	$(call make-views,$(R2_HANDOFF_DIR),$(R2_FINAL_DB),$(R2_FINAL_DEF),$(R2_FINAL_GDS),$(R2_FINAL_NETLIST))
+
+r2-update-views: r2-views
+	@mkdir -p views/$(R2)
+	cp $(R2_HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(R2_HANDOFF_DIR)/$(DESIGN)_$(corner).lib) views/$(R2)/
+
+r2-signoff: final eco-synth eco-src r2-final r2-views
+	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+own-checks-r2: r2-final eco-src
+	$(MAKE) --no-print-directory own-checks SIGNOFF_CONFIG=$(R2_CONFIG) CHECK_NETLIST=$(R2_FINAL_NETLIST) \
+		CHECK_RTL="$(ECO_RTL)" CHECK_DIR=$(R2_CHECK_DIR)
+
+# HAND-OFF OF 2.0
+R2_STRICT_DIR := $(R2_DIR)/antenna_strict
+
+.PHONY: r2-antenna-strict r2-handoff r2-liberty-compare r2-picture r2-clock-picture
+
+r2-antenna-strict: $(R2_STRICT_DIR)/verdict.txt
+
+$(R2_STRICT_DIR)/verdict.txt: $(R2_FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
+	$(call run-antenna-strict,$(R2_FINAL_GDS),$(DESIGN),$(R2_STRICT_DIR))
+
+$(R2_DIR)/clock_tree_final.txt: $(R2_FINAL_DB) flow/clock_report.tcl
+	$(call run-clock-report,$(R2_FINAL_DB),$@)
+
+r2-handoff: r2-views $(R2_DIR)/clock_tree_final.txt $(R2_STRICT_DIR)/verdict.txt
+	python3 scripts/handoff_reports.py --signoff $(R2_SIGNOFF_DIR) --gds $(R2_FINAL_GDS) --def $(R2_FINAL_DEF) \
+		--clock-report $(R2_DIR)/clock_tree_final.txt --antenna-strict $(R2_STRICT_DIR)/verdict.txt \
+		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(R2_HANDOFF_DIR)/reports
+	ls $(R2_HANDOFF_DIR)
+
+# Every port arc of 2.0's Liberty against 1.1's, corner by corner
+r2-liberty-compare: $(R2_HANDOFF_DIR)/views.done
+	python3 scripts/compare_liberty.py --old views/$(ECO) --new $(R2_HANDOFF_DIR) --corners "$(VIEW_CORNERS)" \
+		--csv $(R2_DIR)/liberty_compare.csv
+
+r2-picture: $(R2_DIR)/layout.png $(R2_DIR)/clock_tree.png
+
+$(R2_DIR)/layout.png: $(R2_FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(R2_FINAL_DEF) IMAGE=$@ PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		SRAM_MACROS="$(SRAM_MACROS)" openroad -exit -no_splash scripts/layout_picture.tcl > $(R2_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(R2_DIR)/logs/picture.log; exit 1; }
+
+$(R2_DIR)/clock_tree.png: $(R2_FINAL_DEF) scripts/clock_tree_picture.tcl
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(R2_FINAL_DEF) IMAGE=$@ PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		SRAM_MACROS="$(SRAM_MACROS)" openroad -exit -no_splash scripts/clock_tree_picture.tcl > $(R2_DIR)/logs/clock_picture.log 2>&1 \
+		|| { tail -20 $(R2_DIR)/logs/clock_picture.log; exit 1; }
+
+# Timing with the fill of 2.0's merged GDS, as for 1.0
+R2_FILL_DIR := $(R2_DIR)/fill_timing
+
+.PHONY: r2-fill-timing
+
+r2-fill-timing: $(R2_FILL_DIR)/fill_timing.md
+
+$(R2_FILL_DIR)/spef.done: $(R2_FINAL_DEF) $(R2_FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
+	$(call make-fill-spef,$(R2_FILL_DIR),$(R2_FINAL_DEF),$(R2_FINAL_GDS))
+
+$(R2_FILL_DIR)/fill_timing.md: $(R2_FILL_DIR)/spef.done $(R2_FINAL_DB) $(MODE_SDCS) $(FLOW_SDC) flow/corner_slack.tcl \
+		flow/load_corner.tcl scripts/fill_table.py tools/tools.mk
+	$(call make-fill-table,$(R2_FILL_DIR),$(R2_FINAL_DB))
+
+# CLOCK TREE REPORTS
+# Insertion, skew, gated lateness, SRAM lead, tree levels and hold buffers at
+# the slow and fast corners: 1.1 and 2.0 on their sign-off runs' SPEF, and
+# 2.0's tree stage with placement estimates
+.PHONY: clock-tree-report-eco1 r2-clock-tree-report r2-clock-tree-report-cts clock-tree-report-bad
+
+clock-tree-report-eco1: $(ECO_FINAL_DB)
+	$(call run-clock-tree-report,$(ECO_FINAL_DB),$(ECO_DIR)/clock_tree,$(ECO_SIGNOFF_DIR))
+
+r2-clock-tree-report: $(R2_FINAL_DB)
+	$(call run-clock-tree-report,$(R2_FINAL_DB),$(R2_DIR)/clock_tree,$(R2_SIGNOFF_DIR))
+
+r2-clock-tree-report-cts: $(R2_CTS_DB)
+	$(call run-clock-tree-report,$(R2_CTS_DB),$(R2_DIR)/clock_tree_cts,)
+
+# A corner log without its macros section must fail
+clock-tree-report-bad:
+	@mkdir -p $(R2_DIR)/clock_tree_bad
+	sed -f tests/cases/clock_tree_report_bad.sed $(R2_DIR)/clock_tree/slow.log > $(R2_DIR)/clock_tree_bad/slow.log
+	! python3 scripts/clock_tree_report.py $(R2_DIR)/clock_tree_bad/slow.log $(R2_DIR)/clock_tree/fast.log \
+		--output $(R2_DIR)/clock_tree_bad/clock_tree.md > $(R2_DIR)/clock_tree_bad/verdict.log
+	grep -E '^FAIL clock-tree-report' $(R2_DIR)/clock_tree_bad/verdict.log
+
+# POWER BY GROUP
+# The workload power of a sign-off run split into clock network, registers,
+# combinational logic and macros, from its layout, typical SPEF and activity.
+# The total must come within 3% of sign-off's.
+.PHONY: power-groups-eco1 r2-power-groups power-groups-bad
+
+power-groups-eco1:
+	$(KIT_ENV) python3 -B scripts/power_groups.py --run $(ECO_SIGNOFF_DIR) --out $(ECO_DIR)/power_groups.md
+
+r2-power-groups:
+	$(KIT_ENV) python3 -B scripts/power_groups.py --run $(R2_SIGNOFF_DIR) --out $(R2_DIR)/power_groups.md
+
+# A workload log without its FIGURE lines must fail
+power-groups-bad:
+	@mkdir -p $(R2_DIR)/power_groups_bad
+	sed -f tests/cases/power_groups_bad.sed "$(R2_SIGNOFF_DIR)/bench/run.test=workload.log" > $(R2_DIR)/power_groups_bad/workload.log
+	! $(KIT_ENV) python3 -B scripts/power_groups.py --run $(R2_SIGNOFF_DIR) --workload-log $(R2_DIR)/power_groups_bad/workload.log \
+		--out $(R2_DIR)/power_groups_bad/power_groups.md > $(R2_DIR)/power_groups_bad/verdict.log
+	grep -E '^FAIL power-groups' $(R2_DIR)/power_groups_bad/verdict.log
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)

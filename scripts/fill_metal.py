@@ -1,5 +1,5 @@
 """Density fill and pin copies on the routed GDS, run as klayout -b -r with
--rd input=, output= and top=."""
+-rd input=, output= and top=, and tm2_cell= for TopMetal2 fill in a cell of its own."""
 import pya
 
 layout = pya.Layout()
@@ -75,17 +75,22 @@ top_metal2_corridors.insert(pya.Box(die_box.left, die_box.top - corridor, die_bo
 top_metal2_corridors.insert(pya.Box(die_box.left, die_box.bottom, die_box.right, die_box.bottom + corridor))
 
 
-def fill(name, target, free, tiles):
+def fill(name, target, free, tiles, holder=None):
     """Fills the free region with boxes on a regular grid, each smaller size
-    taking what the larger one left, and returns the filled area."""
+    taking what the larger one left, and returns the filled area. The boxes
+    go into the top cell, or into the holder cell, which the top cell then
+    places once."""
+    into = holder or top_cell
     for index, (width, height, space) in enumerate(tiles):
         fill_cell = layout.create_cell(f"fill_{name}_{index}")
         fill_cell.shapes(layer(target, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
         remaining = pya.Region()
-        top_cell.fill_region(free, fill_cell.cell_index(), fill_cell.bbox().enlarged(um(space / 2), um(space / 2)),
+        into.fill_region(free, fill_cell.cell_index(), fill_cell.bbox().enlarged(um(space / 2), um(space / 2)),
                              pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
                              die_box.p1, remaining, pya.Vector(um(space / 2), um(space / 2)))
         free = remaining
+    if holder:
+        top_cell.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
     filled = pya.Region(top_cell.begin_shapes_rec(layer(target, FILL_DATATYPE)))
     return area_um2(filled)
 
@@ -123,15 +128,21 @@ for name, number in METALS.items():
     report(name, area_um2(drawn) + macro_area(number), filled)
 
 # TOPMETAL1 AND TOPMETAL2
-# TopMetal2 fill is drawn 4.9 um wide so that no piece counts as a wide line
+# TopMetal2 fill is drawn 4.9 um wide so that no piece counts as a wide line.
+# Given tm2_cell, it goes into a cell of that name, so that the chip can drop
+# it in one step.
+tm2_cell = globals().get("tm2_cell", "")
 for name, number in TOP_METALS.items():
     drawn = shapes(number)
     keepout = drawn.sized(um(3.0))
     width = 5.0
+    holder = None
     if name == "TopMetal2":
         keepout += top_metal2_corridors
         width = 4.9
-    filled = fill(name, number, inside_die - keepout, [(width, 10.0, 3.0)])
+        if tm2_cell:
+            holder = layout.create_cell(tm2_cell)
+    filled = fill(name, number, inside_die - keepout, [(width, 10.0, 3.0)], holder)
     report(name, area_um2(drawn) + macro_area(number), filled)
 
 # PINS

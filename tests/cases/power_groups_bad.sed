@@ -1,0 +1,1 @@
+/^FIGURE power_window_/d
