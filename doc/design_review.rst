@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault in the plan or the RTL, shown with a failing case, and the fix
 that was built. The first two tables were drawn up from the requirements and the plan
-before design work, the last from the RTL at freeze. Runs are named as in the bench
+before design work, the third from the RTL at freeze, and the last from the plan of
+release 2.0. Runs are named as in the bench
 (``+test=NAME``) or in ``runs/``.
 
 First review
@@ -204,3 +205,113 @@ Faults found in the frozen RTL
        flowing, whole table read back); static timing covers the synchronous reset
        paths.
 
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (a base-layer respin of the 1.1 function with a clock tree
+of our own) was reviewed twice. R12 to R14 were found before the first tree. R15 to
+R21 came from a reading of the plan's clock tree section against the targets, by a
+reviewer who had no part in it, with the first trial tree's report at hand. Runs
+are named as in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A lower insertion moves every port arc that the chip sees. Against a chip
+       tree balanced for 1.1, ``sp_ready`` and the ``res_`` outputs would change
+       about 0.4 ns before the chip's edge at the fast corner.
+     - serious
+     - The integration notes give 2.0's insertion per clock and corner beside
+       1.1's and ask the chip to re-balance ``clk`` and ``ring_clk``. A root delay
+       that keeps 1.1's insertion was rejected, since it puts the chip's OCV on
+       every port path.
+     - ``make r2-liberty-compare`` (every arc of 2.0's Liberty against 1.1's,
+       corner by corner, run 11); integration notes, Clocks and resets.
+   * - R13
+     - A lead of 0.8 ns against the register mean misses macro-input hold by
+       about 0.06 ns at both corners when the driving register is early by the
+       skew, which would need hold buffers on many macro inputs.
+     - moderate
+     - The lead is bounded per macro against the earliest register that drives
+       its inputs, at least 0.76 ns slow and 0.29 ns fast.
+     - The clock tree report's macro table and its count of hold buffers on SRAM
+       inputs, on 1.1 and 2.0 (run 11).
+   * - R14
+     - The 1.0 clock report used placement estimates on the routed database and
+       counted gated registers into one skew, which hid their lateness.
+     - moderate
+     - A new clock tree report on sign-off's SPEF, one corner a session, with
+       gated lateness, per-macro lead, buffers by level and hold buffers on SRAM
+       inputs.
+     - Its tables on 1.1 and 2.0 (run 11), and ``make clock-tree-report-bad``,
+       which must fail on a corner log without its macro section.
+   * - R15
+     - Nothing in the tree bounds skew over all registers. The trial read 0.386 ns
+       slow and 0.269 ns fast on estimates, from tails set by wide gates and
+       leaves far from their roots.
+     - serious
+     - Groups are cut at the widest gap between nodes, buffers above the leaves
+       sit at the centre of their nodes' box, and the second level and the gates'
+       buffers are sized until the middle of their registers' arrivals meets the
+       mean. Cloning the wide gates by location was not done.
+     - Clock tree report (run 11). Open: skew 0.467 ns slow and 0.226 ns fast
+       against 0.216 and 0.108 (``signoff/pending``).
+   * - R16
+     - Raising a gate by a whole stage is coarser than the 0.15 ns bound and
+       trades a late tail for an early one. Gates whose registers span the die
+       reach the root cap still late.
+     - serious
+     - A gate is raised only when its latest register is more than 0.15 ns late,
+       by one level for each 0.25 ns, and the sizing above then evens it out.
+     - Clock tree report, gated lateness at both corners (run 11): within the
+       bound. The early tail stays in the skew of R15.
+   * - R17
+     - The plan's derivation of the lead floor did not add up, the lead is read
+       from mean arrivals while hold uses derated early and late ones, and macro
+       hold rises with the slew at the clock pin.
+     - serious
+     - The floor is the work order's bound, and hold at the macro pins is left to
+       sign-off's hold check, which applies the derates, the uncertainty and the
+       slew. Each macro has a tap buffer of its own. The hold buffers on SRAM
+       inputs are counted.
+     - Sign-off's hold check at both corners, and the report's hold buffers on
+       SRAM inputs (run 11).
+   * - R18
+     - Every decision of the tree script is made on placement estimates, and
+       legalization moves tree cells after they were timed.
+     - moderate
+     - The tree is judged again on sign-off's SPEF, and the record gives the
+       estimate beside the extracted figures. Timing each trial after legalizing
+       was not done.
+     - ``make r2-clock-tree-report-cts`` and ``make r2-clock-tree-report``
+       (run 11).
+   * - R19
+     - The plan had no budget for clock power, and the trial's tuning sized 368
+       buffers up.
+     - moderate
+     - A clock power budget in the plan. Leaves start at ``buf_2`` and are sized
+       only for slew, the third level uses ``buf_8``, and power recovery after
+       repair sizes down every cell with slack to spare.
+     - ``make r2-power-groups`` on 2.0 beside 1.1 (run 11). Open: clock network
+       9.76 mW against 8.40 mW (``signoff/pending``).
+   * - R20
+     - Port registers are timed from the mean register arrival and sit behind the
+       latest gates, which may cost hold buffers on west inputs.
+     - moderate
+     - Sign-off's port skew check bounds every port register against the mean.
+     - Sign-off's ``clocks`` check (port skew at each corner, run 11).
+   * - R21
+     - No limit on clock slew or on fanout above the leaves.
+     - minor
+     - Leaves are sized up for slew in the tree stage (170 ps slow, estimated),
+       and every level is built to the fanout limit of 8.
+     - Sign-off's ``clocks`` (slew, 150 ps at typical) and ``electrical``
+       (fanout) checks (run 11).

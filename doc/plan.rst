@@ -257,3 +257,90 @@ Clocking and test
   synchronized reset inactive and keeps the macros disabled.
 * Spare-cell groups (scan flop, NAND, NOR, mux, inverter, inputs tied) are placed
   after global placement so that every flop lies within 150 um of one.
+
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 use the tree builder's tree. It reaches the SRAM lead by
+delaying every register through chains of single buffers, so ``clk`` has 3.40 ns of
+insertion at the slow corner and about 1,500 buffers and inverters on up to 21
+levels. Release 2.0 builds its own tree from the floorplan (``flow/r2_clock_tree.tcl``),
+with the same cells and the fanout limit of 8:
+
+* **Trunk.** ``clk`` enters at the north pin above the window. A ``buf_16`` beside
+  the pin drives the trunk down the window: one ``buf_16`` at the north channel's
+  height and one at the middle line, which splits into a ``buf_16`` in each channel
+  inside the window.
+* **Branches.** Each channel buffer feeds a west quadrant (aligner strip and
+  lane) and an east quadrant (power sums, reference, checker, ring node). A quadrant
+  root sits at the centre of the nodes it drives.
+* **Levels.** Inside a quadrant the registers are grouped by location into leaves
+  of at most 8, each driven by a ``buf_2`` at their centroid, and the leaves are
+  grouped again by 8 up to the root, with ``buf_8`` on the second and third levels
+  and ``buf_16`` above. Groups are cut where the nodes lie furthest apart, and every
+  buffer above the leaves sits at the centre of its nodes' bounding box. Every
+  register is nine stages from the port.
+* **Clock gates.** Each gate moves to the centre of its registers and drives them
+  through one ``buf_8`` beside it and a subtree of its own. The gate with that
+  buffer takes the place of two stages, so it hangs on the level two above its
+  subtree. A gate whose registers are spread wide reaches further with its subtree.
+  A trial build times the tree, and a gate whose latest register comes more than
+  0.15 ns after the free mean hangs one level higher for each 0.25 ns of the excess,
+  up to the quadrant roots.
+* **SRAM taps.** Each macro's clock pins hang on a ``buf_8`` beside them, which is
+  the macro's own control on its lead. The taps of each half share a ``buf_16`` in
+  its channel, fed from the buffer at the pin, so the macros are three stages from
+  the port and the registers nine.
+* **Slew and skew.** A leaf whose registers see more than 170 ps of clock slew at the
+  slow corner (estimated wires) is sized up. Sign-off's limit is 150 ps at the
+  typical corner. The leaves then keep their size, since they take most of the
+  tree's power. The second level and each gate's buffer are sized one step at a time
+  (``buf_2`` to ``buf_16``) until the middle of their registers' arrivals meets the
+  mean of all registers, or a buffer would step back. No delay cells are added.
+* ``ring_clk`` gets a small tree of the same kind from its own pin.
+
+Repair after the tree aims 0.6 ns past zero, and power recovery then sizes down
+every cell whose paths keep 0.4 ns, so that setup stays above +0.5 ns after
+extraction.
+
+Budgets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Insertion, register mean
+     - at most 2.2 ns
+     - nine stages of 0.15 to 0.25 ns, about 1.8 ns. The tree stage's estimate
+       must stay under 2.0 ns to leave room for extraction.
+   * - SRAM lead against the earliest register that drives the macro
+     - at least 0.76 ns, about 1.0 ns on the mean
+     - the lower bound of review R13. Six stages between the taps and the leaves
+       give about 1.1 ns. Hold at the macro pins, with the derates and the 0.05 ns
+       hold uncertainty, is left to sign-off's own check, and the hold buffers on
+       SRAM inputs are counted (review R17).
+   * - SRAM lead at the fast corner
+     - at least 0.29 ns
+     - as above
+   * - Skew over all registers
+     - no larger than 1.1's (0.216 ns slow, 0.108 ns fast, on sign-off's SPEF)
+     - 1.1's tree, measured by the clock tree report
+   * - Latest gated register against the free mean
+     - at most 0.15 ns
+     - a gate is balanced against the free leaves near it, to within one sizing step
+   * - Clock network power
+     - at most 60% of 1.1's 14.0 mW, about 8.4 mW
+     - 6,541 clock pins and their leaf wires switch about 4 mW, and the leaves at
+       ``buf_2`` take about 1.5 mW of their own, which leaves about 3 mW for the
+       levels above, the gates and the trunk
+   * - Clock slew
+     - 150 ps at the typical corner
+     - sign-off's limit, held as 170 ps at the slow corner with estimated wires
+       in the tree stage
+
+The tree is judged at the clock-tree stage with placement estimates
+(``make r2-clock-tree-report-cts``) and on the final layout with sign-off's SPEF
+(``make r2-clock-tree-report``), one corner per session. The figures of each build
+stand in the run records.
