@@ -471,9 +471,11 @@ set late [report_tree [measure_tree]]
 # step at a time between buf_2 and buf_8 until the middle of their
 # registers' arrivals meets the mean of all registers after the build. A
 # buffer that would step back the way it came keeps its size. The leaves
-# keep the size that the slew left them, and no tuned buffer becomes a
-# buf_16, since those take more power than the skew they mend is worth.
+# keep the size that the slew left them. Only a gate's own buffer may become
+# a buf_16: on the second level those take more power than the skew they
+# mend is worth, while a gate drives its whole subtree through its buffer.
 set upper_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set drive_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tune_limit 0.03
 proc registers_under {inst} {
     set found {}
@@ -535,6 +537,7 @@ foreach round {1 2 3 4 5 6} {
         set name [$inst getName]
         set sizes $upper_sizes
         if {[regexp {_l1_[0-9]+$} $name]} { set sizes [list $floor($name)] }
+        if {[regexp {_drive$} $name]} { set sizes $drive_sizes }
         set step [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$step < 0} continue
         set direction [expr {$offset > $tune_limit ? 1 : ($offset < -$tune_limit ? -1 : 0)}]
