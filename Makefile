@@ -590,7 +590,9 @@ $(R2_RESULTS)/%: GRT_DB = $(R2_GRT_DB)
 
 .PHONY: r2-floorplan r2-place r2-cts r2-global-route r2-route r2-finish r2-final
 
-$(R2_STAMPS)/floorplan.sum: $(ECO_SYNTH) FORCE
+# The flow's runs of one variant must not overlap another's, so under make -j
+# the variant starts once 1.0 and the ECO have their final databases
+$(R2_STAMPS)/floorplan.sum: $(ECO_SYNTH) FORCE | $(ECO_FINAL_DB)
 	$(call content-stamp,$(ECO_SYNTH) $(FLOW_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
 		flow/scan_replace.tcl flow/pdn.tcl flow/supply_taps.tcl flow/core_straps.tcl flow/make_tracks.tcl flow/fastroute.tcl)
 
