@@ -164,28 +164,30 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# Release 1.0, then release 1.1, each with its own configuration, and
-# release 2.0 beside them, since its layout does not depend on theirs. The
-# project's own checks run on all three layouts after sign-off whatever its
-# verdict, and any one failing fails. SIGNOFF_FLAGS=--record renews
+# The three releases are signed off side by side, each with its own
+# configuration and a share of the cores, since no run reads another's
+# results. The project's own checks run on all three layouts beside them,
+# whatever sign-off's verdict, and any one failing fails. Each run's output
+# is printed once all have ended. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and R2_SIGNOFF_FLAGS gives 2.0's run flags of its own.
 SIGNOFF_FLAGS ?=
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 
-signoff: final clock-report views eco-final eco-synth eco-views r2-final r2-views
-	@mkdir -p build
+signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final r2-views
 	@status=0; \
-	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(R2_SIGNOFF_FLAGS) > build/signoff-$(R2).log 2>&1 & r2=$$!; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$r2 || status=1; \
-	cat build/signoff-$(R2).log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-r2 || status=1; \
-	$(MAKE) --no-print-directory eco-mask-diff || status=1; \
-	$(MAKE) --no-print-directory eco-proofs || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & full=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
+	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(R2_SIGNOFF_FLAGS) > $(R2_SIGNOFF_DIR).log 2>&1 & r2=$$!; \
+	{ checks=0; \
+	  $(MAKE) --no-print-directory own-checks || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-eco || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-r2 || checks=1; \
+	  $(MAKE) --no-print-directory eco-mask-diff || checks=1; \
+	  $(MAKE) --no-print-directory eco-proofs || checks=1; \
+	  exit $$checks; } > build/own-checks.log 2>&1 & own=$$!; \
+	wait $$full || status=1; wait $$eco || status=1; wait $$r2 || status=1; wait $$own || status=1; \
+	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(R2_SIGNOFF_DIR).log build/own-checks.log; \
 	exit $$status
 
 # HAND-OFF

@@ -16,6 +16,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
 
+# EAST STRIP
+# The limit checker is placed in its strip by now. The region goes, since
+# legalization would push the spare cells and the tree's buffers out of it and
+# leave the checker's flops without a spare group near them.
+foreach region [$block getRegions] {
+    if {[$region getName] eq "limit_checker_east"} { odb::dbRegion_destroy $region }
+}
+
 # SPARES AND PORT BUFFERS
 # The hook of 1.0 also sets a negative latency on the SRAM clock pins for the
 # tree builder. This tree builds the lead itself, so the latency is taken off.
