@@ -582,13 +582,15 @@ R2_FINAL_NETLIST := $(R2_DIR)/$(DESIGN)_final.v
 R2_SETUP_MARGIN := 0.6
 R2_RECOVER_MARGIN := 0.4
 
-# Every stage of the variant runs the recipes of 1.0 with these settings
-$(R2_RESULTS)/%: ORFS_VARIANT = FLOW_VARIANT=$(R2) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/r2_east_strip.tcl)
-$(R2_RESULTS)/%: VARIANT = $(R2)
-$(R2_RESULTS)/%: LOG_DIR = $(R2_DIR)/logs
-$(R2_RESULTS)/%: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(R2_RESULTS)/%: RESULTS_DIR = $(R2_RESULTS)
-$(R2_RESULTS)/%: GRT_DB = $(R2_GRT_DB)
+# Every stage of the variant runs the recipes of 1.0 with these settings.
+# They are private, so that a stage of 1.0 or of the ECO built on the way
+# keeps its own.
+$(R2_RESULTS)/%: private ORFS_VARIANT = FLOW_VARIANT=$(R2) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/r2_east_strip.tcl)
+$(R2_RESULTS)/%: private VARIANT = $(R2)
+$(R2_RESULTS)/%: private LOG_DIR = $(R2_DIR)/logs
+$(R2_RESULTS)/%: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(R2_RESULTS)/%: private RESULTS_DIR = $(R2_RESULTS)
+$(R2_RESULTS)/%: private GRT_DB = $(R2_GRT_DB)
 
 .PHONY: r2-floorplan r2-place r2-cts r2-global-route r2-route r2-finish r2-final
 
