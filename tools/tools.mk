@@ -20,8 +20,9 @@ define run-synthesis
 endef
 
 # LAYOUT
-# The stock flow runs every step on laypnr, from our netlist
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow runs every step on laypnr, from our netlist. Its goals on
+# one command line are steps in order, so it never takes the jobs of make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v) $(ORFS_VARIANT)
