@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip integrator who places ``axt_analyzer`` in the
-certifier die. They describe release 1.1, which is the release 1.0 layout after a
-metal-only change (see Revisions). The ports and registers are specified in the
+certifier die. They describe release 2.0, which is the function of release 1.1
+laid out again with a clock tree of its own, in the footprint of 1.0 (see
+Revisions). The ports and registers are specified in the
 interface specification (*Interface of the alien-crosstalk power-sum analyzer*),
 and the plan gives the structure and floorplan. Figures name the run in ``runs/``
 that gave them.
@@ -12,12 +13,13 @@ Views
 -----
 
 ``make views`` writes the views of release 1.0 from its final database into
-``build/handoff``, and ``make eco-views`` those of release 1.1 into
-``build/handoff_eco1``. ``make handoff`` adds the reports to both once sign-off has
-run. The abstract and the three Liberty files are also committed, those of 1.0 in
-``views/`` and those of 1.1 in ``views/eco1/``, and each configuration's sign-off
-holds them equal to the rebuilt ones. The file names are the same in both
-releases.
+``build/handoff``, ``make eco-views`` those of release 1.1 into
+``build/handoff_eco1`` and ``make r2-views`` those of release 2.0 into
+``build/handoff_r2``. ``make handoff`` adds the reports to all three once sign-off
+has run. The abstract and the three Liberty files are also committed, those of 1.0
+in ``views/``, those of 1.1 in ``views/eco1/`` and those of 2.0 in ``views/r2/``,
+and each configuration's sign-off holds them equal to the rebuilt ones. The file
+names are the same in every release.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +98,13 @@ Supply
   taps. The fill is drawn so that the block passes the kit's density rule TM2.c on
   its own. Where the chip routes TopMetal2 over the block, its fill step must
   remove the block's TopMetal2 fill first.
+* From release 2.0 the TopMetal2 fill stands in a cell of its own,
+  ``axt_analyzer_topmetal2_fill``, placed once in ``axt_analyzer`` at the origin.
+  The chip drops it in one step by deleting that instance, for example in KLayout
+  with ``cell.each_inst()`` on the top cell and ``inst.delete()`` for the instance
+  whose cell name is ``axt_analyzer_topmetal2_fill``. Nothing else of the block
+  lies on TopMetal2. DRC and density of 2.0 were run on the merged GDS with the
+  cell in place.
 
 Clocks and resets
 -----------------
@@ -110,9 +119,49 @@ Clocks and resets
   applied.
 * Inside the block the tree delivers the SRAM clock pins ahead of the registers
   (the SRAM lead), since the macros' read paths bind and their input setup is
-  negative. The lead is about 0.9 ns at the slow corner and 0.4 ns at the fast one
-  (clock report of the release run). It is built into the block and needs nothing
-  at the top.
+  negative. In 2.0 the lead is 1.21 ns at the slow corner and 0.50 ns at the fast
+  one on the mean of the macros, and at least 1.07 and 0.41 ns for each macro
+  against the earliest register that drives it (clock tree report, run 12). It is
+  built into the block and needs nothing at the top.
+* Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
+  chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
+  balanced for 1.1, the outputs of 2.0 change 0.29 to 0.67 ns earlier at the fast
+  corner (``sp_ready`` 0.48 ns, the ``res_`` outputs 0.43 to 0.58 ns), and the
+  inputs need their data 0.18 to 0.80 ns earlier (run 12, Liberty comparison). The insertion is the
+  mean clock arrival at the block's registers, from sign-off's extracted timing
+  (run 12), and the Liberty views carry it as their clock tree path arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - 1.1 (ns)
+     - 2.0 (ns)
+   * - ``clk``
+     - slow
+     - 3.400
+     - 1.806
+   * - ``clk``
+     - typical
+     - 2.055
+     - 1.148
+   * - ``clk``
+     - fast
+     - 1.315
+     - 0.774
+   * - ``ring_clk``
+     - slow
+     - 2.433
+     - 0.971
+   * - ``ring_clk``
+     - typical
+     - 1.438
+     - 0.654
+   * - ``ring_clk``
+     - fast
+     - 0.890
+     - 0.463
 
 Timing at the boundary
 ----------------------
@@ -147,9 +196,10 @@ on the block's instance, and read the mode SDC of that corner from
 Power and antennas
 ------------------
 
-* In the workload's last frame the block takes 95.3 mW, of which the macros take
-  37.0 mW, and its static drop is 1.21% (14.5 mV) with the ten taps as sources
-  (run 08). ``reports/power_ir.txt`` has the breakdown.
+* In the workload's last frame release 2.0 takes 90.4 mW, of which the macros take
+  37.0 mW and the clock network 9.5 mW (run 12; 1.1 took 95.3 mW with 14.0 mW in
+  the clock network). ``reports/power_ir.txt`` has the breakdown and the static
+  drop with the ten taps as sources.
 * Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
   block, so the chip's wire onto a pin is protected whatever its length. The
   abstract gives each input its gate area and the diode's diffusion area
@@ -172,14 +222,20 @@ Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 25 MHz with
 ``scan_en`` and ``test_mode`` high. Chain 15 holds the ``ring_clk`` domain, the
 others the ``clk`` domain. In release 1.1 chain 8 holds 406 flops, one more than in
 1.0, since the new ``STATUS.rejected`` register joins it; test patterns of 1.0 must
-be generated again for 1.1. Memory BIST is started over the ring (``COMMAND``
+be generated again for 1.1. Release 2.0 is placed anew and its chains are stitched
+anew by location: chain 14 holds 406 flops, chains 0 to 13 hold 405 and chain 15
+holds the 249 ``ring_clk`` flops. Test patterns must be generated again from 2.0's
+final netlist. Memory BIST is started over the ring (``COMMAND``
 bit 2) and runs at core speed in functional mode.
 
 Revisions
 ---------
 
-Release 1.1 is the release 1.0 layout after a metal-only ECO (run 09). The chip
-team receives a new GDS and new views, and nothing at the block's boundary moves.
+Release 1.1 is the release 1.0 layout after a metal-only ECO (run 09). Release 2.0
+lays out the function of 1.1 again from its RTL, with a clock tree built from the
+floorplan and the limit checker against the east edge, in the outline and with the
+ports, pins, pin order and supply taps of 1.0 (runs 11 and 12). The chip receives a
+new GDS and new views, and must re-balance its clocks for 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -187,33 +243,50 @@ team receives a new GDS and new views, and nothing at the block's boundary moves
    * - Item
      - 1.0
      - 1.1
+     - 2.0
    * - ``ID``
      - ``0x41585401``
+     - ``0x41585402``
      - ``0x41585402``
    * - ``STATUS`` bit 11
      - reads 0
      - ``rejected`` (interface specification, Registers)
+     - as 1.1
    * - Cells
      - as placed
      - the same cells in the same places, fill and decap included; eight spare
        cells of four groups are wired
+     - placed and routed anew, with a new clock tree (984 buffers on 9 levels)
    * - Masks
      - as released
      - Metal1 to Metal4 and Via1 to Via3 change; the base layers, Via4, Metal5,
        TopVia1, TopMetal1 and TopMetal2 are unchanged (GDS compared mask by mask)
+     - every mask changes. TopMetal2 holds fill only, in the cell
+       ``axt_analyzer_topmetal2_fill``
    * - Abstract
      - ``views/axt_analyzer.lef``
      - ``views/eco1/axt_analyzer.lef``: the same pins and taps, and Metal4
        obstructions that differ by a few rectangles near the register block
+     - ``views/r2/axt_analyzer.lef``: the same outline, pins and taps
    * - Timing views
      - ``views/axt_analyzer_*.lib``
      - ``views/eco1/axt_analyzer_*.lib``: no arc moves by more than 8 ps at the
        slow corner, 4 ps at the typical and 2 ps at the fast one
+     - ``views/r2/axt_analyzer_*.lib``: clock to output 0.29 to 0.67 ns earlier at
+       the fast corner and 0.93 to 1.96 ns at the slow one, input setup 0.18 to
+       0.80 ns and 0.80 to 2.25 ns larger, and hold as much smaller (run 12)
+   * - Clock insertion, ``clk``, slow and fast
+     - 3.40 and 1.32 ns
+     - 3.40 and 1.32 ns
+     - 1.81 and 0.77 ns
    * - Scan
      - chain 8 of 405 flops
      - chain 8 of 406 flops
+     - chains stitched anew, chain 14 of 406 flops
    * - Hand-off folder
      - ``build/handoff``
      - ``build/handoff_eco1``
+     - ``build/handoff_r2``
 
-Both releases are built and signed off by ``make signoff`` from the same checkout.
+All three releases are built and signed off by ``make signoff`` from the same
+checkout.
