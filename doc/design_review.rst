@@ -262,8 +262,8 @@ are named as in ``runs/``.
        sit at the centre of their nodes' box, and the second level and the gates'
        buffers are sized until the middle of their registers' arrivals meets the
        mean. Cloning the wide gates by location was not done.
-     - Clock tree report (run 11). Open: skew 0.467 ns slow and 0.226 ns fast
-       against 0.216 and 0.108 (``signoff/pending``).
+     - Clock tree report (runs 11 and 12). Open: skew 0.498 ns slow and 0.218 ns
+       fast against 0.216 and 0.108 (``signoff/pending``).
    * - R16
      - Raising a gate by a whole stage is coarser than the 0.15 ns bound and
        trades a late tail for an early one. Gates whose registers span the die
@@ -271,8 +271,9 @@ are named as in ``runs/``.
      - serious
      - A gate is raised only when its latest register is more than 0.15 ns late,
        by one level for each 0.25 ns, and the sizing above then evens it out.
-     - Clock tree report, gated lateness at both corners (run 11): within the
-       bound. The early tail stays in the skew of R15.
+     - Clock tree report, gated lateness at both corners (runs 11 and 12). Open:
+       0.161 ns slow against 0.15 (``signoff/pending``); the early tail stays in
+       the skew of R15.
    * - R17
      - The plan's derivation of the lead floor did not add up, the lead is read
        from mean arrivals while hold uses derated early and late ones, and macro
@@ -300,8 +301,8 @@ are named as in ``runs/``.
      - A clock power budget in the plan. Leaves start at ``buf_2`` and are sized
        only for slew, the third level uses ``buf_8``, and power recovery after
        repair sizes down every cell with slack to spare.
-     - ``make r2-power-groups`` on 2.0 beside 1.1 (run 11). Open: clock network
-       9.76 mW against 8.40 mW (``signoff/pending``).
+     - ``make r2-power-groups`` on 2.0 beside 1.1 (runs 11 and 12). Open: clock
+       network 9.51 mW against 8.40 mW (``signoff/pending``).
    * - R20
      - Port registers are timed from the mean register arrival and sit behind the
        latest gates, which may cost hold buffers on west inputs.
