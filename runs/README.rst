@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of both configurations, release 1.0 (``axt_analyzer``) and release 1.1
-(``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09.
+figures of the three configurations: release 1.0 (``axt_analyzer``) and release 1.1
+(``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
+and release 2.0 (``axt_analyzer_r2``), written in run 12 by a ``--record`` run of
+the groups that give them.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,20 @@ figures of both configurations, release 1.0 (``axt_analyzer``) and release 1.1
      - 0
      - 0
      - 812,472
+   * - `11 <11-clock-tree-2.0.rst>`_
+     - release 2.0: baselines on 1.1 and eleven builds of the clock tree, each
+       through routing and sign-off's timing, clock and power groups
+     - +0.650 (build 11)
+     - 0
+     - +0.106
+     - 0
+     - not run
+     - see record
+   * - `12 <12-release-2.0.rst>`_
+     - releases 2.0, 1.1 and 1.0 from one checkout
+     - +0.650 (2.0)
+     - 0
+     - +0.106 (2.0)
+     - 0
+     - 0
+     - 790,169 (2.0)
