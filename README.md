@@ -28,7 +28,7 @@ notes, Clocks and resets).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0 | the 1.1 function laid out anew, own clock tree | not concluded: its own `--release` run had passed 29 groups (routing, LVS, power and the goals of timing among them) with `drc` still running when the session had to land | 12 (`42de21d`) |
+| 2.0 | the 1.1 function laid out anew, own clock tree | not concluded: its own `--release` run had passed 29 groups (routing, LVS, power, IR drop and mutants among them) with `drc` still running when the session had to land | 12 (`42de21d`) |
 | 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF FAIL in run 12: 31 groups passed, and `routing` timed out (30 minutes on one tile, on a machine running five sign-off jobs). SIGNOFF PASS in run 10 on the same layout | 12; first released in run 10 |
 | 1.0 | the full flow from the RTL | SIGNOFF FAIL in run 12: 30 groups passed, and `routing` timed out as for 1.1. SIGNOFF PASS in run 10 on the same layout | 12; first released in run 08 |
 
@@ -61,7 +61,7 @@ row names another.
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
 | Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist |
 | Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | not concluded in run 12 |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | sign-off's check passed (run 12); the figure was not read, since the run had not ended |
 | Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% |
 | Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 109.3 um, 237 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) |
