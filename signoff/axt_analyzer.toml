@@ -1,6 +1,12 @@
 include = "signoff/axt_analyzer.limits.toml"
 design = "design.json"
 
+# TIME-OUTS
+# Every check gets twice its usual time: the three releases are signed off
+# side by side, and the router's check of one tile ran past its time-out
+# under that load in run 12.
+patience = 2
+
 [files]
 synth = "build/flow/synth/axt_analyzer.v"
 def = "build/flow/axt_analyzer_final.def"

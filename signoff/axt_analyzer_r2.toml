@@ -2,6 +2,12 @@ include = "signoff/axt_analyzer.limits.toml"
 name = "axt_analyzer_r2"
 design = "eco/design.json"
 
+# TIME-OUTS
+# Every check gets twice its usual time: the three releases are signed off
+# side by side, and the router's check of one tile ran past its time-out
+# under that load in run 12.
+patience = 2
+
 # Release 2.0: the function of 1.1, laid out again from its RTL with a clock
 # tree of its own
 [files]
