@@ -482,8 +482,12 @@ set late [report_tree [measure_tree]]
 # keep the size that the slew left them. Only a gate's own buffer may become
 # a buf_16: on the second level those take more power than the skew they
 # mend is worth, while a gate drives its whole subtree through its buffer.
+# The third level steps between buf_4 and buf_16, since one of its buffers
+# fed eight others over 1,040 um of the north channel, whose registers were
+# the latest of run 12 by 0.2 ns.
 set upper_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set drive_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set third_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tune_limit 0.03
 proc registers_under {inst} {
     set found {}
@@ -497,9 +501,49 @@ proc registers_under {inst} {
     }
     return $found
 }
+
+# EARLY GATES
+# A gate with its own buffer takes the place of two stages, but over short
+# wires it is faster than they are: the small gates hung high in the tree
+# (the configuration, limit and limit memory capture gates) clocked their
+# registers 0.15 to 0.27 ns before the register mean in run 12. A gate
+# whose latest register comes more than pad_limit before the mean gets a
+# buffer in front of its clock pin, and a second one if it is still that
+# early. Lowering such gates by a stage of the tree instead moved the other
+# gates at each trial build and widened the spread.
+set pad_limit 0.10
+set pad_count 0
+foreach round {1 2} {
+    lassign [register_arrivals] register_arrivals free_mean
+    set target [mean [dict values $register_arrivals]]
+    set padded 0
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set feed [$clock_pin getNet]
+        if {$feed eq "NULL" || ![string match clk_* [$feed getName]]} continue
+        set times [registers_under $inst]
+        if {![llength $times] || [tcl::mathfunc::max {*}$times] > $target - $pad_limit} continue
+        set box [$inst getBBox]
+        set pad [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] clk_pad_$pad_count]
+        place_at $pad [expr {[$box xMin] - 2 * [[$inst getMaster] getHeight]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pad_net [odb::dbNet_create $block clk_pad_${pad_count}_out]
+        $pad_net setSigType CLOCK
+        $clock_pin disconnect
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $pad_net
+        $clock_pin connect $pad_net
+        incr pad_count
+        incr padded
+    }
+    utl::info FLW 997 "tree early gates round $round: $padded clock gates padded with a buffer"
+    if {!$padded} break
+    estimate_parasitics -placement
+}
+
 set tunable {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_.*(_l[12]_[0-9]+|_drive)$} [$inst getName]]} { lappend tunable $inst }
+    if {[regexp {^clk_.*(_l[123]_[0-9]+|_drive)$} [$inst getName]]} { lappend tunable $inst }
 }
 # CLOCK SLEW
 # Sign-off holds clock pins to 150 ps at the typical corner. A leaf whose
@@ -546,6 +590,7 @@ foreach round {1 2 3 4 5 6} {
         set sizes $upper_sizes
         if {[regexp {_l1_[0-9]+$} $name]} { set sizes [list $floor($name)] }
         if {[regexp {_drive$} $name]} { set sizes $drive_sizes }
+        if {[regexp {_l3_[0-9]+$} $name]} { set sizes $third_sizes }
         set step [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$step < 0} continue
         set direction [expr {$offset > $tune_limit ? 1 : ($offset < -$tune_limit ? -1 : 0)}]
