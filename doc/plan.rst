@@ -291,12 +291,17 @@ with the same cells and the fanout limit of 8:
   the macro's own control on its lead. The taps of each half share a ``buf_16`` in
   its channel, fed from the buffer at the pin, so the macros are three stages from
   the port and the registers nine.
-* **Slew and skew.** A leaf whose registers see more than 170 ps of clock slew at the
+* **Early gates.** A gate with its buffer stands for two stages, but over short
+  wires it is faster than they are. A gate whose latest register comes more than
+  0.10 ns before the register mean gets a ``buf_2`` in front of its clock pin, and a
+  second one if it is still that early.
+* **Slew and skew.** A leaf whose registers see more than 180 ps of clock slew at the
   slow corner (estimated wires) is sized up. Sign-off's limit is 150 ps at the
   typical corner. The leaves then keep their size, since they take most of the
-  tree's power. The second level and each gate's buffer are sized one step at a time
-  (``buf_2`` to ``buf_16``) until the middle of their registers' arrivals meets the
-  mean of all registers, or a buffer would step back. No delay cells are added.
+  tree's power. The second level (``buf_2`` to ``buf_8``), the third level
+  (``buf_4`` to ``buf_16``) and each gate's buffer (``buf_2`` to ``buf_16``) are sized
+  one step at a time until the middle of their registers' arrivals meets the mean
+  of all registers, or a buffer would step back. No delay cells are added.
 * ``ring_clk`` gets a small tree of the same kind from its own pin.
 
 Repair after the tree aims 0.6 ns past zero, and power recovery then sizes down
@@ -337,7 +342,7 @@ Budgets at the slow corner:
        levels above, the gates and the trunk
    * - Clock slew
      - 150 ps at the typical corner
-     - sign-off's limit, held as 170 ps at the slow corner with estimated wires
+     - sign-off's limit, held as 180 ps at the slow corner with estimated wires
        in the tree stage
 
 The tree is judged at the clock-tree stage with placement estimates
