@@ -37,16 +37,16 @@ axt_analyzer_r2,bench_frame_cycles,1024
 axt_analyzer_r2,bench_power_window_end_ns,526653
 axt_analyzer_r2,bench_power_window_start_ns,517634
 axt_analyzer_r2,bench_result_latency_cycles,15
-axt_analyzer_r2,cell_area_um2,790169
+axt_analyzer_r2,cell_area_um2,789598
 axt_analyzer_r2,core_area_um2,4.43651e+06
 axt_analyzer_r2,die_area_um2,4.7104e+06
 axt_analyzer_r2,excepted_endpoints,686
 axt_analyzer_r2,exceptions,16
-axt_analyzer_r2,hold_slack_ns,0.105537
+axt_analyzer_r2,hold_slack_ns,0.105317
 axt_analyzer_r2,max_delays_ns,8.695
 axt_analyzer_r2,period_ns,8.695
-axt_analyzer_r2,power_mw,90.3813
-axt_analyzer_r2,setup_slack_ns,0.650038
+axt_analyzer_r2,power_mw,90.3521
+axt_analyzer_r2,setup_slack_ns,0.606913
 axt_analyzer_r2,synth_cells,37776
 axt_analyzer_r2,timed_endpoints,27613
-axt_analyzer_r2,wire_length_um,2.58522e+06
+axt_analyzer_r2,wire_length_um,2.5823e+06
