@@ -170,9 +170,13 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 # whatever sign-off's verdict, and any one failing fails. Each run's output
 # is printed once all have ended. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and R2_SIGNOFF_FLAGS gives 2.0's run flags of its own.
+# Memory bounds the share: the three runs hold about 7 GB each, and at five
+# jobs their DRC tiles with the strict antenna deck beside them took the
+# machine to 47 GB, where the kernel stopped one run (run 13). Run nothing
+# else beside them; four jobs each leave a few GB of room.
 SIGNOFF_FLAGS ?=
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 
 signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final r2-views
 	@status=0; \

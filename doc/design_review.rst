@@ -261,19 +261,23 @@ are named as in ``runs/``.
      - Groups are cut at the widest gap between nodes, buffers above the leaves
        sit at the centre of their nodes' box, and the second level and the gates'
        buffers are sized until the middle of their registers' arrivals meets the
-       mean. Cloning the wide gates by location was not done.
-     - Clock tree report (runs 11 and 12). Open: skew 0.498 ns slow and 0.218 ns
-       fast against 0.216 and 0.108 (``signoff/pending``).
+       mean, and from run 13 the third level too (``buf_4`` to ``buf_16``). Cloning
+       the wide gates by location was not done.
+     - Clock tree report (runs 11 to 13). Open: skew 0.379 ns slow and 0.214 ns
+       fast against 0.216 and 0.108 (``signoff/pending``; 0.498 and 0.218 in run
+       12).
    * - R16
      - Raising a gate by a whole stage is coarser than the 0.15 ns bound and
        trades a late tail for an early one. Gates whose registers span the die
        reach the root cap still late.
      - serious
      - A gate is raised only when its latest register is more than 0.15 ns late,
-       by one level for each 0.25 ns, and the sizing above then evens it out.
-     - Clock tree report, gated lateness at both corners (runs 11 and 12). Open:
-       0.161 ns slow against 0.15 (``signoff/pending``); the early tail stays in
-       the skew of R15.
+       by one level for each 0.25 ns, and the sizing above then evens it out. From
+       run 13 a gate whose registers all come more than 0.10 ns early gets a
+       buffer in front of its clock pin, in place of lowering it a stage.
+     - Clock tree report, gated lateness at both corners (runs 11 to 13): 0.147 ns
+       slow and 0.085 ns fast in run 13, within 0.15 (0.161 in run 12). Part of the
+       early tail stays in the skew of R15.
    * - R17
      - The plan's derivation of the lead floor did not add up, the lead is read
        from mean arrivals while hold uses derated early and late ones, and macro
@@ -293,7 +297,10 @@ are named as in ``runs/``.
        estimate beside the extracted figures. Timing each trial after legalizing
        was not done.
      - ``make r2-clock-tree-report-cts`` and ``make r2-clock-tree-report``
-       (run 11).
+       (run 11). Run 13 measured the error: on run 12's tree, placement estimates
+       read each register 0.105 ns late on average with a spread of 0.040 ns (one
+       standard deviation) against sign-off's SPEF, and global-route estimates
+       0.068 ns early with 0.048 ns.
    * - R19
      - The plan had no budget for clock power, and the trial's tuning sized 368
        buffers up.
@@ -301,8 +308,8 @@ are named as in ``runs/``.
      - A clock power budget in the plan. Leaves start at ``buf_2`` and are sized
        only for slew, the third level uses ``buf_8``, and power recovery after
        repair sizes down every cell with slack to spare.
-     - ``make r2-power-groups`` on 2.0 beside 1.1 (runs 11 and 12). Open: clock
-       network 9.51 mW against 8.40 mW (``signoff/pending``).
+     - ``make r2-power-groups`` on 2.0 beside 1.1 (runs 11 to 13). Open: clock
+       network 9.54 mW against 8.40 mW (``signoff/pending``; 9.51 in run 12).
    * - R20
      - Port registers are timed from the mean register arrival and sit behind the
        latest gates, which may cost hold buffers on west inputs.
@@ -312,7 +319,7 @@ are named as in ``runs/``.
    * - R21
      - No limit on clock slew or on fanout above the leaves.
      - minor
-     - Leaves are sized up for slew in the tree stage (170 ps slow, estimated),
+     - Leaves are sized up for slew in the tree stage (180 ps slow, estimated),
        and every level is built to the fanout limit of 8.
      - Sign-off's ``clocks`` (slew, 150 ps at typical) and ``electrical``
        (fanout) checks (run 11).

@@ -119,17 +119,18 @@ Clocks and resets
   applied.
 * Inside the block the tree delivers the SRAM clock pins ahead of the registers
   (the SRAM lead), since the macros' read paths bind and their input setup is
-  negative. In 2.0 the lead is 1.21 ns at the slow corner and 0.50 ns at the fast
-  one on the mean of the macros, and at least 1.07 and 0.41 ns for each macro
-  against the earliest register that drives it (clock tree report, run 12). It is
+  negative. In 2.0 the lead is 1.19 ns at the slow corner and 0.50 ns at the fast
+  one on the mean of the macros, and at least 1.06 and 0.42 ns for each macro
+  against the earliest register that drives it (clock tree report, run 13). It is
   built into the block and needs nothing at the top.
 * Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
   chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
-  balanced for 1.1, the outputs of 2.0 change 0.29 to 0.67 ns earlier at the fast
-  corner (``sp_ready`` 0.48 ns, the ``res_`` outputs 0.43 to 0.58 ns), and the
-  inputs need their data 0.18 to 0.80 ns earlier (run 12, Liberty comparison). The insertion is the
-  mean clock arrival at the block's registers, from sign-off's extracted timing
-  (run 12), and the Liberty views carry it as their clock tree path arcs.
+  balanced for 1.1, the outputs of 2.0 change 0.25 to 0.63 ns earlier at the fast
+  corner (``sp_ready`` 0.41 ns, the ``res_`` outputs 0.43 to 0.58 ns), and the
+  inputs need their data 0.24 to 0.71 ns earlier (run 13, Liberty comparison). The
+  insertion is the mean clock arrival at the block's registers, from sign-off's
+  extracted timing (run 13), and the Liberty views carry it as their clock tree
+  path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -141,27 +142,27 @@ Clocks and resets
    * - ``clk``
      - slow
      - 3.400
-     - 1.806
+     - 1.843
    * - ``clk``
      - typical
      - 2.055
-     - 1.148
+     - 1.173
    * - ``clk``
      - fast
      - 1.315
-     - 0.774
+     - 0.791
    * - ``ring_clk``
      - slow
      - 2.433
-     - 0.971
+     - 0.863
    * - ``ring_clk``
      - typical
      - 1.438
-     - 0.654
+     - 0.552
    * - ``ring_clk``
      - fast
      - 0.890
-     - 0.463
+     - 0.374
 
 Timing at the boundary
 ----------------------
@@ -197,7 +198,7 @@ Power and antennas
 ------------------
 
 * In the workload's last frame release 2.0 takes 90.4 mW, of which the macros take
-  37.0 mW and the clock network 9.5 mW (run 12; 1.1 took 95.3 mW with 14.0 mW in
+  37.0 mW and the clock network 9.5 mW (run 13; 1.1 took 95.3 mW with 14.0 mW in
   the clock network). ``reports/power_ir.txt`` has the breakdown and the static
   drop with the ten taps as sources.
 * Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
@@ -256,7 +257,7 @@ new GDS and new views, and must re-balance its clocks for 2.0.
      - as placed
      - the same cells in the same places, fill and decap included; eight spare
        cells of four groups are wired
-     - placed and routed anew, with a new clock tree (984 buffers on 9 levels)
+     - placed and routed anew, with a new clock tree (1,002 buffers on 11 levels)
    * - Masks
      - as released
      - Metal1 to Metal4 and Via1 to Via3 change; the base layers, Via4, Metal5,
@@ -272,13 +273,14 @@ new GDS and new views, and must re-balance its clocks for 2.0.
      - ``views/axt_analyzer_*.lib``
      - ``views/eco1/axt_analyzer_*.lib``: no arc moves by more than 8 ps at the
        slow corner, 4 ps at the typical and 2 ps at the fast one
-     - ``views/r2/axt_analyzer_*.lib``: clock to output 0.29 to 0.67 ns earlier at
-       the fast corner and 0.93 to 1.96 ns at the slow one, input setup 0.18 to
-       0.80 ns and 0.80 to 2.25 ns larger, and hold as much smaller (run 12)
+     - ``views/r2/axt_analyzer_*.lib``: clock to output 0.25 to 0.63 ns earlier at
+       the fast corner and 0.71 to 1.88 ns at the slow one, input setup 0.24 to
+       0.71 ns and 0.88 to 2.14 ns larger, and hold 0.26 to 0.74 ns and 0.87 to
+       2.12 ns smaller (run 13)
    * - Clock insertion, ``clk``, slow and fast
      - 3.40 and 1.32 ns
      - 3.40 and 1.32 ns
-     - 1.81 and 0.77 ns
+     - 1.84 and 0.79 ns
    * - Scan
      - chain 8 of 405 flops
      - chain 8 of 406 flops
