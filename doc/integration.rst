@@ -235,7 +235,7 @@ Revisions
 Release 1.1 is the release 1.0 layout after a metal-only ECO (run 09). Release 2.0
 lays out the function of 1.1 again from its RTL, with a clock tree built from the
 floorplan and the limit checker against the east edge, in the outline and with the
-ports, pins, pin order and supply taps of 1.0 (runs 11 and 12). The chip receives a
+ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives a
 new GDS and new views, and must re-balance its clocks for 2.0.
 
 .. list-table::

@@ -5,7 +5,7 @@ Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
 figures of the three configurations: release 1.0 (``axt_analyzer``) and release 1.1
 (``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
-and release 2.0 (``axt_analyzer_r2``), written in run 12 by a ``--record`` run of
+and release 2.0 (``axt_analyzer_r2``), written in run 13 by a ``--record`` run of
 the groups that give them.
 
 .. list-table::
@@ -124,3 +124,20 @@ the groups that give them.
      - 0
      - 0
      - 790,169 (2.0)
+   * - `13 <13-release-2.0.rst>`_
+     - release 2.0 with padded clock gates: tails traced, four tree builds, 2.0
+       recorded; a release run in which 1.1's sign-off ran out of memory
+     - +0.607 (2.0)
+     - 0
+     - +0.105 (2.0)
+     - 0
+     - 0
+     - 789,598 (2.0)
+   * - `14 <14-release.rst>`_
+     - releases 2.0, 1.1 and 1.0 from a clean checkout (PASS)
+     - +0.607 (2.0)
+     - 0
+     - +0.105 (2.0)
+     - 0
+     - 0
+     - 789,598 (2.0)

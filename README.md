@@ -8,102 +8,103 @@ pair's power sum on the combination's last frame, and sends per-bin margins
 against the limit line out of its east edge. Two MAC lanes, two normalizer slices,
 a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
-![routed layout of release 2.0](runs/12-layout.png)
+![routed layout of release 2.0](runs/13-layout.png)
 
-![clock tree of release 2.0: clock nets, tree buffers, clock gates and macros](runs/12-clock-tree.png)
+![clock tree of release 2.0: clock nets, tree buffers, clock gates and macros](runs/13-clock-tree.png)
 
-Release **2.0** is the current work, and not yet signed off (run 12): the function of 1.1, laid out again from its
-RTL with a clock tree of our own, built from the floorplan (`flow/r2_clock_tree.tcl`),
-and with the limit checker and the `res_` register against the east edge. It
-keeps the outline, ports, pins, pin order and supply taps of 1.0, and takes 5%
-less power than 1.1 on the workload. Release 1.1 stays the signed-off release
-(run 10). Releases 1.0 and 1.1 are still built and
-signed off from this checkout. `make signoff` builds 1.0 from the RTL, runs the
-metal-only ECO of 1.1 on its routed database, lays out 2.0 from the patched RTL,
-and signs off all three, each with its own configuration
-(`signoff/axt_analyzer.toml`, `signoff/axt_analyzer_eco1.toml` and
-`signoff/axt_analyzer_r2.toml`), beside the project's own checks on all three
-layouts. The chip must re-balance `clk` and `ring_clk` for 2.0 (integration
-notes, Clocks and resets).
+Release **2.0** is the current release, signed off in run 14: the function of
+1.1, laid out again from its RTL with a clock tree of our own, built from the
+floorplan (`flow/r2_clock_tree.tcl`), and with the limit checker and the `res_`
+register against the east edge. It keeps the outline, ports, pins, pin order
+and supply taps of 1.0, and takes 5% less power than 1.1 on the workload.
+Releases 1.0 and 1.1 are still built and signed off from this checkout.
+`make signoff` builds 1.0 from the RTL, runs the metal-only ECO of 1.1 on its
+routed database, lays out 2.0 from the patched RTL, and signs off all three,
+each with its own configuration (`signoff/axt_analyzer.toml`,
+`signoff/axt_analyzer_eco1.toml` and `signoff/axt_analyzer_r2.toml`), beside the
+project's own checks on all three layouts. The chip must re-balance `clk` and
+`ring_clk` for 2.0 (integration notes, Clocks and resets).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0 | the 1.1 function laid out anew, own clock tree | not concluded: its own `--release` run had passed 29 groups (routing, LVS, power, IR drop and mutants among them) with `drc` still running when the session had to land | 12 (`42de21d`) |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF FAIL in run 12: 31 groups passed, and `routing` timed out (30 minutes on one tile, on a machine running five sign-off jobs). SIGNOFF PASS in run 10 on the same layout | 12; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF FAIL in run 12: 30 groups passed, and `routing` timed out as for 1.1. SIGNOFF PASS in run 10 on the same layout | 12; first released in run 08 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 14; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 14; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 14; first released in run 08 |
 
-Run 12 (`runs/12-release-2.0.rst`) built all three releases from a clean
-checkout of `42de21d` and signed them off with the release bars. It is not the
-clean sign-off that the release needs: the routing check of 1.0 and 1.1 timed
-out under the load of that run, 2.0 was signed off by runs of its own beside
-`make signoff`, and three targets of 2.0 are missed (see below). The 1.0 and 1.1
-DEF files are byte for byte those of run 10.
+Run 14 (`runs/14-release.rst`) built all three releases from a clean checkout of
+`2b3473e` with an empty build folder and signed them off with
+`make signoff SIGNOFF_FLAGS=--release` in 116 minutes, with the project's own
+checks passing on all three layouts (6 of 6 each), the mask comparison of 1.1
+and its flag proof. The final DEF files of 1.0 and 1.1 are byte for byte those
+of runs 08 and 09, and 2.0's that of run 13. Two targets of 2.0 are missed and
+stand in `signoff/pending` (see below).
 `runs/signoff.csv`, which each configuration compares with, holds the record
-rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 12. Every figure of
-2.0 below comes from run 12, and those of 1.0 and 1.1 from run 10, unless its
+rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
+2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
 row names another.
 
 ## Targets and results
 
 | Target | Requirement | 1.0 | 1.1 | 2.0 |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.650 ns (func), +2.210 ns (shift) |
-| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.106 ns (func and shift, fast) |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) |
+| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) |
 | Workload power | 2.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW |
-| Clock network power | 2.0 at most 60% of 1.1's | about 14 mW | 14.0 mW | 9.51 mW (68%), **missed**, see `signoff/pending` |
-| `clk` insertion, slow, register mean | 2.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.806 ns (0.774 ns fast) |
-| Skew over all registers, slow and fast | 2.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.498 and 0.218 ns, **missed**, see `signoff/pending` |
-| Latest gated register against the free mean, slow | 2.0 at most 0.15 ns | | 0.119 ns | 0.161 ns, **missed**, see `signoff/pending` |
-| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.071 and 0.412 ns, mean 1.205 ns slow |
+| Clock network power | 2.0 at most 60% of 1.1's | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` |
+| `clk` insertion, slow, register mean | 2.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) |
+| Skew over all registers, slow and fast | 2.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` |
+| Latest gated register against the free mean, slow | 2.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) |
+| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow |
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
 | Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist |
 | Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | sign-off's check passed (run 12); the figure was not read, since the run had not ended |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW |
 | Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% |
-| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 109.3 um, 237 groups |
+| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) |
-| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | LVS clean (run 12); DRC not concluded |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 12) |
-| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.649 to +0.540 ns with fill (run 12) |
+| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) |
+| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) |
 | Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | PASS (run 12) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
-`signoff/pending` holds three rows of the project's own, all for 2.0: the skew
-over all registers, the latest gated register and the clock network power, each
-with its best figure and cause (runs 11 and 12).
+`signoff/pending` holds two rows of the project's own, both for 2.0: the skew
+over all registers and the clock network power, each with its best figure and
+cause (runs 11 to 13).
 
 ## Not run, open or weak
 
 Release 2.0:
 
-- Skew over all registers is 0.498 and 0.218 ns against 1.1's 0.216 and 0.108 ns,
-  the latest gated register comes 0.161 ns after the free mean against 0.15 ns,
-  and the clock network takes 9.51 mW against the aim of 8.40 mW (60% of 1.1's).
-  All three stand in `signoff/pending` with their causes. The gates whose registers
-  span the die set both tails of the skew, and the tree pads no early branch.
-  Cloning those gates by location was not tried.
-- The mean SRAM lead is 1.205 ns at the slow corner, above the aim of about
+- Skew over all registers is 0.379 and 0.214 ns against 1.1's 0.216 and 0.108 ns,
+  and the clock network takes 9.54 mW against the aim of 8.40 mW (60% of 1.1's).
+  Both stand in `signoff/pending` with their causes. The tree is tuned on
+  placement estimates, which place whole branches a little early or late
+  against sign-off's SPEF (0.04 ns per register, one standard deviation), and
+  no early branch is padded with delay cells. Cloning the wide gates by location
+  was not tried.
+- The latest gated register comes 0.147 ns after the free mean at the slow
+  corner, within the 0.15 ns target by 3 ps.
+- The mean SRAM lead is 1.186 ns at the slow corner, above the aim of about
   1.0 ns. Every macro clears its lower bound, and feeding the taps one stage
   later would cost hold buffers on the macro inputs.
 - The tree script decides on placement estimates, and legalization moves its
   cells after a trial build is timed (review R18). The final figures come from
   sign-off's SPEF.
-- `make signoff SIGNOFF_FLAGS=--release` cannot record 2.0's rows in the same
-  run (sign-off refuses `--release` with `--record`), so in run 12 the 2.0 run
-  inside `make signoff` stopped at once with SIGNOFF ERROR and `make` failed.
-  2.0's rows were then recorded by a run of the groups that give them
-  (`--record --only design,bench,size,placement,routing,exceptions,constrained,corners,parasitics,slack,power`),
-  and 2.0 was signed off by its own `--release` run beside it, on the same
-  build. The `--release` run of 2.0 had passed 29 groups, with none failed, when the session had to land; `drc`, `goals` and `record` had not ended (`ir` and `mutants` had passed), so 2.0 is not signed off.
-- Run 12 started from the build folder in which the 2.0 views of the same
-  design had just been built from the clean checkout, since the views had to be
-  committed before the release run. Every stage was built from that checkout,
-  but the folder was not empty when `make signoff` started.
+- `make signoff SIGNOFF_FLAGS=--release` cannot write record rows (sign-off
+  refuses `--release` with `--record`). 2.0's rows were recorded in run 13 by a
+  run of the groups that give them
+  (`--record --only design,bench,size,placement,routing,exceptions,constrained,corners,parasitics,slack,power`)
+  on the same layout, before the release run.
+- The three sign-off runs of `make signoff` need about 40 GB together. In run 13,
+  with the strict antenna deck running beside them, the machine's 47 GB ran out
+  and the kernel stopped 1.1's run; `make signoff` now gives each run four jobs,
+  and nothing else may run beside it.
 - The 2.0 layout was not checked with the kit's extra DRC rules, gate-level
   simulation with delays was not run, and scan patterns were not generated (no
   ATPG is part of the flow); the chains were flushed by the own check.
