@@ -168,7 +168,13 @@ Failed, open or not run
 - 2.0 misses two targets of its own (``signoff/pending``): skew over all registers
   (0.379 and 0.214 ns against 0.216 and 0.108) and clock network power (9.54 mW
   against 8.40).
+- ``make r2-handoff``, run after sign-off on this build, failed. Its strict
+  antenna deck passed (0 markers, as in run 13), but its timing cross-check stopped
+  on "func fast_1p32V_m40C: setup slack 3.519185 of sta.tsv against sign-off's
+  figure 3.40916". The script takes the worst row of kind ``setup`` in sign-off's
+  ``sta.tsv`` as sign-off's figure, which does not hold for 2.0 at the fast corner
+  (func, 0.110 ns apart). The cause was not looked into, and 2.0's hand-off
+  reports were not written.
 - Not run: the kit's extra DRC rules (left out by the release bars over 10,000
-  cells), gate-level simulation with delays, ATPG, ``make handoff`` and ``make
-  r2-handoff`` reports. The strict antenna deck and the timing with fill of 2.0
-  ran in run 13 on the same layout, not in this run.
+  cells), gate-level simulation with delays, ATPG and ``make handoff``. The timing
+  with fill of 2.0 ran in run 13 on the same layout, not in this run.

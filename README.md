@@ -105,6 +105,10 @@ Release 2.0:
   with the strict antenna deck running beside them, the machine's 47 GB ran out
   and the kernel stopped 1.1's run; `make signoff` now gives each run four jobs,
   and nothing else may run beside it.
+- `make r2-handoff` fails its own timing cross-check at func fast (the worst
+  register setup row of sign-off's `sta.tsv` reads 3.519 ns, sign-off's figure
+  3.409 ns), so 2.0's hand-off reports are not written (run 14). The cause was
+  not looked into.
 - The 2.0 layout was not checked with the kit's extra DRC rules, gate-level
   simulation with delays was not run, and scan patterns were not generated (no
   ATPG is part of the flow); the chains were flushed by the own check.
