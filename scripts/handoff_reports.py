@@ -78,8 +78,9 @@ args.out.mkdir(parents=True, exist_ok=True)
 (args.out / "timing").mkdir(exist_ok=True)
 
 # TIMING
-# Every endpoint's slack is in sign-off's sta.tsv, a row each. The worst
-# register slack must agree with sign-off's own figure for the mode and corner.
+# Every endpoint's slack is in sign-off's sta.tsv, a row each. Sign-off's own
+# figure for a mode and corner is the worst of all checks on that side, output
+# checks included (2.0 at func fast is bound by scan_out[9]), and must agree.
 rows = []
 for mode in args.modes.split():
     for corner in CORNERS:
@@ -94,10 +95,9 @@ for mode in args.modes.split():
             if not values:
                 fail(f"{folder / 'sta.tsv'} holds no {side} slack")
             sides[side] = (min(values), sum(min(value, 0.0) for value in values), sum(value < 0 for value in values))
-            register = min(value for kind, value in ends if kind == side)
             figure = report.get("figures", {}).get(f"{side}_slack_{mode}_{corner}_ns")
-            if figure is None or abs(figure - register) > 1e-5:
-                fail(f"{mode} {corner}: {side} slack {register} of sta.tsv against sign-off's figure {figure}")
+            if figure is None or abs(figure - sides[side][0]) > 1e-5:
+                fail(f"{mode} {corner}: {side} slack {sides[side][0]} of sta.tsv against sign-off's figure {figure}")
         rows.append(f"| {mode} | {corner} | {sides['setup'][0]:.4f} | {sides['setup'][1]:.4f} | {sides['setup'][2]} "
                     f"| {sides['hold'][0]:.4f} | {sides['hold'][1]:.4f} | {sides['hold'][2]} |")
         for side in ("setup", "hold"):
