@@ -3,6 +3,7 @@ BAD_DIR := $(CHECK_DIR)/bad
 CHECK_THREADS ?= 4
 
 .PHONY: own-checks own-checks-bad check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
+.PHONY: check-scan-patterns check-scan-patterns-shift check-scan-patterns-bad
 .PHONY: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-decap-bad check-spares-bad check-outline-bad
 
 # INPUTS
@@ -64,6 +65,30 @@ check-scan-shift:
 		--top scan_shift_tb --seed 1 > $(CHECK_DIR)/scan/sim.log 2>&1; \
 	$(call simulation-verdict,scan-shift,$(CHECK_DIR)/scan/sim.log)
 
+# SCAN PATTERNS
+# The pattern file PATTERN_FILE is applied to the netlist in four states,
+# with loads, captures and unloads as the file gives them. check-scan-patterns-shift
+# proves the testbench on a file of known answers, in which every capture is
+# one more shift.
+PATTERN_FILE ?= $(CHECK_DIR)/patterns/shift.pat
+
+check-scan-patterns:
+	@mkdir -p $(CHECK_DIR)/patterns
+	@python3 -B scripts/scan_chains.py $(CHECK_NETLIST) --spare-prefix $(SPARE_PREFIX) \
+		--plusargs $(CHECK_DIR)/patterns/lengths.f > $(CHECK_DIR)/patterns/chains.txt \
+		|| { tail -1 $(CHECK_DIR)/patterns/chains.txt; exit 1; }
+	@$(SIMULATE) $(CELL_MODELS) $(CHECK_NETLIST) tb/scan/scan_pattern_tb.sv -f $(CHECK_DIR)/patterns/lengths.f \
+		--top scan_pattern_tb --seed 1 +patterns=$(abspath $(PATTERN_FILE)) > $(CHECK_DIR)/patterns/sim.log 2>&1; \
+	$(call simulation-verdict,scan-patterns,$(CHECK_DIR)/patterns/sim.log)
+
+check-scan-patterns-shift:
+	@mkdir -p $(CHECK_DIR)/patterns
+	@python3 -B scripts/scan_chains.py $(CHECK_NETLIST) --spare-prefix $(SPARE_PREFIX) \
+		--plusargs $(CHECK_DIR)/patterns/lengths.f > $(CHECK_DIR)/patterns/chains.txt \
+		|| { tail -1 $(CHECK_DIR)/patterns/chains.txt; exit 1; }
+	python3 -B scripts/shift_patterns.py $(CHECK_DIR)/patterns/lengths.f --output $(CHECK_DIR)/patterns/shift.pat --patterns 24
+	@$(MAKE) --no-print-directory check-scan-patterns PATTERN_FILE=$(CHECK_DIR)/patterns/shift.pat
+
 # RESETS AND UNKNOWNS
 RESET_X_SEED ?= 1
 RESET_X_ROUNDS ?= 16
@@ -113,6 +138,11 @@ check-scan-shift-bad:
 	@mkdir -p $(BAD_DIR)
 	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(BAD_DIR)/scan_shift_bad.v
 	$(call expect-failure,check-scan-shift,CHECK_NETLIST=$(BAD_DIR)/scan_shift_bad.v CHECK_DIR=$(BAD_DIR))
+
+check-scan-patterns-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/scan_patterns_bad.sed $(PATTERN_FILE) > $(BAD_DIR)/scan_patterns_bad.pat
+	$(call expect-failure,check-scan-patterns,PATTERN_FILE=$(BAD_DIR)/scan_patterns_bad.pat CHECK_DIR=$(BAD_DIR))
 
 check-reset-x-bad:
 	@mkdir -p $(BAD_DIR)
