@@ -706,11 +706,54 @@ $(R2_STRICT_DIR)/verdict.txt: $(R2_FINAL_GDS) scripts/antenna_strict_deck.py scr
 $(R2_DIR)/clock_tree_final.txt: $(R2_FINAL_DB) flow/clock_report.tcl
 	$(call run-clock-report,$(R2_FINAL_DB),$@)
 
-r2-handoff: r2-views $(R2_DIR)/clock_tree_final.txt $(R2_STRICT_DIR)/verdict.txt
+r2-handoff: r2-views $(R2_DIR)/clock_tree_final.txt $(R2_STRICT_DIR)/verdict.txt r2-patterns
 	python3 scripts/handoff_reports.py --signoff $(R2_SIGNOFF_DIR) --gds $(R2_FINAL_GDS) --def $(R2_FINAL_DEF) \
 		--clock-report $(R2_DIR)/clock_tree_final.txt --antenna-strict $(R2_STRICT_DIR)/verdict.txt \
 		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(R2_HANDOFF_DIR)/reports
 	ls $(R2_HANDOFF_DIR)
+
+# SCAN PATTERNS OF 2.0
+# Stuck-at patterns for the chains of the final netlist, which the scan
+# testbench then applies to that netlist. The run repeats exactly at a given
+# thread count.
+R2_TEST_DIR := $(R2_HANDOFF_DIR)/test
+R2_PATTERNS := $(R2_TEST_DIR)/$(DESIGN)_stuck.pat
+ATPG_THREADS ?= 8
+ATPG_ENGINE := build/atpg/libatpg_engine.so
+ATPG_SCRIPTS := $(wildcard scripts/atpg/*.py) scripts/verilog_netlist.py scripts/scan_chains.py
+
+.PHONY: r2-patterns r2-patterns-bad
+
+$(ATPG_ENGINE): scripts/atpg/engine.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+$(R2_PATTERNS): $(R2_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
+	@mkdir -p $(R2_TEST_DIR)
+	python3 -B scripts/atpg/atpg.py --netlist $(R2_FINAL_NETLIST) --liberty $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) --out $(R2_TEST_DIR) > $(R2_TEST_DIR)/atpg.log 2>&1 \
+		|| { tail -20 $(R2_TEST_DIR)/atpg.log; exit 1; }
+	grep -E '^(PASS|FAIL) atpg' $(R2_TEST_DIR)/atpg.log
+
+$(R2_TEST_DIR)/verdict.txt: $(R2_PATTERNS) tb/scan/scan_pattern_tb.sv
+	$(MAKE) --no-print-directory check-scan-patterns CHECK_NETLIST=$(R2_FINAL_NETLIST) PATTERN_FILE=$(R2_PATTERNS) \
+		CHECK_DIR=$(R2_TEST_DIR) | tee $@.log
+	mv $@.log $@
+
+r2-patterns: $(R2_TEST_DIR)/verdict.txt
+
+# The ATPG must refuse a netlist with a cell that the library lacks, and the
+# testbench a pattern file with one expected bit flipped
+r2-patterns-bad: $(R2_PATTERNS) $(ATPG_ENGINE)
+	@mkdir -p $(R2_TEST_DIR)/bad
+	sed -f tests/cases/atpg_bad.sed $(R2_FINAL_NETLIST) > $(R2_TEST_DIR)/bad/unknown_cell.v
+	@if python3 -B scripts/atpg/atpg.py --netlist $(R2_TEST_DIR)/bad/unknown_cell.v \
+		--liberty $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) \
+		--out $(R2_TEST_DIR)/bad > $(R2_TEST_DIR)/bad/atpg.log 2>&1; then \
+		echo "the ATPG passed a netlist with an unknown cell"; exit 1; fi
+	@grep -E '^FAIL atpg' $(R2_TEST_DIR)/bad/atpg.log || { tail $(R2_TEST_DIR)/bad/atpg.log; exit 1; }
+	$(MAKE) --no-print-directory check-scan-patterns-bad CHECK_NETLIST=$(R2_FINAL_NETLIST) PATTERN_FILE=$(R2_PATTERNS) \
+		BAD_DIR=$(R2_TEST_DIR)/bad
 
 # Every port arc of 2.0's Liberty against 1.1's, corner by corner
 r2-liberty-compare: $(R2_HANDOFF_DIR)/views.done
