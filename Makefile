@@ -737,7 +737,8 @@ $(R2_PATTERNS): $(R2_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
 
 $(R2_TEST_DIR)/verdict.txt: $(R2_PATTERNS) tb/scan/scan_pattern_tb.sv
 	$(MAKE) --no-print-directory check-scan-patterns CHECK_NETLIST=$(R2_FINAL_NETLIST) PATTERN_FILE=$(R2_PATTERNS) \
-		CHECK_DIR=$(R2_TEST_DIR) | tee $@.log
+		CHECK_DIR=$(R2_TEST_DIR) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	cat $@.log
 	mv $@.log $@
 
 r2-patterns: $(R2_TEST_DIR)/verdict.txt
