@@ -222,12 +222,71 @@ Test
 Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 25 MHz with
 ``scan_en`` and ``test_mode`` high. Chain 15 holds the ``ring_clk`` domain, the
 others the ``clk`` domain. In release 1.1 chain 8 holds 406 flops, one more than in
-1.0, since the new ``STATUS.rejected`` register joins it; test patterns of 1.0 must
-be generated again for 1.1. Release 2.0 is placed anew and its chains are stitched
-anew by location: chain 14 holds 406 flops, chains 0 to 13 hold 405 and chain 15
-holds the 249 ``ring_clk`` flops. Test patterns must be generated again from 2.0's
-final netlist. Memory BIST is started over the ring (``COMMAND``
-bit 2) and runs at core speed in functional mode.
+1.0, since the new ``STATUS.rejected`` register joins it. Release 2.0 is placed
+anew and its chains are stitched anew by location: chain 14 holds 406 flops,
+chains 0 to 13 hold 405 and chain 15 holds the 249 ``ring_clk`` flops. Memory BIST
+is started over the ring (``COMMAND`` bit 2) and runs at core speed in functional
+mode.
+
+In test mode every clock gate passes its clock, the reset synchronizers are
+bypassed and the SRAMs are disabled, so their outputs are unknown. ``rst_n`` and
+``ring_rst_n`` must be held high for the whole test.
+
+Scan patterns of 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make r2-patterns`` generates stuck-at patterns from 2.0's final netlist
+(``build/handoff_r2/test/axt_analyzer_stuck.pat``) and applies every one of them
+to that netlist in a four-state simulation with the kit's cell and SRAM models.
+The file is text. Each pattern gives the load of every chain as driven on
+``scan_in``, the capture clock (``clk`` or ``ring_clk``, only one of them pulses),
+``scan_en`` in the capture cycle, the functional inputs, the expected outputs
+before the capture edge and the expected unload as seen on ``scan_out``, with
+``X`` where a bit must not be compared. Each load is 406 shift cycles long and
+shorter chains are padded at its start. ``scan_in`` is held at 0 in the capture
+cycle, and the unload of one pattern overlaps the load of the next.
+
+The fault list holds stuck-at 0 and 1 on every pin of every functional cell and
+on every port. The clock network and the spare cells that no ECO has wired are
+counted apart. Results of run 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+   * - Detected
+     - 283,269
+   * - Untestable, tied by tie cells (mostly ``RESET_B`` of flops without reset)
+     - 6,599
+   * - Untestable, blocked by test-mode constants (reset bypass, ``test_mode``)
+     - 1,082
+   * - Untestable, reach only SRAM inputs or clock-gate enables
+     - 6,642
+   * - Untestable, redundant (no test exists)
+     - 479
+   * - Not detected, need a known SRAM output
+     - 2,037
+   * - Aborted
+     - 4
+   * - Total
+     - 300,112
+   * - Clock network, not in the total
+     - 17,764
+   * - Unwired spare cells, not in the total
+     - 6,636
+
+Fault coverage is 94.39% and test coverage 99.28% with 2,963 patterns (12 chain
+tests, 665 random, 2,286 deterministic), which shift in 48 ms at 25 MHz. Counted
+as testable, the faults that reach only SRAM inputs or clock-gate enables bring
+test coverage to 97.03%. These are not covered by scan: the logic in front of the
+SRAMs is only exercised by functional traffic, since memory BIST drives the SRAMs
+through its own collar inputs, and the enable logic of the clock gates is masked
+in test mode, since each gate's test enable is ``test_mode`` and not ``scan_en``.
+The faults that need a known SRAM output sit on the 447 registers that take SRAM
+read data directly.
+
+Patterns for 1.0 and 1.1 were not generated.
 
 Revisions
 ---------

@@ -41,7 +41,8 @@ stand in `signoff/pending` (see below).
 `runs/signoff.csv`, which each configuration compares with, holds the record
 rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
 2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
-row names another.
+row names another. Run 15 (`runs/15-scan-patterns.rst`) generated 2.0's scan patterns and wrote
+its hand-off reports on run 14's build.
 
 ## Targets and results
 
@@ -56,6 +57,7 @@ row names another.
 | Latest gated register against the free mean, slow | 2.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) |
 | SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow |
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) |
+| Scan patterns | full scan, stuck-at | not generated | not generated | 2,963 patterns, test coverage 99.28% (97.03% with the faults that reach only SRAM inputs or clock-gate enables counted as testable), fault coverage 94.39%; all applied to the final netlist with no mismatch (run 15) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
@@ -105,13 +107,14 @@ Release 2.0:
   with the strict antenna deck running beside them, the machine's 47 GB ran out
   and the kernel stopped 1.1's run; `make signoff` now gives each run four jobs,
   and nothing else may run beside it.
-- `make r2-handoff` fails its own timing cross-check at func fast (the worst
-  register setup row of sign-off's `sta.tsv` reads 3.519 ns, sign-off's figure
-  3.409 ns), so 2.0's hand-off reports are not written (run 14). The cause was
-  not looked into.
-- The 2.0 layout was not checked with the kit's extra DRC rules, gate-level
-  simulation with delays was not run, and scan patterns were not generated (no
-  ATPG is part of the flow); the chains were flushed by the own check.
+- The scan patterns (run 15) leave 6,642 faults that reach only SRAM inputs or
+  clock-gate enables, since test mode has no observation point in front of the
+  SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults that
+  need a known SRAM output. Only stuck-at patterns exist, simulated without
+  delays, and 2,963 patterns is more than a commercial ATPG would give. Patterns
+  for 1.0 and 1.1 were not generated.
+- The 2.0 layout was not checked with the kit's extra DRC rules, and gate-level
+  simulation with delays was not run.
 
 Release 1.1:
 
@@ -194,7 +197,8 @@ Release 1.0:
 The project needs the machine's `signoff` command (the sign-off), the synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`,
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
-Verilator, Yosys, OpenROAD, KLayout and Python 3 with NumPy.
+Verilator, Yosys, OpenROAD, KLayout, g++ and Python 3 with NumPy. The ATPG of
+2.0 also imports python-sat (`python3 -m pip install python-sat`).
 
 The test command, which CI runs:
 
@@ -218,9 +222,15 @@ Other targets:
   (`eco-mask-diff`), in about an hour and a half. `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars.
 - `make handoff`, after sign-off, adds the reports to the views in
-  `build/handoff` (1.0) and `build/handoff_eco1` (1.1): GDS, abstract, Liberty,
-  SPEF and standalone SDCs per corner, netlists. It runs the strict antenna deck
-  on each GDS if it has not run there. `make update-views` and
+  `build/handoff` (1.0), `build/handoff_eco1` (1.1) and `build/handoff_r2` (2.0):
+  GDS, abstract, Liberty, SPEF and standalone SDCs per corner, netlists. It runs
+  the strict antenna deck on each GDS if it has not run there. For 2.0 it also
+  runs `make r2-patterns`, which generates the stuck-at scan patterns of the
+  final netlist in `build/handoff_r2/test` (about seven minutes on eight threads,
+  `ATPG_THREADS`) and applies all of them to that netlist in simulation (about
+  eight minutes). `make r2-patterns-bad` shows the ATPG refusing an unknown cell
+  and the pattern testbench refusing a flipped bit, and
+  `make check-scan-patterns-shift` proves the testbench on known answers. `make update-views` and
   `make eco-update-views` copy the abstract and Liberty of a new layout into
   `views/` and `views/eco1/`, which sign-off holds equal to the rebuilt ones.
 - The ECO's stages alone: `make eco-src` (the patched RTL and bench),
