@@ -103,10 +103,11 @@ cell (``make r2-patterns-bad`` runs both of its cases):
 .. code-block:: text
 
    PASS scan-patterns: 24 patterns applied, 155904 bits compared (155904 scan, 0 outputs)
+     pattern 1 chain 0 shift cycle 0: expected 0, seen 1
    FAIL scan-patterns: 1 mismatched bits in 1 of 24 patterns applied, 155904 bits compared
-   FAIL atpg: unknown cell sg13g2_nand2_9 (instance _555_)
      pattern 1 chain 0 shift cycle 0: expected 0, seen 1
    FAIL scan-patterns: 1 mismatched bits in 1 of 2963 patterns applied, 17774505 bits compared
+   FAIL atpg: unknown cell sg13g2_nand2_9 (instance _555_)
 
 Not covered, weak or not run
 ----------------------------
