@@ -230,9 +230,48 @@ endef
 $(HANDOFF_DIR)/views.done: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MODE_SDCS) $(FLOW_SDC) $(VIEW_SCRIPTS)
 	$(call make-views,$(HANDOFF_DIR),$(FINAL_DB),$(FINAL_DEF),$(FINAL_GDS),$(FINAL_NETLIST))
 
+# SCAN PATTERNS
+# Stuck-at patterns for the chains of a final netlist, which the scan
+# testbench then applies to that netlist. The run repeats exactly at a given
+# thread count.
+ATPG_THREADS ?= 8
+ATPG_ENGINE := build/atpg/libatpg_engine.so
+ATPG_SCRIPTS := $(wildcard scripts/atpg/*.py) scripts/verilog_netlist.py scripts/scan_chains.py
+ATPG_LIBERTY = $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TEST_DIR := $(HANDOFF_DIR)/test
+
+.PHONY: patterns
+
+$(ATPG_ENGINE): scripts/atpg/engine.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+# $(1) final netlist, $(2) folder of the patterns and reports
+define run-atpg
+	@mkdir -p $(2)
+	python3 -B scripts/atpg/atpg.py --netlist $(1) --liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) \
+		--threads $(ATPG_THREADS) --out $(2) > $(2)/atpg.log 2>&1 || { tail -20 $(2)/atpg.log; exit 1; }
+	grep -E '^(PASS|FAIL) atpg' $(2)/atpg.log
+endef
+
+define run-patterns
+	$(MAKE) --no-print-directory check-scan-patterns CHECK_NETLIST=$(1) PATTERN_FILE=$(2)/$(DESIGN)_stuck.pat \
+		CHECK_DIR=$(2) > $(2)/verdict.txt.log 2>&1 || { cat $(2)/verdict.txt.log; exit 1; }
+	cat $(2)/verdict.txt.log
+	mv $(2)/verdict.txt.log $(2)/verdict.txt
+endef
+
+$(TEST_DIR)/$(DESIGN)_stuck.pat: $(FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
+	$(call run-atpg,$(FINAL_NETLIST),$(TEST_DIR))
+
+$(TEST_DIR)/verdict.txt: $(TEST_DIR)/$(DESIGN)_stuck.pat tb/scan/scan_pattern_tb.sv
+	$(call run-patterns,$(FINAL_NETLIST),$(TEST_DIR))
+
+patterns: $(TEST_DIR)/verdict.txt
+
 handoff: handoff-base eco-handoff r2-handoff
 
-handoff-base: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt
+handoff-base: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt patterns
 	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_DIR) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
 		--clock-report $(REPORT_DIR)/clock_tree_final.txt --antenna-strict $(STRICT_DIR)/verdict.txt \
 		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(HANDOFF_DIR)/reports
@@ -497,7 +536,20 @@ eco-antenna-strict: $(ECO_STRICT_DIR)/verdict.txt
 $(ECO_STRICT_DIR)/verdict.txt: $(ECO_FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
 	$(call run-antenna-strict,$(ECO_FINAL_GDS),$(DESIGN),$(ECO_STRICT_DIR))
 
-eco-handoff: eco-views $(ECO_DIR)/clock_tree_final.txt $(ECO_STRICT_DIR)/verdict.txt
+# SCAN PATTERNS OF 1.1
+ECO_TEST_DIR := $(ECO_HANDOFF_DIR)/test
+
+.PHONY: eco-patterns
+
+$(ECO_TEST_DIR)/$(DESIGN)_stuck.pat: $(ECO_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
+	$(call run-atpg,$(ECO_FINAL_NETLIST),$(ECO_TEST_DIR))
+
+$(ECO_TEST_DIR)/verdict.txt: $(ECO_TEST_DIR)/$(DESIGN)_stuck.pat tb/scan/scan_pattern_tb.sv
+	$(call run-patterns,$(ECO_FINAL_NETLIST),$(ECO_TEST_DIR))
+
+eco-patterns: $(ECO_TEST_DIR)/verdict.txt
+
+eco-handoff: eco-views $(ECO_DIR)/clock_tree_final.txt $(ECO_STRICT_DIR)/verdict.txt eco-patterns
 	python3 scripts/handoff_reports.py --signoff $(ECO_SIGNOFF_DIR) --gds $(ECO_FINAL_GDS) --def $(ECO_FINAL_DEF) \
 		--clock-report $(ECO_DIR)/clock_tree_final.txt --antenna-strict $(ECO_STRICT_DIR)/verdict.txt \
 		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(ECO_HANDOFF_DIR)/reports
@@ -713,33 +765,16 @@ r2-handoff: r2-views $(R2_DIR)/clock_tree_final.txt $(R2_STRICT_DIR)/verdict.txt
 	ls $(R2_HANDOFF_DIR)
 
 # SCAN PATTERNS OF 2.0
-# Stuck-at patterns for the chains of the final netlist, which the scan
-# testbench then applies to that netlist. The run repeats exactly at a given
-# thread count.
 R2_TEST_DIR := $(R2_HANDOFF_DIR)/test
 R2_PATTERNS := $(R2_TEST_DIR)/$(DESIGN)_stuck.pat
-ATPG_THREADS ?= 8
-ATPG_ENGINE := build/atpg/libatpg_engine.so
-ATPG_SCRIPTS := $(wildcard scripts/atpg/*.py) scripts/verilog_netlist.py scripts/scan_chains.py
 
 .PHONY: r2-patterns r2-patterns-bad
 
-$(ATPG_ENGINE): scripts/atpg/engine.cpp
-	@mkdir -p $(dir $@)
-	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
-
 $(R2_PATTERNS): $(R2_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
-	@mkdir -p $(R2_TEST_DIR)
-	python3 -B scripts/atpg/atpg.py --netlist $(R2_FINAL_NETLIST) --liberty $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		--engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) --out $(R2_TEST_DIR) > $(R2_TEST_DIR)/atpg.log 2>&1 \
-		|| { tail -20 $(R2_TEST_DIR)/atpg.log; exit 1; }
-	grep -E '^(PASS|FAIL) atpg' $(R2_TEST_DIR)/atpg.log
+	$(call run-atpg,$(R2_FINAL_NETLIST),$(R2_TEST_DIR))
 
 $(R2_TEST_DIR)/verdict.txt: $(R2_PATTERNS) tb/scan/scan_pattern_tb.sv
-	$(MAKE) --no-print-directory check-scan-patterns CHECK_NETLIST=$(R2_FINAL_NETLIST) PATTERN_FILE=$(R2_PATTERNS) \
-		CHECK_DIR=$(R2_TEST_DIR) > $@.log 2>&1 || { cat $@.log; exit 1; }
-	cat $@.log
-	mv $@.log $@
+	$(call run-patterns,$(R2_FINAL_NETLIST),$(R2_TEST_DIR))
 
 r2-patterns: $(R2_TEST_DIR)/verdict.txt
 
@@ -749,7 +784,7 @@ r2-patterns-bad: $(R2_PATTERNS) $(ATPG_ENGINE)
 	@mkdir -p $(R2_TEST_DIR)/bad
 	sed -f tests/cases/atpg_bad.sed $(R2_FINAL_NETLIST) > $(R2_TEST_DIR)/bad/unknown_cell.v
 	@if python3 -B scripts/atpg/atpg.py --netlist $(R2_TEST_DIR)/bad/unknown_cell.v \
-		--liberty $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) \
+		--liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) \
 		--out $(R2_TEST_DIR)/bad > $(R2_TEST_DIR)/bad/atpg.log 2>&1; then \
 		echo "the ATPG passed a netlist with an unknown cell"; exit 1; fi
 	@grep -E '^FAIL atpg' $(R2_TEST_DIR)/bad/atpg.log || { tail $(R2_TEST_DIR)/bad/atpg.log; exit 1; }
