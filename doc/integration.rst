@@ -286,7 +286,37 @@ in test mode, since each gate's test enable is ``test_mode`` and not ``scan_en``
 The faults that need a known SRAM output sit on the 447 registers that take SRAM
 read data directly.
 
-Patterns for 1.0 and 1.1 were not generated.
+Patterns of 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make patterns`` and ``make eco-patterns`` generate and apply the patterns of
+1.0 (``build/handoff/test``) and 1.1 (``build/handoff_eco1/test``) in the same
+way. Patterns of 1.0 must not be applied to 1.1, since chain 8 grew by one flop.
+Results of run 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Patterns
+     - Fault coverage
+     - Test coverage
+     - Test coverage, SRAM inputs and gate enables counted
+   * - 1.0
+     - 2,994
+     - 94.32%
+     - 99.34%
+     - 96.91%
+   * - 1.1
+     - 2,975
+     - 94.32%
+     - 99.34%
+     - 96.91%
+   * - 2.0
+     - 2,963
+     - 94.39%
+     - 99.28%
+     - 97.03%
 
 Revisions
 ---------

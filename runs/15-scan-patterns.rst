@@ -1,5 +1,5 @@
-Run 15: scan patterns and hand-off reports of 2.0
-==================================================
+Run 15: scan patterns, and hand-off reports of 2.0
+===================================================
 
 Run 14 signed off 2.0, but its hand-off stopped in its own timing cross-check and
 no scan patterns existed for the new chains. Both were done on run 14's build
@@ -109,6 +109,24 @@ cell (``make r2-patterns-bad`` runs both of its cases):
    FAIL scan-patterns: 1 mismatched bits in 1 of 2963 patterns applied, 17774505 bits compared
    FAIL atpg: unknown cell sg13g2_nand2_9 (instance _555_)
 
+Releases 1.0 and 1.1
+--------------------
+
+The shared recipes then gave 1.0 and 1.1 their patterns on the final netlists of
+run 14 (``make patterns``, ``make eco-patterns``), each applied in full with no
+mismatch:
+
+.. code-block:: text
+
+   PASS atpg: 2994 patterns, fault coverage 94.32%, test coverage 99.34%, 284152/301272 faults detected, 15234 untestable, 1882 X-limited, 4 aborted, 564 s on 8 threads
+   PASS scan-patterns: 2994 patterns applied, 17953924 bits compared (17672488 scan, 281436 outputs)
+   PASS atpg: 2975 patterns, fault coverage 94.32%, test coverage 99.34%, 284209/301340 faults detected, 15246 untestable, 1882 X-limited, 3 aborted, 446 s on 8 threads
+   PASS scan-patterns: 2975 patterns applied, 17836749 bits compared (17557099 scan, 279650 outputs)
+
+The old tree of 1.0 and 1.1 puts 19,826 faults in the clock network against
+2.0's 17,764, and 7,174 faults reach only SRAM inputs or gate enables against
+6,642. Their run times include a simulation running beside them.
+
 Not covered, weak or not run
 ----------------------------
 
@@ -124,4 +142,6 @@ Not covered, weak or not run
   tests packs about three faults a pattern.
 * Only stuck-at patterns were generated. No transition or path-delay patterns, and
   the pattern simulation is zero-delay.
-* Patterns for 1.0 and 1.1 were not generated.
+* The pattern files stay in the build folder with the rest of the hand-off (39
+  MB each). They are not committed, since ``make handoff`` writes the same file
+  again from the same netlist.

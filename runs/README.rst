@@ -142,8 +142,8 @@ the groups that give them.
      - 0
      - 789,598 (2.0)
    * - `15 <15-scan-patterns.rst>`_
-     - scan patterns of 2.0 (2,963, test coverage 99.28%, no mismatch in
-       simulation) and its hand-off reports, on run 14's layout
+     - scan patterns of all three releases (2.0: 2,963, test coverage 99.28%, no
+       mismatch in simulation) and 2.0's hand-off reports, on run 14's layouts
      - +0.607 (2.0)
      - 0
      - +0.105 (2.0)

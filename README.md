@@ -41,8 +41,8 @@ stand in `signoff/pending` (see below).
 `runs/signoff.csv`, which each configuration compares with, holds the record
 rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
 2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
-row names another. Run 15 (`runs/15-scan-patterns.rst`) generated 2.0's scan patterns and wrote
-its hand-off reports on run 14's build.
+row names another. Run 15 (`runs/15-scan-patterns.rst`) generated the scan patterns of all three
+releases and wrote 2.0's hand-off reports on run 14's build.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ its hand-off reports on run 14's build.
 | Latest gated register against the free mean, slow | 2.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) |
 | SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow |
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) |
-| Scan patterns | full scan, stuck-at | not generated | not generated | 2,963 patterns, test coverage 99.28% (97.03% with the faults that reach only SRAM inputs or clock-gate enables counted as testable), fault coverage 94.39%; all applied to the final netlist with no mismatch (run 15) |
+| Scan patterns | full scan, stuck-at | 2,994 patterns, test coverage 99.34% (96.91%), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34% (96.91%), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28% (97.03% with the faults that reach only SRAM inputs or clock-gate enables counted as testable), fault coverage 94.39%; all applied to the final netlist with no mismatch (run 15) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
@@ -111,8 +111,8 @@ Release 2.0:
   clock-gate enables, since test mode has no observation point in front of the
   SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults that
   need a known SRAM output. Only stuck-at patterns exist, simulated without
-  delays, and 2,963 patterns is more than a commercial ATPG would give. Patterns
-  for 1.0 and 1.1 were not generated.
+  delays, and 2,963 patterns is more than a commercial ATPG would give. The
+  same holds for the patterns of 1.0 and 1.1.
 - The 2.0 layout was not checked with the kit's extra DRC rules, and gate-level
   simulation with delays was not run.
 
@@ -224,11 +224,11 @@ Other targets:
 - `make handoff`, after sign-off, adds the reports to the views in
   `build/handoff` (1.0), `build/handoff_eco1` (1.1) and `build/handoff_r2` (2.0):
   GDS, abstract, Liberty, SPEF and standalone SDCs per corner, netlists. It runs
-  the strict antenna deck on each GDS if it has not run there. For 2.0 it also
-  runs `make r2-patterns`, which generates the stuck-at scan patterns of the
-  final netlist in `build/handoff_r2/test` (about seven minutes on eight threads,
-  `ATPG_THREADS`) and applies all of them to that netlist in simulation (about
-  eight minutes). `make r2-patterns-bad` shows the ATPG refusing an unknown cell
+  the strict antenna deck on each GDS if it has not run there. It also runs
+  `make patterns`, `make eco-patterns` and `make r2-patterns`, which generate
+  the stuck-at scan patterns of each final netlist in the hand-off folder's
+  `test/` (about seven minutes each on eight threads, `ATPG_THREADS`) and apply
+  all of them to that netlist in simulation (about eight minutes each). `make r2-patterns-bad` shows the ATPG refusing an unknown cell
   and the pattern testbench refusing a flipped bit, and
   `make check-scan-patterns-shift` proves the testbench on known answers. `make update-views` and
   `make eco-update-views` copy the abstract and Liberty of a new layout into
