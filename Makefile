@@ -916,3 +916,4 @@ FORCE:
 
 # OWN SIGN-OFF SCRIPTS
 -include scripts/checks.mk
+include tools/sdf_bench.mk
