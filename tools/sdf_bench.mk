@@ -76,7 +76,7 @@ $(SDF_RUN_DIR)/$(1)/$(2).log: $(SDF_DIR)/sdf/axt_analyzer_$(1).sdf $(SDF_FILES)
 	cd $$(@D) && /usr/bin/time -f '%e s %M KB' -o $(2).time timeout $(SDF_SECONDS) \
 		poppy sim --threads $(SDF_THREADS) --build-threads $(SDF_THREADS) --timescale 1ns/1ps \
 		--top axt_analyzer_tb --top sdf_harness -initreg random:1 \
-		-sdf $(SDF_MTM_$(1)):axt_analyzer_tb.dut=$$< -sdf_macro $$(subst $$(sdf_space),$$(sdf_comma),$(SDF_MACROS)) -sdf_port_wires \
+		-sdf $(SDF_MTM_$(1)):axt_analyzer_tb.dut=$$(abspath $$<) -sdf_macro $$(subst $$(sdf_space),$$(sdf_comma),$(SDF_MACROS)) -sdf_port_wires \
 		-tchk_report $(2).tchk $$(abspath $(SDF_FILES)) \
 		$(SDF_ARGS_$(2)) +period_ns=8.695 +scan_x_waived > $(2).log 2>&1; \
 		echo $$$$? > $(2).status
