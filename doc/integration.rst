@@ -215,6 +215,11 @@ Not run
   10,000 cells, and they were not run on their own.
 * Timing with fill is checked separately (``make fill-timing``, fill as grounded
   metal), since sign-off extracts the layout before fill is drawn.
+* The bench with delays on 2.0 (``make r2-sdf-bench``, run 16) passes every run
+  but the reset run, which fails at both corners on the bench's own timing
+  reference for the resets. In the memory BIST runs at slow, BIST write data
+  reaches two SRAMs after the edge on which the bench's models sample, so those
+  runs rest on the models.
 
 Test
 ----

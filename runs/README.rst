@@ -150,3 +150,12 @@ the groups that give them.
      - 0
      - 0
      - 789,598 (2.0)
+   * - `16 <16-timed-bench.rst>`_
+     - the functional bench on 2.0 with slow and fast SDF: 18 of 24 runs pass,
+       the reset run fails on the bench's reset timing
+     - +0.607 (2.0)
+     - 0
+     - +0.105 (2.0)
+     - 0
+     - 0
+     - 789,598 (2.0)

@@ -42,7 +42,8 @@ stand in `signoff/pending` (see below).
 rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
 2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
 row names another. Run 15 (`runs/15-scan-patterns.rst`) generated the scan patterns of all three
-releases and wrote 2.0's hand-off reports on run 14's build.
+releases and wrote 2.0's hand-off reports on run 14's build. Run 16 (`runs/16-timed-bench.rst`) ran
+the functional bench on 2.0's final netlist with delays.
 
 ## Targets and results
 
@@ -113,8 +114,13 @@ Release 2.0:
   need a known SRAM output. Only stuck-at patterns exist, simulated without
   delays, and 2,963 patterns is more than a commercial ATPG would give. The
   same holds for the patterns of 1.0 and 1.1.
-- The 2.0 layout was not checked with the kit's extra DRC rules, and gate-level
-  simulation with delays was not run.
+- The functional bench with delays on 2.0 (run 16, `make r2-sdf-bench`) passes
+  18 of its 24 runs. The reset run fails at both corners because the bench
+  judges the resets at the port edges, while the clock and the reset reach the
+  registers later; the bench was not changed. The four memory BIST runs at slow
+  pass, but BIST write data reaches two SRAMs after the falling edge on which
+  the bench's SRAM models sample, so they are counted as failed.
+- The 2.0 layout was not checked with the kit's extra DRC rules.
 
 Release 1.1:
 
@@ -233,6 +239,9 @@ Other targets:
   `make check-scan-patterns-shift` proves the testbench on known answers. `make update-views` and
   `make eco-update-views` copy the abstract and Liberty of a new layout into
   `views/` and `views/eco1/`, which sign-off holds equal to the rebuilt ones.
+- `make r2-sdf-bench` writes 2.0's SDF at the slow and fast corners and runs
+  the bench's twelve runs on the final netlist with it (about 18 minutes at eight
+  runs side by side, `SDF_JOBS`).
 - The ECO's stages alone: `make eco-src` (the patched RTL and bench),
   `make eco-synth` (the patched RTL resynthesized, for the equivalence check),
   `make eco-final` (the ECO on the routed 1.0 database, its final report, GDS and
