@@ -27,7 +27,24 @@ configurations. A ``report.json`` with the register figure put in fails::
    FAIL handoff reports: func fast_1p32V_m40C: setup slack 3.40916 of sta.tsv against sign-off's figure 3.519185
 
 ``make r2-handoff`` then passed (13 minutes 37 seconds, the scan patterns below
-included).
+included). Its summary and DRC report, in ``build/handoff_r2/reports``:
+
+.. code-block:: text
+
+   sign-off PASS (signoff 1.6d), run on this GDS and DEF
+     | Mode | Corner | Setup WNS (ns) | Setup TNS (ns) | Setup violations | Hold WNS (ns) | Hold TNS (ns) | Hold violations |
+     | func | slow_1p08V_125C | 0.6069 | 0.0000 | 0 | 0.3268 | 0.0000 | 0 |
+     | func | fast_1p32V_m40C | 3.4092 | 0.0000 | 0 | 0.1053 | 0.0000 | 0 |
+     | shift | slow_1p08V_125C | 2.3628 | 0.0000 | 0 | 0.3267 | 0.0000 | 0 |
+     | shift | fast_1p32V_m40C | 6.3085 | 0.0000 | 0 | 0.1053 | 0.0000 | 0 |
+   drc: pass
+     drc_violations = 0
+     back.lyrdb: 4140 markers, 4140 of them inside the macros
+     front.lyrdb: 0 markers, 0 of them inside the macros
+     wells.lyrdb: 8 markers, 8 of them inside the macros
+
+The markers inside the macros are the kit's SRAM layouts, which sign-off reads as
+black boxes.
 
 Scan patterns
 -------------
