@@ -159,3 +159,11 @@ the groups that give them.
      - 0
      - 0
      - 789,598 (2.0)
+   * - `17 <17-release.rst>`_
+     - releases 2.0, 1.1 and 1.0 from a clean checkout after runs 15 and 16 (PASS)
+     - +0.607 (2.0)
+     - 0
+     - +0.105 (2.0)
+     - 0
+     - 0
+     - 789,598 (2.0)

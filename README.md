@@ -43,7 +43,10 @@ rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
 2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
 row names another. Run 15 (`runs/15-scan-patterns.rst`) generated the scan patterns of all three
 releases and wrote 2.0's hand-off reports on run 14's build. Run 16 (`runs/16-timed-bench.rst`) ran
-the functional bench on 2.0's final netlist with delays.
+the functional bench on 2.0's final netlist with delays. Run 17 (`runs/17-release.rst`) repeated the
+release run from a clean checkout of `b238a3c`: SIGNOFF PASS on all three
+configurations in 89 minutes, own checks 6 of 6 on each layout, and the same
+final DEF files.
 
 ## Targets and results
 
