@@ -69,7 +69,7 @@ define run-clock-tree
 	TREE_START_DB=$(abspath $(RESULTS_DIR)/3_place.odb) TREE_START_SDC=$(abspath $(RESULTS_DIR)/3_place.sdc) \
 	TREE_OUT_DB=$(abspath $(RESULTS_DIR)/4_cts.odb) TREE_OUT_SDC=$(abspath $(RESULTS_DIR)/4_cts.sdc) \
 	PRE_CTS_TCL=flow/pre_cts.tcl CONSTRAINTS_SDC=$(FLOW_SDC) SRAM_CLOCK_LEAD=$(call flow_setting,SRAM_CLOCK_LEAD) \
-	SETUP_SLACK_MARGIN=$(R2_SETUP_MARGIN) RECOVER_SETUP_MARGIN=$(R2_RECOVER_MARGIN) \
+	SETUP_SLACK_MARGIN=$(TREE_SETUP_MARGIN) RECOVER_SETUP_MARGIN=$(TREE_RECOVER_MARGIN) \
 	HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
 	DONT_USE_CELLS="$(KIT_DONT_USE)" $(LAYPNR_SETTINGS) $(KIT_ENV) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/r2_clock_tree.tcl > $(LOG_DIR)/clock_tree.log 2>&1 \
@@ -86,7 +86,7 @@ define run-clock-tree-report
 	@mkdir -p $(2)
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 		corner=$${pair%%:*}; \
-		TIMING_CORNER=$$corner STAGE_DB=$(abspath $(1)) $(if $(3),TIMING_SPEF=$(3)/parasitics/$${pair#*:}.spef) $(KIT_ENV) \
+		TIMING_CORNER=$$corner STAGE_DB=$(abspath $(1)) MODE_SDC_DIR=$(MODE_SDC_DIR) $(if $(3),TIMING_SPEF=$(3)/parasitics/$${pair#*:}.spef) $(KIT_ENV) \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_tree_report.tcl > $(2)/$$corner.log 2>&1 \
 			|| { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
@@ -104,7 +104,7 @@ GRT_SLACK_FLOOR ?= -0.1
 define run-global-route
 	@mkdir -p $(LOG_DIR)
 	$(ORFS) $(LAYPNR_SETTINGS) do-5_1_grt > $(LOG_DIR)/global_route.log 2>&1 || { grep -E 'GRT-0|overflow' $(LOG_DIR)/global_route.log | tail -20; exit 1; }
-	STAGE_DB=$(abspath $(GRT_DB)) MODES="func shift" PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	STAGE_DB=$(abspath $(GRT_DB)) MODES="func shift" MODE_SDC_DIR=$(MODE_SDC_DIR) PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_slack.tcl > $(LOG_DIR)/global_route_modes.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/global_route_modes.log; exit 1; }
 	python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)/5_1_grt.json \
@@ -133,7 +133,7 @@ UNMATCHED_SDC := STA-0349|STA-0350|STA-0351|STA-0352|STA-0353|STA-0354|STA-0355|
 
 define run-place-checks
 	@mkdir -p $(REPORT_DIR)
-	MODE=$(1) RESULTS_DIR=$(abspath $(RESULTS_DIR)) REPORT_DIR=$(abspath $(REPORT_DIR)) \
+	MODE=$(1) MODE_SDC_DIR=$(MODE_SDC_DIR) RESULTS_DIR=$(abspath $(RESULTS_DIR)) REPORT_DIR=$(abspath $(REPORT_DIR)) \
 	PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_place.tcl > $(REPORT_DIR)/check_place_$(1).log 2>&1 \
 		|| { tail -30 $(REPORT_DIR)/check_place_$(1).log; exit 1; }
@@ -220,7 +220,7 @@ define run-views
 		for mode in $(VIEW_MODES); do \
 			log=$(1)/logs/sdc_$${mode}_$$corner; \
 			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
-			VIEW_MODE=$$mode MODE_SDC=constraints/$$mode.sdc VIEW_OUT=$(1)/$${mode}_$$corner.sdc \
+			VIEW_MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc VIEW_OUT=$(1)/$${mode}_$$corner.sdc \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
 			! grep -E '$(SPEF_WARNING)' $$log.log | head -3 | grep . || exit 1; \
 			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$(DESIGN)_$$corner.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
@@ -245,7 +245,7 @@ define run-fill-timing
 			for state in before after; do \
 				log=$(2)/slack_$${mode}_$${corner}_$$state.log; \
 				TIMING_CORNER=$$corner TIMING_SPEF=$(1)/$${state}_$$corner.spef FINAL_DB=$(abspath $(4)) $(KIT_ENV) \
-				TIMING_MODE=$$mode TIMING_STATE=$$state MODE_SDC="constraints/$$mode.sdc $(3)" \
+				TIMING_MODE=$$mode TIMING_STATE=$$state MODE_SDC="$(MODE_SDC_DIR)/$$mode.sdc $(3)" \
 				$(LAYPNR) -exit -no_init -threads $(THREADS) flow/corner_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 				! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
 			done; \
@@ -262,7 +262,7 @@ define run-worst-paths
 		for mode in $(VIEW_MODES); do \
 			log=$(1)/$${mode}_$$corner.log; \
 			TIMING_CORNER=$$corner TIMING_SPEF=$(3)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
-			TIMING_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+			TIMING_MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/worst_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
 		done; \
@@ -304,9 +304,34 @@ define run-eco-paths
 		for mode in $(VIEW_MODES); do \
 			log=$(2)/$${mode}_$$corner.log; \
 			TIMING_CORNER=$$corner TIMING_SPEF=$(1)/parasitics/$${pair#*:}.spef FINAL_DB=$(abspath $(ECO_FINAL_DB)) $(KIT_ENV) \
-			TIMING_MODE=$$mode MODE_SDC="constraints/$$mode.sdc $(3)" ECO_CELLS="$$(cat $(ECO_DIR)/eco_cells.txt)" \
+			TIMING_MODE=$$mode MODE_SDC="$(MODE_SDC_DIR)/$$mode.sdc $(3)" ECO_CELLS="$$(cat $(ECO_DIR)/eco_cells.txt)" \
 			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
 		done; \
+	done
+endef
+
+# SCAN ENABLE REPORT
+# The final database $(2) with the SPEF of each corner from the sign-off run
+# in $(3), under 3.0's shift constraints and then the SDC $(4), if any. $(1)
+# gets one log for each corner. A missing input, a crash, a time-out and any
+# warning about the SPEF or about a constraint that matches nothing each end
+# the report with a FAIL line.
+SCAN_EN_TIMEOUT ?= 900
+
+define run-scan-en-report
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; \
+		spef=$(3)/parasitics/$${pair#*:}.spef; \
+		log=$(1)/scan_en_$$corner.log; \
+		for file in $(2) $$spef; do \
+			test -s $$file || { echo "FAIL scan-en-report: $$file is missing"; exit 1; }; \
+		done; \
+		TIMING_CORNER=$$corner TIMING_SPEF=$$spef FINAL_DB=$(abspath $(2)) $(KIT_ENV) \
+		MODE_SDC="constraints/r3/shift.sdc $(4)" \
+		timeout $(SCAN_EN_TIMEOUT) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scan_en_report.tcl > $$log 2>&1 \
+			|| { status=$$?; tail -20 $$log; echo "FAIL scan-en-report: the timer stopped at $$corner, exit $$status"; exit 1; }; \
+		! grep -E '$(SPEF_WARNING)|$(UNMATCHED_SDC)' $$log | head -3 | grep . \
+			|| { echo "FAIL scan-en-report: warnings at $$corner in $$log"; exit 1; }; \
 	done
 endef
