@@ -49,6 +49,7 @@
   "bench": {
     "top": "axt_analyzer_tb",
     "files": [
+      "tb/axt_margin_pkg.sv",
       "tb/axt_tb_pkg.sv",
       "tb/axt_analyzer_tb.sv"
     ],

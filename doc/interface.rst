@@ -262,6 +262,213 @@ exponent and a 24-bit mantissa. The margin at ``res_margin`` must lie within 3 L
 (about 0.05 dB) of the exact value computed in real numbers from the exact sums
 above, after saturation. ``res_pass`` follows ``res_margin`` exactly.
 
+Margin arithmetic
+-----------------
+
+The design computes the margins in integer arithmetic. The rules below fix every
+bit of ``res_margin`` from the exact sums ``S_pr`` and ``S_rr`` of each combination
+(see "Numbers"), the order of the combinations and the bin's limit word. The
+real-number margin and its 3 LSB tolerance remain the accuracy bound that these
+rules meet.
+
+All values are integers. ``floor`` rounds toward minus infinity, ``x[m:n]`` is bits
+``m`` down to ``n`` of the binary value of ``x``, and "leading zeros" counts the zero
+bits above the highest one in a word of the stated width (the full width for 0).
+Every step truncates unless it says otherwise. Apart from the power-sum exponent,
+no intermediate value can overflow its register, so no other step wraps.
+
+Floating-point word
+~~~~~~~~~~~~~~~~~~~
+
+The coupled power ``P`` and the power sum ``PS`` are unsigned 32-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 31:24
+     - ``E``
+     - Exponent, unsigned, bias 127.
+   * - 23:0
+     - ``M``
+     - Mantissa with its leading one at bit 23, 2^23 <= ``M`` < 2^24.
+
+A word stands for ``M * 2^(E - 150)``. Zero is the all-zero word. There is no sign,
+no subnormal and no infinity. The margin converter reads every word with ``E`` = 0
+as zero, whatever its mantissa.
+
+Coupled power
+~~~~~~~~~~~~~
+
+The normalizer takes the sums of one pair and bin that include the bin's beat in the
+combination's last frame: ``re`` and ``im``, the parts of ``S_pr`` as 32-bit two's
+complement numbers, and ``rr``, which is ``S_rr`` as a 31-bit unsigned number. The accumulators
+wrap at these widths, but the exact sums of up to 128 frames fit in them.
+
+1. Magnitudes. ``a = |re|`` and ``b = |im|``, 32 bits unsigned, so -2^31 gives 2^31.
+2. Leading zeros. ``z_p`` is the count of leading zeros of ``a OR b`` (bitwise) in
+   32 bits. ``z_r`` is that of ``rr`` in 32 bits with bit 31 zero, so ``z_r`` >= 1.
+   When ``a OR b`` = 0 or ``rr`` = 0, ``P`` is the zero word and the steps below do
+   not apply.
+3. Alignment. Each operand is shifted left inside 32 bits and only its top 16 bits
+   are kept:
+
+   * ``A = floor(a * 2^z_p / 2^16)``
+   * ``B = floor(b * 2^z_p / 2^16)``
+   * ``R = floor(rr * 2^z_r / 2^16)``
+
+   ``a`` and ``b`` share one shift, so only the larger of ``A`` and ``B`` is sure to
+   have bit 15 set. ``R`` always has bit 15 set (1.15 format).
+4. Squares. ``Q = A^2 + B^2``, exact, 2^30 <= ``Q`` < 2^33.
+5. Reciprocal square of ``R``. With the segment ``i = R[14:9]`` and the offset
+   ``t = R[8:0]``, ``Y = RECIP_START[i] - floor(RECIP_SLOPE[i] * t / 2^9)``. ``Y`` is
+   an 18-bit fraction (0.18) close to ``(2^15 / R)^2``, and 2^16 < ``Y`` < 2^18.
+6. Numerator. ``k`` = 2 when ``Q`` >= 2^32, 1 when 2^31 <= ``Q`` < 2^32, and 0
+   otherwise. ``N = floor(Q / 2^(13 + k))`` has 18 bits in 1.17 format, 2^17 <= ``N``
+   < 2^18. The exponent so far is ``E1 = 127 + 2 * (z_r - z_p) + k``.
+7. Product. ``X = N * Y``, exact, 2^33 <= ``X`` < 2^36. ``j`` = 2 when ``X`` >= 2^35,
+   1 when 2^34 <= ``X`` < 2^35, and 0 otherwise.
+8. Result. ``M = floor(X / 2^(10 + j))`` and ``E = E1 + j - 2``.
+
+``E`` always lies between 65 and 191.
+
+The reciprocal table has 64 segments of 1/64 on the mantissa range [1, 2).
+``RECIP_START[i]`` lies 2 to 32 LSB below ``2^18 / (1 + i/64)^2``, and
+``RECIP_SLOPE[i]`` is close to the drop of that curve over the segment. Its full
+contents are:
+
+===  ===========  ===========  ===  ===========  ===========
+i    RECIP_START  RECIP_SLOPE  i    RECIP_START  RECIP_SLOPE
+===  ===========  ===========  ===  ===========  ===========
+  0       262112         8004   32       116501         2390
+  1       254110         7643   33       114112         2317
+  2       246469         7303   34       111795         2247
+  3       239167         6983   35       109548         2180
+  4       232185         6682   36       107368         2116
+  5       225505         6397   37       105253         2054
+  6       219108         6129   38       103199         1994
+  7       212980         5875   39       101205         1937
+  8       207106         5636   40        99268         1882
+  9       201471         5409   41        97386         1829
+ 10       196063         5194   42        95558         1778
+ 11       190870         4990   43        93780         1729
+ 12       185880         4797   44        92051         1681
+ 13       181084         4614   45        90370         1636
+ 14       176471         4440   46        88735         1592
+ 15       172032         4274   47        87143         1549
+ 16       167758         4117   48        85594         1508
+ 17       163642         3967   49        84086         1469
+ 18       159675         3825   50        82617         1431
+ 19       155851         3689   51        81187         1394
+ 20       152163         3559   52        79793         1358
+ 21       148604         3436   53        78435         1324
+ 22       145168         3318   54        77111         1291
+ 23       141850         3206   55        75821         1258
+ 24       138645         3098   56        74562         1227
+ 25       135547         2996   57        73335         1197
+ 26       132552         2897   58        72138         1168
+ 27       129655         2803   59        70970         1140
+ 28       126852         2713   60        69830         1113
+ 29       124138         2627   61        68717         1086
+ 30       121511         2545   62        67630         1061
+ 31       118967         2466   63        66570         1036
+===  ===========  ===========  ===  ===========  ===========
+
+Power sum
+~~~~~~~~~
+
+The first result of a bin in a measurement gives ``PS = P``. Every later result of
+that bin gives ``PS = add(PS, P)``, where ``add`` takes two words as follows.
+
+1. The word with the larger exponent is ``U`` and the other one ``V``. With equal
+   exponents either can be ``U``. ``d = E_U - E_V``.
+2. ``V``'s mantissa is aligned by truncation: ``W = floor(M_V / 2^d)`` for ``d`` <= 23,
+   and ``W`` = 0 for larger ``d``.
+3. ``T = M_U + W``, 25 bits. When ``T`` >= 2^24 the sum has ``E = E_U + 1`` and
+   ``M = floor(T / 2)``, otherwise ``E = E_U`` and ``M = T``.
+
+The zero word drops out in step 2, so a combination with ``P`` = 0 leaves the power
+sum unchanged. ``add`` is commutative but not associative, and the power sum takes
+the combinations in their order. The 8-bit exponent would wrap above 255, which a
+measurement cannot reach (``E`` <= 196 after 24 combinations).
+
+Level
+~~~~~
+
+The level is ``LEVEL``, close to ``256 * 640 * log10(PS)``, in units of 1/256 of a
+margin LSB. It is formed from the word ``{E, M}`` of ``PS`` when ``E`` > 0.
+
+1. Octave. ``o = E - 127``, signed, from -126 to 128.
+2. Octave term. ``LO = floor(o * 789132 / 16)``. The constant is
+   ``640 * log10(2) * 2^12``, rounded. The division rounds toward minus infinity, so
+   ``o`` = -1 gives -49321.
+3. Segment ``s = M[22:18]`` and fraction ``u = M[17:8]``. ``M[7:0]`` is not used.
+4. Segment term. ``LS = LOG_START[s] + floor(LOG_SLOPE[s] * u / 2^10)``.
+5. ``LEVEL = LO + LS``.
+
+The log table has 32 segments of 1/32 on the mantissa range [1, 2).
+``LOG_START[s]`` lies a few units above ``256 * 640 * log10(1 + s/32)``, and
+``LOG_SLOPE[s]`` is the rise of that curve over the segment, rounded to the nearest
+integer. Its full contents are:
+
+===  =========  =========  ===  =========  =========
+s    LOG_START  LOG_SLOPE  s    LOG_START  LOG_SLOPE
+===  =========  =========  ===  =========  =========
+  0          5       2190   16      28853       1467
+  1       2195       2124   17      30320       1438
+  2       4318       2063   18      31758       1409
+  3       6381       2004   19      33167       1382
+  4       8385       1950   20      34548       1355
+  5      10334       1898   21      35904       1330
+  6      12232       1848   22      37234       1306
+  7      14080       1801   23      38539       1282
+  8      15881       1757   24      39821       1259
+  9      17638       1715   25      41081       1238
+ 10      19353       1674   26      42318       1216
+ 11      21027       1636   27      43534       1196
+ 12      22663       1599   28      44730       1176
+ 13      24261       1564   29      45906       1157
+ 14      25825       1530   30      47063       1139
+ 15      27355       1498   31      48202       1121
+===  =========  =========  ===  =========  =========
+
+Margin
+~~~~~~
+
+``LIM`` is the signed 16-bit half of the bin's limit word that ``CONFIG.type``
+selects.
+
+1. ``D = 256 * LIM - LEVEL + 128``.
+2. ``G = floor(D / 256)``. This is ``LIM - LEVEL / 256`` rounded to the nearest
+   integer, with halves rounded up.
+3. The margin is ``G`` saturated to the range -32768 to 32767.
+
+A power sum with ``E`` = 0 gives the margin 32767 whatever the limit.
+
+Check values
+~~~~~~~~~~~~
+
+Each row is the first result of its bin, so ``PS = P``. The RTL gives these values,
+and so do the rules above. ``LEVEL`` is not formed for a zero word.
+
+===========  ===========  ==========  =======  ==========  =========  ======
+``re``       ``im``       ``rr``      ``LIM``  ``P``       ``LEVEL``  Margin
+===========  ===========  ==========  =======  ==========  =========  ======
+       1000            0        1000        0  0x7EFFFDA3         -2       0
+         -3            4           5        0  0x7EFFFA78         -5       0
+     123456      -654321    98765432    -3840  0x70BEA4AE    -711469   -1061
+-2147483648  -2147483648           1   -32768  0xBDFFF800    3107200  -32768
+          1            0  2147483647    32767  0x41800080   -3057882   32767
+          0            0       12345      100  0x00000000              32767
+        777           -5           0      100  0x00000000              32767
+===========  ===========  ==========  =======  ==========  =========  ======
+
+Adding the second row's ``P`` to the first row's, as a later combination of the same
+bin would, gives ``PS`` = 0x7FFFFC0D, ``LEVEL`` = 49318 and, with ``LIM`` = 0, the
+margin -193.
+
 Register ring
 -------------
 
@@ -357,7 +564,8 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
    * - ``0x0000``
      - ``ID``
      - R
-     - ``0x41585402``. The low byte is the revision (see Revisions).
+     - ``0x41585402`` in releases 1.1 and 2.0, ``0x41585403`` in release 3.0. The
+       low byte is the revision (see Revisions).
    * - ``0x0001``
      - ``CONFIG``
      - RW
@@ -432,17 +640,128 @@ sticky and are cleared by a write to ``COMMAND`` with all bits 3:0 zero.
 Commands
 ~~~~~~~~
 
-* START is refused, and sets ``start_refused``, while ``limit_loaded`` is clear,
-  while BIST runs, while busy, or when ``C`` > 24 (``CONFIG`` bits 12:8 above 23).
-* STOP ends an armed or running measurement. It is ignored while idle.
-* BIST_START is refused, and sets ``bist_refused``, while busy. It clears
-  ``limit_loaded``, since the march overwrites the limit table. An accepted
-  BIST_START while BIST already runs does not restart it and changes no BIST flag,
-  but it clears ``limit_loaded`` all the same.
-* LIMIT_LOADED sets ``limit_loaded``. The table keeps its contents over a core
-  reset, which clears ``limit_loaded``, so one write of this bit re-arms the
-  analyzer without a reload. While BIST runs, LIMIT_LOADED is refused and sets
-  ``limit_refused`` instead.
+Bits 3:0 of ``COMMAND`` are START, STOP, BIST_START and LIMIT_LOADED, and one write
+may set any of them. Every bit of a write is judged against the state before the
+write, never against the effect of another bit of the same write. A bit that is
+refused sets its flag (``start_refused``, ``bist_refused`` or ``limit_refused``).
+
+* START is accepted while ``limit_loaded`` is set, BIST is not running, the analyzer
+  is idle and ``C`` is at most 24 (``CONFIG`` bits 12:8 at most 23). It is refused
+  otherwise.
+* STOP ends an armed or running measurement without ``done``. It is ignored while
+  idle and while BIST runs.
+* BIST_START is refused while busy, and also when the same write carries an
+  accepted START. An accepted BIST_START clears ``limit_loaded``, since the march
+  overwrites the limit table, and starts the march. While BIST already runs it
+  does not restart the march and changes no BIST flag, but it still clears
+  ``limit_loaded``.
+* LIMIT_LOADED sets ``limit_loaded``. While BIST runs it is refused. Beside an
+  accepted BIST_START it leaves ``limit_loaded`` clear. The table keeps its
+  contents over a core reset, which clears ``limit_loaded``, so one write of this
+  bit re-arms the analyzer without a reload.
+* A write with bits 3:0 all zero clears ``limit_refused``, ``cfg_refused`` and
+  ``bist_refused``. A write with any of these bits set clears none of them.
+
+So a START written with STOP while busy is refused, although the STOP ends the
+measurement, and a START written with LIMIT_LOADED while ``limit_loaded`` is clear
+is refused, although ``limit_loaded`` is set by the write. The outcome of every
+value of bits 3:0 is given below. Armed and measuring behave alike, and
+``limit_loaded`` is always set in those states and clear while BIST runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 3:0
+     - Idle, ``limit_loaded`` clear
+     - Idle, ``limit_loaded`` set
+     - Armed or measuring
+     - BIST running
+   * - ``0x0``
+     - Refused flags cleared
+     - Refused flags cleared
+     - Refused flags cleared
+     - Refused flags cleared
+   * - ``0x1`` START
+     - START refused
+     - START accepted
+     - START refused
+     - START refused
+   * - ``0x2`` STOP
+     - No effect
+     - No effect
+     - Stopped
+     - No effect
+   * - ``0x3`` STOP, START
+     - START refused
+     - START accepted
+     - Stopped, START refused
+     - START refused
+   * - ``0x4`` BIST_START
+     - BIST started
+     - BIST started, ``limit_loaded`` cleared
+     - BIST_START refused
+     - No effect
+   * - ``0x5`` BIST_START, START
+     - START refused, BIST started
+     - START accepted, BIST_START refused
+     - START and BIST_START refused
+     - START refused
+   * - ``0x6`` BIST_START, STOP
+     - BIST started
+     - BIST started, ``limit_loaded`` cleared
+     - Stopped, BIST_START refused
+     - No effect
+   * - ``0x7`` BIST_START, STOP, START
+     - START refused, BIST started
+     - START accepted, BIST_START refused
+     - Stopped, START and BIST_START refused
+     - START refused
+   * - ``0x8`` LIMIT_LOADED
+     - ``limit_loaded`` set
+     - No effect
+     - No effect
+     - LIMIT_LOADED refused
+   * - ``0x9`` LIMIT_LOADED, START
+     - ``limit_loaded`` set, START refused
+     - START accepted
+     - START refused
+     - START and LIMIT_LOADED refused
+   * - ``0xA`` LIMIT_LOADED, STOP
+     - ``limit_loaded`` set
+     - No effect
+     - Stopped
+     - LIMIT_LOADED refused
+   * - ``0xB`` LIMIT_LOADED, STOP, START
+     - ``limit_loaded`` set, START refused
+     - START accepted
+     - Stopped, START refused
+     - START and LIMIT_LOADED refused
+   * - ``0xC`` LIMIT_LOADED, BIST_START
+     - BIST started
+     - BIST started, ``limit_loaded`` cleared
+     - BIST_START refused
+     - LIMIT_LOADED refused
+   * - ``0xD`` LIMIT_LOADED, BIST_START, START
+     - START refused, BIST started
+     - START accepted, BIST_START refused
+     - START and BIST_START refused
+     - START and LIMIT_LOADED refused
+   * - ``0xE`` LIMIT_LOADED, BIST_START, STOP
+     - BIST started
+     - BIST started, ``limit_loaded`` cleared
+     - Stopped, BIST_START refused
+     - LIMIT_LOADED refused
+   * - ``0xF`` all four
+     - START refused, BIST started
+     - START accepted, BIST_START refused
+     - Stopped, START and BIST_START refused
+     - START and LIMIT_LOADED refused
+
+"Refused flags cleared" clears ``limit_refused``, ``cfg_refused`` and
+``bist_refused`` and keeps ``start_refused``. An accepted START arms a measurement
+and clears the counters, ``WORST``, ``LAST_MISSES``, ``done`` and
+``start_refused``. "BIST started" clears ``bist_done`` and the fail flags and
+leaves ``limit_loaded`` clear. "Stopped" ends the measurement without ``done``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -476,25 +795,119 @@ differed. A refused BIST_START changes neither.
 Ordering
 --------
 
-Where two requests meet on one address or resource the outcome is:
+The core serves one ring request at a time, and the ring node holds a second one
+off while the first is pending, so two ring accesses never meet inside the core.
+Requests do meet where the ring, the beat stream, BIST and the resets reach the
+same register, table word, macro or handshake. The table gives the outcome of each
+such meeting, or says that the order is free and which outcomes may be seen. The
+last column names the bench runs that exercise it (``rejected`` runs from release
+1.1 on).
 
-* *A bin repeated within two accepted beats.* Rejected (rule 3). A bin repeated
-  later in a frame other than a last frame is accumulated again, as the stream
-  delivered it.
-* *A bin repeated in a last frame.* Rejected (rule 5). The power sum takes the first
-  accepted beat only.
-* *Limit write against checker read.* Inside the core the checker and the ring never
-  use the limit macro in the same cycle. A result reads its bin's limit word at a
-  fixed cycle of its pipeline. Seen from the ring, a write to a bin whose result is
-  in flight gives that result either the old or the new limit. Every result whose
-  beat is taken after the write's status byte has left the node uses the new one.
-* *Ring read of a status register that changes.* The core captures all 32 bits in one
-  cycle, so the value is a consistent snapshot at that cycle. A counter read while
-  counting reads some value between its values before and after the frame.
-* *BIST against traffic.* BIST_START during a measurement is refused. While BIST
-  runs no beat is taken and limit accesses from the ring are refused.
-* *START while beats arrive.* Beats taken before the measurement is armed are
-  ignored.
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+     - Runs
+   * - Bits of one ``COMMAND`` write
+     - Each bit is judged on the state before the write (see Commands).
+     - command
+   * - ``CONFIG`` write while armed or measuring
+     - Refused, sets ``cfg_refused``. The measurement keeps the configuration that
+       its START took.
+     - ring, command
+   * - START while armed, measuring or in BIST
+     - Refused, sets ``start_refused``. The measurement or march goes on.
+     - ring, bist, command
+   * - START against the beat that ends a measurement
+     - Judged on ``busy`` at the edge that takes the START. It is refused up to
+       the last edge at which the core is busy and accepted from the first idle
+       edge on.
+     - rejected
+   * - STOP against the last beat of a measurement
+     - A STOP taken before the edge at which the beat is taken ends the
+       measurement, and the beat is ignored. Taken at that edge, the beat is
+       accepted and gives its result, and ``done`` stays clear. Taken later, it
+       finds the core idle and ``done`` is set. A beat that ends the measurement
+       by starting a frame past the last follows the same rule for ``done``.
+     - points
+   * - BIST_START during a measurement
+     - Refused, sets ``bist_refused``. The measurement goes on.
+     - ring, points, command
+   * - BIST_START while BIST runs
+     - The march goes on unchanged and keeps its flags. ``limit_loaded`` is
+       cleared.
+     - points, command
+   * - BIST_START against the end of a march
+     - A BIST_START taken in the first idle cycle after a march starts a whole new
+       march. One taken earlier finds BIST running.
+     - bist_restart
+   * - LIMIT_LOADED while BIST runs
+     - Refused, sets ``limit_refused``.
+     - points, command
+   * - Limit read or write from the ring while BIST runs
+     - Refused, sets ``limit_refused``. The table is left to the march.
+     - bist, points
+   * - Beats while BIST runs
+     - None is taken, since ``sp_ready`` is low.
+     - bist, command
+   * - Limit write against a result that reads the same word
+     - The checker and the ring never use the limit macro in the same cycle, and a
+       result reads its bin's word at a fixed cycle of its pipeline. Order is free
+       for a result in flight: it gets the old or the new word. Every result
+       whose beat is taken after the write's status byte has left the node uses
+       the new word.
+     - workload, reset
+   * - Ring read of a register that the core changes
+     - The core captures all 32 bits at the edge that takes the read, so the value
+       is a consistent snapshot of that cycle.
+     - ring, bist, points
+   * - Ring read of a counter that counts
+     - Order is free within the frame: the value lies between the counts before
+       and after the frame and never falls from one read to the next.
+     - points
+   * - Ring frame while a request is pending
+     - Refused whole (see Frames for the bounds of 6 and 7 ``ring_clk`` cycles).
+     - ring
+   * - START against the beat stream
+     - Beats taken in the 32 arming cycles are ignored and load the tracked tag.
+       The measurement begins on the first consistent beat after arming that is 1
+       to 127 frames ahead.
+     - points
+   * - A bin repeated within two accepted beats
+     - Rejected (rule 3). Repeated later in a frame other than a last frame, it is
+       accumulated again, as the stream delivered it.
+     - reject
+   * - A bin repeated in a last frame
+     - Rejected (rule 5). The power sum takes the first accepted beat only.
+     - reject
+   * - STOP against rejected beats
+     - Beats taken up to and including the edge that takes the STOP are still
+       judged and counted. Later ones are ignored.
+     - rejected
+   * - Core reset against a ring register access
+     - Taken at an edge with ``rst_n`` high, the access is carried out and the
+       reset then clears the register. Taken later, it is refused.
+     - reset
+   * - Core reset against a ring limit access
+     - Taken up to the second edge after ``rst_n`` falls, the access is carried
+       out. Taken later, it is refused and the word is unchanged.
+     - reset
+   * - Ring reset against a pending core access
+     - Order is free: the access completes in the core (a write lands) or is not
+       started. The handshake returns to idle in both domains.
+     - reset
+   * - Core reset against a measurement
+     - All core state is cleared, results in flight are lost, and the first beat
+       after the reset is taken at the third or fourth edge after ``rst_n`` rises.
+     - reset, zero
+   * - Core reset during BIST
+     - The march stops, ``bist_busy`` falls and ``sp_ready`` returns.
+     - command
+   * - Ring read against the end of a core reset
+     - Refused until the node sees the core out of reset, then carried out with
+       the reset values.
+     - reset, rejected
 
 Test
 ----
@@ -505,13 +918,20 @@ Test
    * - Port
      - Function
    * - ``scan_en``
-     - Scan shift enable.
+     - Scan shift enable. From release 3.0 it also opens every clock gate.
    * - ``test_mode``
-     - Forces every clock gate open and every synchronized reset inactive, and holds
-       the SRAMs disabled.
+     - Holds every synchronized reset inactive and the SRAMs disabled. In releases
+       1.0 to 2.0 it also forces every clock gate open.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - Sixteen scan chains. The ports are tied low in the RTL and stitched by the
        flow.
+
+In release 3.0 the chip's test sequence shifts with ``test_mode`` and ``scan_en``
+high and captures with ``scan_en`` low. In capture each clock gate follows its
+functional enable, so a gated register holds unless its enable is true, and a read
+capture register of an SRAM takes its wrapper's test bypass when the wrapper's
+bypass flop, loaded through the chain, is 1. ``scan_en`` may change at any time in
+the 10 ns after a rising ``clk`` edge of the 40 ns test clock.
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
 
@@ -534,3 +954,7 @@ budgets.
    * - 1.1
      - ``0x41585402``
      - ``STATUS`` bit 11 ``rejected``. Bit 11 read 0 in release 1.0.
+   * - 3.0
+     - ``0x41585403``
+     - Test logic at the SRAMs and clock gates; no change seen at the functional
+       ports.

@@ -49,6 +49,7 @@
   "bench": {
     "top": "axt_analyzer_tb",
     "files": [
+      "build/eco1/src/tb/axt_margin_pkg.sv",
       "build/eco1/src/tb/axt_tb_pkg.sv",
       "build/eco1/src/tb/axt_analyzer_tb.sv"
     ],

@@ -17,7 +17,7 @@
  
    // ERRORS
    int error_count = 0;
-@@ -412,12 +413,18 @@
+@@ -426,12 +427,18 @@
        word[ST_LIMIT_REFUSED] = limit_refused;
        word[ST_CFG_REFUSED] = cfg_refused;
        word[ST_BIST_REFUSED] = bist_refused;
@@ -39,7 +39,7 @@
      function logic [31:0] read_register(int address);
 --- a/tb/axt_analyzer_tb.sv
 +++ b/tb/axt_analyzer_tb.sv
-@@ -407,8 +407,12 @@
+@@ -605,8 +605,12 @@
      reset_fall_time = $realtime;
    end
  
@@ -53,7 +53,7 @@
  
    // The clk edge at which the core takes the request that a ring_clk edge issues
    function automatic longint take_edge_of(longint issue_ring_edge);
-@@ -2306,6 +2310,284 @@
+@@ -2787,6 +2791,247 @@
          check_read(REG_LIMIT + b, model.limit_word[b]);
      endtask
  
@@ -80,33 +80,6 @@
 +      check_model_read(REG_TAG_REJECTS);
 +      check_model_read(REG_REPEAT_REJECTS);
 +      check_model_read(REG_WINDOW_REJECTS);
-+    endtask
-+
-+    // The model takes the command lead edges before the core takes it. A
-+    // START needs a lead of 2, because a beat reaches the measurement state
-+    // two edges after it is taken and the core judges START on that state.
-+    task command_at_take(logic [31:0] bits, int lead, output longint take);
-+      logic [7:0] bytes[$];
-+      ring_reply_t reply;
-+      longint core_take;
-+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_COMMAND, bits);
-+      ring_tx_edges.delete();
-+      core_take = -1;
-+      fork
-+        ring_frame(bytes, reply);
-+        begin
-+          wait (ring_tx_edges.size() >= 8);
-+          wait (phase_edge >= ring_tx_edges[7]);
-+          core_take = take_edge_of(ring_tx_edges[7]);
-+          wait (edge_count >= core_take - lead);
-+          @(negedge clk);
-+          model.command(bits, core_take);
-+        end
-+      join
-+      take = core_take;
-+      ring_gap(ring_gap_cycles);
-+      if (!reply.done)
-+        fail($sformatf("COMMAND %08h gave status %02h", bits, reply.status));
 +    endtask
 +
 +    // Rejected beats at full rate, a tag mismatch and a late tag in turn
@@ -141,18 +114,8 @@
 +      issue_offset = int'(ring_tx_edges[3] - reset_rise_ring_edge - 1);
 +    endtask
 +
-+    // The ring_clk edge that issues a START is placed at a chosen time by
-+    // stretching one ring_clk phase, so that the core takes it at one chosen
-+    // clk edge.
 +    task start_at_time(realtime target, output longint take);
-+      realtime edge_time;
-+      do
-+        @(posedge ring_clk);
-+      while ($realtime + 9.0 * ring_period_ns <= target);
-+      edge_time = $realtime;
-+      #1.0;
-+      ring_stretch = target - edge_time - 8.0 * ring_period_ns;
-+      command_at_take(CMD_START, 2, take);
++      command_at_time(CMD_START, 2, target, take);
 +    endtask
 +
 +    // A reject counts two edges before the first edge at which the core is
@@ -338,11 +301,11 @@
    endclass
  
    bench_sequencer sequencer;
-@@ -2349,6 +2631,7 @@
+@@ -2830,6 +3075,7 @@
        "bist_restart": sequencer.test_bist_restart();
        "reset":    sequencer.test_reset();
        "zero":     sequencer.test_zero();
 +      "rejected": sequencer.test_rejected();
-       "points":   sequencer.test_points();
-       default:    fail($sformatf("unknown test '%s'", test_name));
-     endcase
+       "points": begin
+         sequencer.test_points();
+         sequencer.test_command();

@@ -41,15 +41,15 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["tb/axt_margin_pkg.sv", "tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/axt_margin_pkg.sv", "tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/axt_margin_pkg.sv", "tb/axt_tb_pkg.sv", "tb/models/axt_sram_core.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # SCAN
 [[inserted]]

@@ -58,15 +58,15 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["build/eco1/src/tb/axt_margin_pkg.sv", "build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["build/eco1/src/tb/axt_margin_pkg.sv", "build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["build/eco1/src/tb/axt_margin_pkg.sv", "build/eco1/src/tb/axt_tb_pkg.sv", "build/eco1/src/tb/models/axt_sram_core.sv", "build/eco1/src/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # SCAN
 [[inserted]]

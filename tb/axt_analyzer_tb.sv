@@ -103,6 +103,121 @@ module axt_analyzer_tb;
   realtime window_start = 0;
   realtime window_end = 0;
 
+  // RESET DELAYS
+  // The design takes a change of rst_n or ring_rst_n at the first rise of its
+  // own clock at or after the port change plus a delay somewhere in
+  // [reset_delay_min, reset_delay_max] ns. Where that delay decides an
+  // outcome, every outcome that some delay gives is accepted.
+  localparam int EDGE_DEPTH = 1 << 16;
+  real     reset_delay_min = 0.0;
+  real     reset_delay_max = 0.0;
+  bit      reset_spread = 1'b0;
+  realtime clk_time_at[EDGE_DEPTH];        // by clk rise
+  realtime ring_clk_time_at[EDGE_DEPTH];   // by ring_clk rise
+  longint  clk_rises = 0;
+  longint  ring_rises = 0;
+  realtime core_fall_at[$];                // the latest reset pulses, rise -1 until it comes
+  realtime core_rise_at[$];
+  realtime ring_fall_at[$];
+  realtime ring_rise_at[$];
+  bit      ready_at[EDGE_DEPTH];           // sp_ready sampled at each clk rise
+
+  initial begin
+    void'($value$plusargs("reset_delay_min_ns=%f", reset_delay_min));
+    void'($value$plusargs("reset_delay_max_ns=%f", reset_delay_max));
+    reset_spread = reset_delay_min != 0.0 || reset_delay_max != 0.0;
+    if (reset_delay_max < reset_delay_min)
+      fail($sformatf("reset delay range %.3f to %.3f ns", reset_delay_min, reset_delay_max));
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_at.push_back($realtime);
+    core_rise_at.push_back(-1.0);
+    if (core_fall_at.size() > 4) begin
+      void'(core_fall_at.pop_front());
+      void'(core_rise_at.pop_front());
+    end
+  end
+
+  always @(posedge rst_n)
+    if (core_rise_at.size() > 0)
+      core_rise_at[core_rise_at.size() - 1] = $realtime;
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_at.push_back($realtime);
+    ring_rise_at.push_back(-1.0);
+    if (ring_fall_at.size() > 4) begin
+      void'(ring_fall_at.pop_front());
+      void'(ring_rise_at.pop_front());
+    end
+  end
+
+  always @(posedge ring_rst_n)
+    if (ring_rise_at.size() > 0)
+      ring_rise_at[ring_rise_at.size() - 1] = $realtime;
+
+  function automatic realtime rise_time_of(bit ring, longint number);
+    if (number < 1)
+      return -1.0e12;
+    return ring ? ring_clk_time_at[int'(number % EDGE_DEPTH)] : clk_time_at[int'(number % EDGE_DEPTH)];
+  endfunction
+
+  // Reset as the design sees it at an edge at time now, for every delay
+  // (every = 1) or for some delay. settle_from is the time of the edge that
+  // decides the release: the same edge for the reset level, or two edges
+  // back for "in reset", which lasts until the third edge after the rise.
+  function automatic bit reset_seen_at(bit ring, realtime now, realtime settle_from, bit every);
+    realtime falls[$];
+    realtime rises[$];
+    realtime first;
+    realtime last;
+    falls = ring ? ring_fall_at : core_fall_at;
+    rises = ring ? ring_rise_at : core_rise_at;
+    first = every ? reset_delay_max : reset_delay_min;
+    last = every ? reset_delay_min : reset_delay_max;
+    foreach (falls[i])
+      if (now >= falls[i] + first && !(rises[i] >= 0.0 && settle_from >= rises[i] + last))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit in_reset_at_edge(bit ring, longint number, bit every, int settle = 2);
+    return reset_seen_at(ring, rise_time_of(ring, number), rise_time_of(ring, number - settle), every);
+  endfunction
+
+  // First edge at or after a time that has passed
+  function automatic longint edge_at_or_after(bit ring, realtime at);
+    longint number;
+    number = ring ? ring_rises : clk_rises;
+    if (rise_time_of(ring, number) < at)
+      return number + 1;
+    while (number > 1 && rise_time_of(ring, number - 1) >= at)
+      number--;
+    return number;
+  endfunction
+
+  // Edges that a judgement waits, so that a reset change seen early is known
+  function automatic int reset_lag(real period);
+    return 1 + ((reset_delay_min < 0.0) ? int'($ceil(-reset_delay_min / period)) : 0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_rises++;
+    clk_time_at[int'(clk_rises % EDGE_DEPTH)] = $realtime;
+    if (reset_spread) begin
+      longint judged;
+      ready_at[int'(clk_rises % EDGE_DEPTH)] = sp_ready === 1'b1;
+      judged = clk_rises - reset_lag(period_ns);
+      if (judged > 1 && ready_at[int'(judged % EDGE_DEPTH)] && in_reset_at_edge(1'b0, judged - 1, 1'b1))
+        fail("sp_ready high while the core is in reset");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rises++;
+    ring_clk_time_at[int'(ring_rises % EDGE_DEPTH)] = $realtime;
+  end
+
   // STREAM DRIVER
   // Each queued beat carries the number of idle cycles in front of it.
   beat_t beat_queue[$];
@@ -112,7 +227,23 @@ module axt_analyzer_tb;
   bit gap_loaded = 1'b0;
   longint beats_taken = 0;
 
-  always @(negedge clk) begin
+  // The bench drives at the clk fall, or drive_ns after the clk rise
+  real drive_ns = -1.0;
+
+  initial
+    void'($value$plusargs("drive_ns=%f", drive_ns));
+
+  always @(negedge clk)
+    if (drive_ns < 0.0)
+      drive_stream();
+
+  always @(posedge clk)
+    if (drive_ns >= 0.0) begin
+      #(drive_ns);
+      drive_stream();
+    end
+
+  task drive_stream();
     if (sp_valid && beat_taken)
       sp_valid = 1'b0;
     beat_taken = 1'b0;
@@ -133,7 +264,7 @@ module axt_analyzer_tb;
         end
       end
     end
-  end
+  endtask
 
   function automatic beat_t junk_beat();
     beat_t beat;
@@ -148,6 +279,8 @@ module axt_analyzer_tb;
 
   // CORE MONITOR
   expected_result front;
+  expected_result results_in_reset[$];  // results that may still leave after a core reset
+  realtime results_in_reset_until = 0;
   string report;
   int latency;
 
@@ -164,7 +297,15 @@ module axt_analyzer_tb;
     // results leave before this edge's beat is taken
     if (res_valid === 1'b1) begin
       results_seen++;
-      if (model.pending.size() == 0) begin
+      if (model.pending.size() == 0 && results_in_reset.size() > 0
+          && rise_time_of(1'b0, edge_count - 1) < results_in_reset_until) begin
+        // a result that left before the design took the reset
+        front = results_in_reset.pop_front();
+        model.results_expected++;
+        if (res_bin !== 9'(front.bin) || res_comb !== 5'(front.combination))
+          fail($sformatf("result bin %0d comb %0d as the core reset came, expected bin %0d comb %0d",
+                         res_bin, res_comb, front.bin, front.combination));
+      end else if (model.pending.size() == 0) begin
         fail($sformatf("unexpected result bin %0d comb %0d", res_bin, res_comb));
       end else begin
         front = model.pending.pop_front();
@@ -219,25 +360,27 @@ module axt_analyzer_tb;
   // ASSERTIONS
   // Core outputs are judged once rst_n has been low at a clock edge.
   always @(posedge clk) begin
-    if (rst_n !== 1'b1)
+    if (reset_spread ? reset_seen_at(1'b0, $realtime, $realtime, 1'b1) : rst_n !== 1'b1)
       core_reset_seen <= 1'b1;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1)
+    if (reset_spread ? reset_seen_at(1'b1, $realtime, $realtime, 1'b1) : ring_rst_n !== 1'b1)
       ring_reset_seen <= 1'b1;
   end
 
   int reset_low_edges = 0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1 && reset_low_edges < MACRO_JUDGE_EDGES)
+    if ((reset_spread ? reset_seen_at(1'b0, $realtime, $realtime, 1'b1) : rst_n !== 1'b1)
+        && reset_low_edges < MACRO_JUDGE_EDGES)
       reset_low_edges <= reset_low_edges + 1;
     if (reset_low_edges >= MACRO_JUDGE_EDGES)
       macro_pins_judged = 1'b1;
   end
 
-  ready_low_in_reset: assert property (@(posedge clk) core_since < 3 |-> sp_ready !== 1'b1)
+  ready_low_in_reset: assert property (@(posedge clk) disable iff (reset_spread)
+                                       core_since < 3 |-> sp_ready !== 1'b1)
     else fail("sp_ready high while the core is in reset");
 
   ready_low_in_bist: assert property (@(posedge clk) bist_quiet |-> sp_ready !== 1'b1)
@@ -267,12 +410,28 @@ module axt_analyzer_tb;
   longint     ring_tx_edges[$];
   bit         ring_tx_abort = 1'b0;
 
-  always @(negedge ring_clk) begin
+  real ring_drive_ns = -1.0;
+
+  initial
+    void'($value$plusargs("ring_drive_ns=%f", ring_drive_ns));
+
+  always @(negedge ring_clk)
+    if (ring_drive_ns < 0.0)
+      drive_ring();
+
+  always @(posedge ring_clk)
+    if (ring_drive_ns >= 0.0) begin
+      #(ring_drive_ns);
+      drive_ring();
+    end
+
+  task drive_ring();
     logic [8:0] entry;
     if (ring_tx_abort)
       ring_tx_queue.delete();
     // The first byte may be taken at the third edge after the ring reset rises
-    if (ring_tx_queue.size() > 0 && ring_rst_n === 1'b1 && ring_since >= 2) begin
+    if (ring_tx_queue.size() > 0 && ring_rst_n === 1'b1 && ring_since >= 2
+        && !(reset_spread && reset_seen_at(1'b1, 1.0e12, rise_time_of(1'b1, ring_rises - 1), 1'b0))) begin
       entry = ring_tx_queue.pop_front();
       ring_in_valid = entry[8];
       ring_in_data = entry[7:0];
@@ -281,7 +440,7 @@ module axt_analyzer_tb;
     end else begin
       ring_in_valid = 1'b0;
     end
-  end
+  endtask
 
   // RESET DRIVERS
   // Module processes drive the resets for the same reason as the ring bytes.
@@ -308,6 +467,7 @@ module axt_analyzer_tb;
   localparam int RING_DEPTH = 1 << 16;
   localparam int RING_DELAY = 8;
   bit         ring_taken_at[RING_DEPTH];
+  bit         ring_valid_at[RING_DEPTH];
   logic [7:0] ring_data_at[RING_DEPTH];
   bit         ring_reset_at[RING_DEPTH];
   bit         ring_replaced_at[RING_DEPTH];
@@ -340,6 +500,7 @@ module axt_analyzer_tb;
 
     taken = ring_in_valid === 1'b1 && ring_since >= 3;
     ring_taken_at[index] = taken;
+    ring_valid_at[index] = ring_in_valid === 1'b1;
     ring_data_at[index] = ring_in_data;
     ring_reset_at[index] = ring_rst_n !== 1'b1;
     ring_replaced_at[index] = 1'b0;
@@ -364,7 +525,9 @@ module axt_analyzer_tb;
     ring_out_data_at[index] = ring_out_data;
 
     // every taken byte leaves exactly RING_DELAY cycles later unless a ring reset came between
-    if (ring_edge > RING_DELAY) begin
+    if (reset_spread) begin
+      check_ring_output(ring_edge - reset_lag(ring_period_ns));
+    end else if (ring_edge > RING_DELAY) begin
       source = int'((ring_edge - RING_DELAY) % RING_DEPTH);
       lost = 1'b0;
       for (int back = 0; back < RING_DELAY; back++)
@@ -379,6 +542,41 @@ module axt_analyzer_tb;
         fail($sformatf("status byte %02h", ring_out_data));
     end
   end
+
+  // Where the reset delay decides whether a byte was taken or lost, both
+  // outcomes pass. A byte that comes out must still be the one that went in.
+  function automatic void check_ring_output(longint out_edge);
+    longint source;
+    int out_index;
+    int index;
+    bit lost_sure;
+    bit lost_maybe;
+    bit must;
+    bit may;
+    logic valid;
+
+    if (out_edge <= RING_DELAY)
+      return;
+    source = out_edge - RING_DELAY;
+    index = int'(source % RING_DEPTH);
+    out_index = int'(out_edge % RING_DEPTH);
+    lost_sure = 1'b0;
+    lost_maybe = 1'b0;
+    for (longint e = source + 1; e <= out_edge; e++) begin
+      lost_sure |= in_reset_at_edge(1'b1, e, 1'b1, 0);
+      lost_maybe |= in_reset_at_edge(1'b1, e, 1'b0, 0);
+    end
+    must = ring_valid_at[index] && !in_reset_at_edge(1'b1, source, 1'b0) && !lost_maybe;
+    may = ring_valid_at[index] && !in_reset_at_edge(1'b1, source, 1'b1) && !lost_sure;
+    valid = ring_out_valid_at[out_index];
+    if (ring_reset_seen && (valid !== 1'b1 && valid !== 1'b0 || valid === 1'b1 && !may || valid !== 1'b1 && must))
+      fail($sformatf("ring_out_valid %b, expected %0s", valid, must ? "1" : may ? "either" : "0"));
+    else if (valid === 1'b1 && !ring_replaced_at[index] && ring_out_data_at[out_index] !== ring_data_at[index])
+      fail($sformatf("ring byte %02h forwarded as %02h", ring_data_at[index], ring_out_data_at[out_index]));
+    else if (valid === 1'b1 && ring_status_at[index] && ring_out_data_at[out_index] !== 8'h01
+             && ring_out_data_at[out_index] !== 8'h02)
+      fail($sformatf("status byte %02h", ring_out_data_at[out_index]));
+  endfunction
 
   // CLOCK PHASE OF EACH RING EDGE
   realtime clk_rise_time = 0;
@@ -423,6 +621,44 @@ module axt_analyzer_tb;
     if (after <= 0 || (reset_rise_edge > reset_fall_edge && take > reset_rise_edge))
       return 1;
     return (after >= 3) ? 4 : int'(after) + 1;
+  endfunction
+
+  // Classes that a take can have for some reset delay, one bit each
+  function automatic int take_classes(longint take);
+    longint fall_first;
+    longint fall_last;
+    longint rise_first;
+    longint rise_last;
+    realtime fall;
+    realtime rise;
+    int classes;
+    longint after;
+
+    if (!reset_spread)
+      return 1 << take_class_in_reset(take);
+    fall = core_fall_at[core_fall_at.size() - 1];
+    rise = core_rise_at[core_rise_at.size() - 1];
+    fall_first = edge_at_or_after(1'b0, fall + reset_delay_min);
+    fall_last = edge_at_or_after(1'b0, fall + reset_delay_max);
+    rise_first = (rise < 0.0) ? 64'h7fff_ffff_ffff_ffff : edge_at_or_after(1'b0, rise + reset_delay_min);
+    rise_last = (rise < 0.0) ? rise_first : edge_at_or_after(1'b0, rise + reset_delay_max);
+    classes = 0;
+    for (longint taken_fall = fall_first; taken_fall <= fall_last; taken_fall++) begin
+      after = take - taken_fall + 1;
+      if (after <= 0 || take >= rise_first)
+        classes |= 1 << 1;
+      if (after > 0 && take < rise_last)
+        classes |= 1 << ((after >= 3) ? 4 : int'(after) + 1);
+    end
+    return classes;
+  endfunction
+
+  // The class of a mask with one bit, 0 where the delay decides
+  function automatic int single_class(int classes);
+    for (int c = 0; c <= 4; c++)
+      if (classes == (1 << c))
+        return c;
+    return 0;
   endfunction
 
   // MARCH LENGTH
@@ -844,6 +1080,10 @@ module axt_analyzer_tb;
     task core_reset(realtime length = 200.0);
       core_reset_length = length;
       -> core_reset_request;
+      if (reset_spread) begin
+        results_in_reset = model.pending;
+        results_in_reset_until = $realtime + reset_delay_max;
+      end
       model.core_reset();
       #(length);
       wait (rst_n === 1'b1);
@@ -1698,13 +1938,231 @@ module axt_analyzer_tb;
       check_status_registers();
     endtask
 
+    // COMMANDS AT A CHOSEN EDGE
+    // The model takes the command lead edges before the core takes it. A
+    // START needs a lead of 2, because a beat reaches the measurement state
+    // two edges after it is taken and the core judges START on that state.
+    task command_at_take(logic [31:0] bits, int lead, output longint take);
+      logic [7:0] bytes[$];
+      ring_reply_t reply;
+      longint core_take;
+      frame_bytes(bytes, NODE_ADDRESS, COMMAND_WRITE, REG_COMMAND, bits);
+      ring_tx_edges.delete();
+      core_take = -1;
+      fork
+        ring_frame(bytes, reply);
+        begin
+          wait (ring_tx_edges.size() >= 8);
+          wait (phase_edge >= ring_tx_edges[7]);
+          core_take = take_edge_of(ring_tx_edges[7]);
+          wait (edge_count >= core_take - lead);
+          @(negedge clk);
+          model.command(bits, core_take);
+        end
+      join
+      take = core_take;
+      ring_gap(ring_gap_cycles);
+      if (!reply.done)
+        fail($sformatf("COMMAND %08h gave status %02h", bits, reply.status));
+    endtask
+
+    // The ring_clk edge that issues the command is placed at a chosen time by
+    // stretching one ring_clk phase, so that the core takes it at one chosen
+    // clk edge.
+    task command_at_time(logic [31:0] bits, int lead, realtime target, output longint take);
+      realtime edge_time;
+      do
+        @(posedge ring_clk);
+      while ($realtime + 9.0 * ring_period_ns <= target);
+      edge_time = $realtime;
+      #1.0;
+      ring_stretch = target - edge_time - 8.0 * ring_period_ns;
+      command_at_take(bits, lead, take);
+    endtask
+
+    // STOP AT THE LAST BEAT
+    // The last beat of a measurement is taken at a known edge and the STOP
+    // is placed from three edges before it to two after. An earlier STOP
+    // drops the beat, one at the same edge lets its result out without done,
+    // and a later one finds the core idle.
+    task check_stop_at_end();
+      realtime period;
+      logic [7:0] tag;
+      longint taken_before;
+      longint first_edge;
+      realtime first_time;
+      longint end_edge;
+      longint take;
+      int dropped;
+      int undone;
+      int ended;
+
+      @(posedge clk);
+      period = $realtime;
+      @(posedge clk);
+      period = $realtime - period;
+      dropped = 0;
+      undone = 0;
+      ended = 0;
+      for (int step = -3; step <= 2; step++) begin
+        tag = 8'(140 + 4 * step);
+        prime_tag(tag);
+        start_measurement(1, 1, 1'b0);
+        taken_before = beats_taken;
+        for (int b = BINS - 64; b < BINS; b++)
+          queue_beat(make_beat(tag + 8'd1, b), 0);
+        wait (beats_taken > taken_before);
+        @(negedge clk);
+        first_edge = last_taken_edge;
+        first_time = clk_rise_time;
+
+        // bin 511 is taken 63 beats after the first, at full rate
+        end_edge = first_edge + 2 * 63;
+        command_at_time(CMD_STOP, 0, first_time + (real'(end_edge + step - first_edge) - 2.5) * period, take);
+        wait_stream_idle();
+        if (last_taken_edge != end_edge)
+          fail($sformatf("last beat taken at edge %0d, expected %0d", last_taken_edge, end_edge));
+        if (take - end_edge != step)
+          fail($sformatf("STOP taken %0d edges from the last beat, aimed at %0d", take - end_edge, step));
+        if (model.done)
+          ended++;
+        else if (model.last_accepted[0] == 64)
+          undone++;
+        else
+          dropped++;
+        check_model_read(REG_STATUS);
+        check_model_read(REG_LAST_MISSES);
+      end
+      $display("STOP around the last beat: %0d dropped it, %0d let it through without done, %0d came after done",
+               dropped, undone, ended);
+      if (dropped != 3 || undone != 1 || ended != 2)
+        fail("the STOPs around the last beat did not split at its edge");
+    endtask
+
+    // READS OF A COUNTER THAT COUNTS
+    // TAG_REJECTS is read while tag mismatches arrive at full rate. The core
+    // takes each read at one edge inside its frame, so the value lies between
+    // the model's counts at the start and the end of the frame, and never falls.
+    task check_counting_read();
+      logic [31:0] data;
+      bit done;
+      int count_before;
+      int previous;
+      int moving;
+
+      prime_tag(8'd180);
+      start_measurement(2, 1, 1'b0);
+      queue_beat(make_beat(8'd181, 0), 0);
+      for (int i = 0; i < 1500; i++)
+        queue_beat(mismatched(make_beat(8'd181, 1 + i % 500)), 0);
+      wait (model.tag_rejects > 0);
+      previous = 0;
+      moving = 0;
+      for (int i = 0; i < 8; i++) begin
+        count_before = model.tag_rejects;
+        reg_read(REG_TAG_REJECTS, data, done);
+        if (done && (int'(data) < count_before || int'(data) > model.tag_rejects || int'(data) < previous))
+          fail($sformatf("TAG_REJECTS read %0d while counting from %0d to %0d, after a read of %0d",
+                         data, count_before, model.tag_rejects, previous));
+        if (model.tag_rejects > count_before)
+          moving++;
+        previous = int'(data);
+      end
+      if (moving != 8)
+        fail($sformatf("only %0d of 8 TAG_REJECTS reads came while it counted", moving));
+      finish_measurement();
+    endtask
+
     task test_points();
       set_styles(1);
       load_limits();
       write(REG_LIMIT + 77, model.limit_word[77] | 32'h8);
       check_tracked_tag();
       check_arming();
+      check_stop_at_end();
+      check_counting_read();
       check_bist_flags();
+    endtask
+
+    // COMMAND COMBINATIONS
+    // Each state is entered from a core reset, so the flags before the write
+    // are known. In the busy states a refused CONFIG write first sets
+    // cfg_refused, which no command sets, so every write shows whether it
+    // clears the sticky flags.
+    localparam int COMMAND_STATES = 5;
+
+    task enter_command_state(int state, bit preset, logic [7:0] tag);
+      bist_quiet = 1'b0;
+      core_reset(200.0);
+      wait_cycles(4);
+
+      if (state == 4) begin
+        command(CMD_BIST_START);
+        bist_quiet = 1'b1;
+        if (preset) begin
+          command(CMD_LIMIT_LOADED);
+          command(CMD_START);
+        end
+        return;
+      end
+
+      if (state == 0 && preset)
+        command(CMD_START);
+      if (state == 1 && preset) begin
+        write(REG_CONFIG, 32'h0000_1800);
+        command(CMD_START);
+      end
+      if (state >= 1) begin
+        write(REG_CONFIG, 32'h0000_0001);
+        command(CMD_LIMIT_LOADED);
+      end
+      if (state >= 2) begin
+        if (state == 3)
+          prime_tag(tag);
+        command(CMD_START);
+        if (state == 3) begin
+          queue_beat(make_beat(tag + 8'd1, 0), 0);
+          wait_stream_idle();
+        end
+        expect_refused_write(REG_CONFIG, 32'h0000_0100);
+        if (preset) begin
+          command(CMD_START);
+          command(CMD_BIST_START);
+        end
+      end
+    endtask
+
+    task test_command();
+      string names[COMMAND_STATES];
+      run_state_t expected_state[COMMAND_STATES];
+      logic [31:0] data;
+      bit done;
+      string line;
+
+      names = '{"idle, limit_loaded clear", "idle, limit_loaded set", "armed", "measuring", "BIST running"};
+      expected_state = '{IDLE, IDLE, ARMED, MEASURING, IDLE};
+      set_styles(0);
+      for (int state = 0; state < COMMAND_STATES; state++) begin
+        line = "";
+        for (int bits = 0; bits < 16; bits++) begin
+          enter_command_state(state, bits == 0, 8'(10 + 4 * bits));
+          if (model.state != expected_state[state] || model.bist_busy != (state == 4)
+              || model.limit_loaded != (state >= 1 && state <= 3))
+            fail($sformatf("the state %s was not reached for COMMAND %1h", names[state], bits));
+          command(32'(bits));
+          reg_read(REG_STATUS, data, done);
+          if (done && ((data ^ model.status_word()) & model.status_mask()) != 0)
+            fail($sformatf("STATUS reads %08h after COMMAND %1h in the state %s, expected %08h",
+                           data, bits, names[state], model.status_word()));
+          line = {line, $sformatf(" %1h:%03h", bits, data[10:0])};
+        end
+        $display("COMMAND in the state %s, STATUS bits 10:0 after each:%s", names[state], line);
+      end
+
+      bist_quiet = 1'b0;
+      core_reset(200.0);
+      wait_cycles(8);
+      check_status_registers();
     endtask
 
     // SHORT READ FRAMES
@@ -1966,6 +2424,7 @@ module axt_analyzer_tb;
     // ring reset, 2 both.
     int limit_trial_count = 0;
     int limit_trials[3][2][5][2];       // kind, write, take class, done
+    int limit_could[2][5];              // write, take class that some reset delay gives under a core reset
 
     task reset_in_limit_access(int kind, realtime offset, int bin, bit write_access,
                                bit from_issue = 1'b0);
@@ -1978,6 +2437,7 @@ module axt_analyzer_tb;
       bit landed;
       int issue;
       longint take;
+      int classes;
       int take_class;
       string name;
 
@@ -2017,16 +2477,20 @@ module axt_analyzer_tb;
       // in reset at its take. After that the node may have refused it on its
       // own, so take class 0 judges only that the status is truthful.
       take = -1;
-      take_class = 0;
+      classes = 1;
       if (ring_tx_edges.size() > issue) begin
         take = take_edge_of(ring_tx_edges[issue]);
-        take_class = (kind == 1) ? 1 : take_class_in_reset(take);
-        if (kind != 1 && ring_time_at[int'(ring_tx_edges[issue] % RING_DEPTH)] >= reset_fall_time
-            && take_class == 1)
-          take_class = 0;
+        classes = (kind == 1) ? 2 : take_classes(take);
+        if (kind != 1 && ring_time_at[int'(ring_tx_edges[issue] % RING_DEPTH)]
+            >= reset_fall_time + reset_delay_min && classes[1])
+          classes = 1;
       end
+      take_class = single_class(classes);
       done = reply.complete && reply.done;
       limit_trials[kind][write_access][take_class][done]++;
+      for (int c = 0; c <= 4; c++)
+        if (kind == 0 && classes[c])
+          limit_could[write_access][c]++;
 
       // The word is read back at once, so the model follows what landed
       landed = 1'b0;
@@ -2049,9 +2513,9 @@ module axt_analyzer_tb;
       // reset from the third edge after the fall, so an access taken up to
       // the second edge is carried out and a later one is refused.
       if (kind == 0) begin
-        if (take_class >= 1 && take_class <= 3 && !done)
+        if (classes != 0 && (classes & ~14) == 0 && !done)
           fail($sformatf("%s taken at edge %0d after rst_n fell was refused", name, take - reset_fall_edge));
-        if (take_class == 4 && done)
+        if (classes == 16 && done)
           fail($sformatf("%s taken at edge %0d after rst_n fell was carried out", name, take - reset_fall_edge));
         if (!done && landed)
           fail($sformatf("%s refused under core reset, yet the word changed", name));
@@ -2101,6 +2565,7 @@ module axt_analyzer_tb;
     // A write taken before the fall lands and is then cleared by the reset,
     // which the ports cannot show, so only its status is judged.
     int register_trials[2][5][2];       // kind, take class, done
+    int register_could[2][5];           // kind, take class that some reset delay gives
 
     task reset_in_register_write(bit loaded_bit, realtime delay, int trial);
       logic [7:0] bytes[$];
@@ -2108,6 +2573,7 @@ module axt_analyzer_tb;
       logic [31:0] data;
       int address;
       longint after;
+      int classes;
       int take_class;
       string name;
 
@@ -2127,15 +2593,19 @@ module axt_analyzer_tb;
         end
       join
 
-      take_class = take_class_in_reset(take_edge_of(ring_tx_edges[7]));
+      classes = take_classes(take_edge_of(ring_tx_edges[7]));
+      take_class = single_class(classes);
       after = take_edge_of(ring_tx_edges[7]) - reset_fall_edge;
       register_trials[loaded_bit][take_class][reply.done]++;
+      for (int c = 1; c <= 4; c++)
+        if (classes[c])
+          register_could[loaded_bit][c]++;
       if (!reply.complete)
         fail($sformatf("%s write under reset lost on the ring", name));
-      else if (take_class == 1 && !reply.done)
+      else if (classes == 2 && !reply.done)
         fail($sformatf("%s write taken at edge %0d, before rst_n fell, gave status %02h, expected done",
                        name, after, reply.status));
-      else if (take_class >= 2 && reply.status !== 8'h02)
+      else if (!classes[1] && reply.status !== 8'h02)
         fail($sformatf("%s write taken at edge %0d after rst_n fell gave status %02h, expected refused",
                        name, after, reply.status));
 
@@ -2159,7 +2629,7 @@ module axt_analyzer_tb;
                  register_trials[kind][3][0], register_trials[kind][3][1],
                  register_trials[kind][4][0], register_trials[kind][4][1]);
         for (int after = 1; after <= 2; after++)
-          if (register_trials[kind][after + 1][0] + register_trials[kind][after + 1][1] == 0)
+          if (register_could[kind][after + 1] == 0)
             fail($sformatf("no %s write was taken at edge %0d after rst_n fell", name, after));
       end
     endtask
@@ -2167,12 +2637,24 @@ module axt_analyzer_tb;
     // The first beat after a core reset is taken in the first ready phase
     task core_reset_and_beat(realtime length);
       longint rise_edge;
+      longint earliest;
+      longint latest;
+      realtime rise;
       queue_beat(make_beat(8'd250, 5), 0);
       queue_beat(make_beat(8'd250, 6), 0);
       core_reset(length);
       rise_edge = edge_count;
+      rise = $realtime;
       wait (beats_taken > 0 && last_taken_edge > rise_edge);
-      if (last_taken_edge - rise_edge < 3 || last_taken_edge - rise_edge > 4)
+      earliest = rise_edge + 3;
+      latest = rise_edge + 4;
+      if (reset_spread) begin
+        while ($realtime <= rise + reset_delay_max)
+          @(posedge clk);
+        earliest = edge_at_or_after(1'b0, rise + reset_delay_min) + 2;
+        latest = edge_at_or_after(1'b0, rise + reset_delay_max) + 3;
+      end
+      if (last_taken_edge < earliest || last_taken_edge > latest)
         fail($sformatf("first beat after reset taken at edge %0d after the rise",
                        last_taken_edge - rise_edge));
       wait_stream_idle();
@@ -2294,8 +2776,7 @@ module axt_analyzer_tb;
                    limit_trials[kind][write_access][3][0], limit_trials[kind][write_access][3][1],
                    limit_trials[kind][write_access][4][0], limit_trials[kind][write_access][4][1]);
           for (int take_class = 2; take_class <= 4; take_class++)
-            if (kind == 0 && limit_trials[0][write_access][take_class][0]
-                + limit_trials[0][write_access][take_class][1] == 0)
+            if (kind == 0 && limit_could[write_access][take_class] == 0)
               fail($sformatf("no limit %s was taken at %s after rst_n fell", access_name,
                              take_class == 4 ? "edge 3 or later" : take_class == 3 ? "edge 2" : "edge 1"));
         end
@@ -2349,7 +2830,10 @@ module axt_analyzer_tb;
       "bist_restart": sequencer.test_bist_restart();
       "reset":    sequencer.test_reset();
       "zero":     sequencer.test_zero();
-      "points":   sequencer.test_points();
+      "points": begin
+        sequencer.test_points();
+        sequencer.test_command();
+      end
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
 

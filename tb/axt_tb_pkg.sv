@@ -150,6 +150,7 @@ package axt_tb_pkg;
     int combination;
     bit final_combination;
     real power_sum[PAIRS];
+    logic [31:0] power_word[PAIRS];    // the design's power-sum word
   endclass
 
   typedef enum int {IDLE, ARMED, MEASURING} run_state_t;
@@ -170,6 +171,7 @@ package axt_tb_pkg;
     logic [11:0] bist_flags;
     run_state_t state;
     longint armed_edge;                // first edge whose beat can begin the measurement
+    longint end_edge;                  // edge of the beat that ended the latest measurement
     logic [7:0] begin_tag;             // tag of the beat that began the latest measurement
     int status_combination;            // combination of the latest accepted beat
 
@@ -196,6 +198,7 @@ package axt_tb_pkg;
     longint cross_im[PAIRS][BINS];
     longint reference_power[BINS];
     real power_sum[PAIRS][BINS];
+    logic [31:0] power_word[PAIRS][BINS];
 
     // counters
     int tag_rejects;
@@ -262,6 +265,7 @@ package axt_tb_pkg;
       bist_flags = '0;
       state = IDLE;
       armed_edge = 0;
+      end_edge = -1;
       begin_tag = '0;
       status_combination = 0;
       tracked_loaded = 1'b0;
@@ -325,39 +329,51 @@ package axt_tb_pkg;
         command(data);
     endfunction
 
-    // START arms from the edge at which the core took it, where the bench
-    // knows that edge, and at once otherwise
+    // Every bit is judged against the state before the write. START arms
+    // from the edge at which the core took it, where the bench knows that
+    // edge, and at once otherwise.
     function void command(logic [31:0] data, longint taken_edge = -1);
+      bit was_busy;
+      bit start_ok;
+      bit bist_ok;
+
+      was_busy = busy();
+      start_ok = data[0] && limit_loaded && !bist_busy && !was_busy && config_word[12:8] <= 23;
+      bist_ok = data[2] && !was_busy && !start_ok;
+
       if (data[3:0] == 4'b0) begin
         limit_refused = 1'b0;
         cfg_refused = 1'b0;
         bist_refused = 1'b0;
       end
+
+      // A STOP taken at the edge where the last beat ends the measurement
+      // still lets that beat through, but done stays clear
+      if (data[1] && was_busy)
+        stop();
+      else if (data[1] && done && taken_edge >= 0 && taken_edge == end_edge)
+        done = 1'b0;
+
       if (data[3] && bist_busy)
         limit_refused = 1'b1;
-      else if (data[3])
+      else if (data[3] && !bist_ok)
         limit_loaded = 1'b1;
-      if (data[1] && busy())
-        stop();
-      if (data[0]) begin
-        if (!limit_loaded || bist_busy || busy() || config_word[12:8] > 23)
-          start_refused = 1'b1;
-        else
-          start(taken_edge);
-      end
+
+      if (start_ok)
+        start(taken_edge);
+      else if (data[0])
+        start_refused = 1'b1;
 
       // A BIST_START while BIST runs neither restarts it nor touches its flags
-      if (data[2]) begin
-        if (busy()) begin
-          bist_refused = 1'b1;
-        end else begin
-          limit_loaded = 1'b0;
-          if (!bist_busy) begin
-            bist_busy = 1'b1;
-            bist_done = 1'b0;
-            bist_flags = '0;
-          end
+      if (bist_ok) begin
+        limit_loaded = 1'b0;
+        if (!bist_busy) begin
+          bist_busy = 1'b1;
+          bist_done = 1'b0;
+          bist_flags = '0;
         end
+      end else if (data[2]) begin
+        bist_refused = 1'b1;
       end
     endfunction
 
@@ -530,6 +546,7 @@ package axt_tb_pkg;
       if (distance > 0 && next_frame >= frames * combinations) begin
         stop();
         done = 1'b1;
+        end_edge = at_edge;
         ignored_beats++;
         return;
       end
@@ -555,6 +572,7 @@ package axt_tb_pkg;
       if (last_frame && bin == BINS - 1 && combination == combinations - 1) begin
         stop();
         done = 1'b1;
+        end_edge = at_edge;
       end
     endfunction
 
@@ -565,6 +583,7 @@ package axt_tb_pkg;
       longint product_re;
       longint product_im;
       real coupled;
+      logic [31:0] coupled_word;
       expected_result result;
 
       key = combination_key(combination);
@@ -606,11 +625,17 @@ package axt_tb_pkg;
           coupled = (real'(cross_re[p][bin]) * real'(cross_re[p][bin])
                      + real'(cross_im[p][bin]) * real'(cross_im[p][bin]))
                     / (real'(reference_power[bin]) * real'(reference_power[bin]));
-        if (power_sum_key[bin] != measurement_id)
+        coupled_word = axt_margin_pkg::coupled_power(cross_re[p][bin], cross_im[p][bin],
+                                                     reference_power[bin]);
+        if (power_sum_key[bin] != measurement_id) begin
           power_sum[p][bin] = coupled;
-        else
+          power_word[p][bin] = coupled_word;
+        end else begin
           power_sum[p][bin] += coupled;
+          power_word[p][bin] = axt_margin_pkg::power_sum_add(power_word[p][bin], coupled_word);
+        end
         result.power_sum[p] = power_sum[p][bin];
+        result.power_word[p] = power_word[p][bin];
       end
       power_sum_key[bin] = measurement_id;
       results_expected++;
@@ -619,13 +644,16 @@ package axt_tb_pkg;
 
     // RESULT CHECK
     // Returns the number of mismatching pairs; a limit written while the
-    // result was in flight may give either word.
+    // result was in flight may give either word. Every margin must equal the
+    // bit-exact model, and the real-number margin stays as the accuracy bound.
     function int check_result(expected_result result, logic [63:0] margins, logic [3:0] passes,
                               output string report);
       int errors;
       int observed;
       real expected;
       real expected_old;
+      logic [15:0] exact;
+      logic [15:0] exact_old;
       bit old_allowed;
       logic [31:0] word;
       logic [31:0] old_word;
@@ -639,6 +667,13 @@ package axt_tb_pkg;
         observed = int'($signed(margins[16 * p +: 16]));
         expected = exact_margin(result.power_sum[p], limit_of(word, limit_type));
         expected_old = exact_margin(result.power_sum[p], limit_of(old_word, limit_type));
+        exact = axt_margin_pkg::margin_bits(result.power_word[p], word, limit_type);
+        exact_old = axt_margin_pkg::margin_bits(result.power_word[p], old_word, limit_type);
+        if (margins[16 * p +: 16] !== exact && !(old_allowed && margins[16 * p +: 16] === exact_old)) begin
+          errors++;
+          report = {report, $sformatf(" pair %0d margin %0d, bit-exact model %0d (power-sum word %h);",
+                                      p, observed, $signed(exact), result.power_word[p])};
+        end
         if (passes[p] != (observed >= 0)) begin
           errors++;
           report = {report, $sformatf(" pair %0d pass %0b with margin %0d;", p, passes[p], observed)};
