@@ -349,3 +349,115 @@ The tree is judged at the clock-tree stage with placement estimates
 (``make r2-clock-tree-report-cts``) and on the final layout with sign-off's SPEF
 (``make r2-clock-tree-report``), one corner per session. The figures of each build
 stand in the run records.
+
+Test logic of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.0 hold every clock gate open and every macro disabled with
+``test_mode``, and nothing observes the macro pins. Their stuck-at patterns miss
+the clock-gate enables, the nets into the macros and the logic that reads the
+read capture registers. Release 3.0 is 1.1's RTL with a patch of its own
+(``r3/rtl.patch``) that adds the test logic below. Functional mode and memory
+BIST do not change.
+
+* **Clock gates.** The test enable of every ``clock_gate`` is ``scan_en``. Shift
+  clocks every register, as before. In capture (``test_mode`` high, ``scan_en``
+  low) each gate follows its functional enable, so a gated register holds unless
+  its enable is true. ``scan_en`` falls within the shift budget after the last
+  shift edge, and the gate's latch, open while ``clk`` is low, passes the enable of
+  the loaded state at the capture edge.
+* **Macros in test.** Each wrapper drives the macro's BIST select pin with
+  ``bist_en | test_mode`` and its BIST enables with the BIST read and write
+  ANDed with ``~test_mode``, so the macro is selected to its BIST port and
+  disabled. The functional enables carry the pin flops unchanged (no
+  ``test_mode`` term).
+* **Bypass register.** Each wrapper has one scan flop ``bypass`` that ``rst_n``
+  clears and that holds its value only while ``test_mode`` is high
+  (D = ``bypass & test_mode``), so it stays 0 in function and the patterns load it
+  through the chain like any other flop.
+* **Taps.** Every distinct net at a macro input pin is a tap: the pin flops of
+  the functional and BIST ports and the functional enables. Constants, clocks
+  and the test-mode terms in front of the BIST pins are left out, and the BIST
+  pins are tapped at the flops behind their ``test_mode`` term. Each tap is ANDed
+  with ``bypass``, so the taps are quiet in function, and the taps are folded by
+  XOR onto the width of the read capture register, at most three to a bit and
+  each net once, so that no two copies of one net meet in one XOR. The ANDed taps
+  are kept nets, because synthesis would otherwise merge the AND into the read
+  mux and let the XOR trees switch with the pin flops.
+* **Read path.** The read capture register takes ``bypass ? fold : dout``, one
+  mux per bit. Its clock gate still opens on a read, so a capture through the
+  bypass needs the read pending flop set, which the patterns load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macros
+     - Taps
+     - Width
+     - Taps per bit
+   * - ``sram_2p_512x32``
+     - 9 (accumulators and reference)
+     - 65: read enable, read address (9), write enable, write address (9), write
+       data (32), BIST enable, read, write, address (9) and data
+     - 32
+     - 2 or 3
+   * - ``sram_1p_512`` (64)
+     - 2 (power sums)
+     - 90: macro enable, read, write, address (9), write data (64), BIST enable,
+       read, write, address (9) and data, and the BIST enable's OR
+     - 64
+     - 1 or 2
+   * - ``sram_1p_512`` (32)
+     - 1 (limit line)
+     - 58, as above with 32 data bits
+     - 32
+     - 1 or 2
+
+The test logic adds 12 flops, 823 tap AND gates, 374 XOR cells and 448 mux bits.
+Synthesis gives 40,294 cells against 37,788 for 1.1 (each mux bit is an AOI gate
+and an inverter, and the bypass nets are buffered), and 1.1% more area. The read-path mux switches with
+the read data in function. The taps, the AND gates in front of them and the
+bypass registers are quiet. The workload goal of 90.5 mW stays, so the power of
+the mux is recovered in the clock network.
+
+Test setup of release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Gates
+     - Macros
+   * - Shift
+     - 1
+     - 1
+     - open
+     - disabled (BIST select, BIST enables low)
+   * - Capture
+     - 1
+     - 0
+     - functional enable
+     - disabled, read capture through the bypass when ``bypass`` is 1
+   * - Function and BIST
+     - 0
+     - 0
+     - functional enable
+     - functional or BIST port
+
+Timing of ``scan_en``. Releases 1.0 to 2.0 hold ``scan_en`` at 0 in the
+functional constraints and at 1 in the shift constraints, so its fall before the
+capture edge is timed in no mode. 3.0's shift constraints time it as a port with
+the shift budget of ``scan_in`` (10 ns in, 0 ns hold, 40 ns period) at every scan
+flop and every gate's test enable. The flow's constraints give it the shift
+period with ``set_max_delay``, so that repair does not build its tree for 115 MHz.
+
+Reset bound. The functional constraints bound each reset's paths by one core
+period (8.695 ns). 3.0's constraints bound them by half a period (4.35 ns), which
+the reset windows of the interface specification are derived from.
+
+Coverage is counted the conservative way: only tied, unused and redundant faults
+leave the denominator. Faults that need a known macro output or that a test-mode
+constant blocks stay in it.
