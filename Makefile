@@ -5,7 +5,8 @@ VARIANT := base
 # RTL in the order that design.json lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_SDC := constraints/$(DESIGN).sdc
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODE_SDC_DIR := constraints
+MODE_SDCS := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/shift.sdc
 
 SYNTH_DIR := $(BUILD)/synth
 ORFS_DIR := $(BUILD)/orfs
@@ -647,6 +648,8 @@ $(R2_RESULTS)/%: private LOG_DIR = $(R2_DIR)/logs
 $(R2_RESULTS)/%: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(R2_RESULTS)/%: private RESULTS_DIR = $(R2_RESULTS)
 $(R2_RESULTS)/%: private GRT_DB = $(R2_GRT_DB)
+$(R2_RESULTS)/%: private TREE_SETUP_MARGIN = $(R2_SETUP_MARGIN)
+$(R2_RESULTS)/%: private TREE_RECOVER_MARGIN = $(R2_RECOVER_MARGIN)
 
 .PHONY: r2-floorplan r2-place r2-cts r2-global-route r2-route r2-finish r2-final
 
@@ -865,6 +868,281 @@ power-groups-bad:
 		--out $(R2_DIR)/power_groups_bad/power_groups.md > $(R2_DIR)/power_groups_bad/verdict.log
 	grep -E '^FAIL power-groups' $(R2_DIR)/power_groups_bad/verdict.log
 
+# RELEASE 3.0
+# The 1.1 function with test logic at the SRAMs and clock gates, laid out
+# with 2.0's flow in 2.0's footprint. Its RTL and bench are 1.1's with the
+# patches in r3/, written whole to build/r3/src. Its constraints in
+# constraints/r3 time scan_en in shift and bound the resets by half a period.
+R3 := r3
+R3_DIR := build/$(R3)
+R3_SRC := $(R3_DIR)/src
+R3_STAMPS := $(R3_DIR)/stamps
+R3_PATCHES := $(sort $(wildcard r3/*.patch))
+R3_CONFIG := signoff/$(DESIGN)_$(R3).toml
+R3_RTL := $(addprefix $(R3_SRC)/,$(RTL_FILES))
+R3_SYNTH_DIR := $(R3_DIR)/synth
+R3_SYNTH := $(R3_SYNTH_DIR)/$(DESIGN).v
+R3_SDC_DIR := constraints/$(R3)
+R3_FLOW_SDC := $(R3_SDC_DIR)/$(DESIGN).sdc
+R3_MODE_SDCS := $(R3_SDC_DIR)/func.sdc $(R3_SDC_DIR)/shift.sdc
+R3_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R3)
+R3_FLOORPLAN_DB := $(R3_RESULTS)/2_floorplan.odb
+R3_PLACED_DB := $(R3_RESULTS)/3_place.odb
+R3_CTS_DB := $(R3_RESULTS)/4_cts.odb
+R3_GRT_DB := $(R3_RESULTS)/5_1_grt.odb
+R3_ROUTED_DB := $(R3_RESULTS)/5_route.odb
+R3_FINAL_DB := $(R3_RESULTS)/6_final.odb
+R3_FINAL_DEF := $(R3_DIR)/$(DESIGN)_final.def
+R3_FINAL_GDS := $(R3_DIR)/$(DESIGN)_final.gds
+R3_FINAL_NETLIST := $(R3_DIR)/$(DESIGN)_final.v
+
+R3_SETUP_MARGIN := 0.6
+R3_RECOVER_MARGIN := 0.4
+
+.PHONY: r3-src r3-synth r3-floorplan r3-place r3-cts r3-global-route r3-route r3-finish r3-final
+
+# PATCHED SOURCES
+r3-src: $(R3_SRC)/patched
+
+$(R3_STAMPS)/src.sum: $(ECO_SRC)/patched FORCE
+	$(call content-stamp,$(R3_PATCHES) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/*/*.sv)))
+
+$(R3_SRC)/patched: $(R3_STAMPS)/src.sum
+	rm -rf $(R3_SRC)
+	@mkdir -p $(R3_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R3_SRC)/
+	for patch in $(R3_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(R3_SRC) < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS
+r3-synth: $(R3_SYNTH)
+
+$(R3_STAMPS)/synth.sum: $(R3_SRC)/patched FORCE
+	$(call content-stamp,$(R3_RTL) $(R3_FLOW_SDC) tools/synth.tcl,$(R3_RTL))
+
+$(R3_SYNTH): SYNTH_DIR := $(R3_SYNTH_DIR)
+$(R3_SYNTH): RTL_FILES := $(R3_RTL)
+$(R3_SYNTH): FLOW_SDC := $(R3_FLOW_SDC)
+$(R3_SYNTH): $(R3_STAMPS)/synth.sum
+	$(run-synthesis)
+	python3 scripts/cells_by_unit.py $@ > $(R3_SYNTH_DIR)/cells_by_unit.txt
+
+# LAYOUT
+# Every stage runs 2.0's recipes with 3.0's netlist and constraints
+$(R3_RESULTS)/%: private ORFS_VARIANT = FLOW_VARIANT=$(R3) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/r2_east_strip.tcl) \
+	SDC_FILE=$(abspath $(R3_FLOW_SDC)) CONSTRAINTS_SDC=$(abspath $(R3_FLOW_SDC))
+$(R3_RESULTS)/%: private VARIANT = $(R3)
+$(R3_RESULTS)/%: private LOG_DIR = $(R3_DIR)/logs
+$(R3_RESULTS)/%: private SYNTH_DIR = $(R3_SYNTH_DIR)
+$(R3_RESULTS)/%: private RESULTS_DIR = $(R3_RESULTS)
+$(R3_RESULTS)/%: private GRT_DB = $(R3_GRT_DB)
+$(R3_RESULTS)/%: private FLOW_SDC = $(R3_FLOW_SDC)
+$(R3_RESULTS)/%: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_RESULTS)/%: private TREE_SETUP_MARGIN = $(R3_SETUP_MARGIN)
+$(R3_RESULTS)/%: private TREE_RECOVER_MARGIN = $(R3_RECOVER_MARGIN)
+
+# The variant starts once 2.0 has its final database, so that the flow's
+# runs never overlap under make -j
+$(R3_STAMPS)/floorplan.sum: $(R3_SYNTH) FORCE | $(R2_FINAL_DB)
+	$(call content-stamp,$(R3_SYNTH) $(R3_FLOW_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
+		flow/scan_replace.tcl flow/pdn.tcl flow/supply_taps.tcl flow/core_straps.tcl flow/make_tracks.tcl flow/fastroute.tcl)
+
+r3-floorplan: $(R3_FLOORPLAN_DB)
+
+$(R3_FLOORPLAN_DB): $(R3_STAMPS)/floorplan.sum
+	$(run-floorplan)
+
+$(R3_STAMPS)/place.sum: $(R3_FLOORPLAN_DB) FORCE
+	$(call content-stamp,$(R3_FLOORPLAN_DB) $(R3_RESULTS)/2_floorplan.sdc flow/config.mk flow/r2_east_strip.tcl flow/scan_stitch.tcl \
+		flow/write_placed.tcl)
+
+r3-place: $(R3_PLACED_DB)
+
+$(R3_PLACED_DB): $(R3_STAMPS)/place.sum
+	$(run-place)
+
+$(R3_STAMPS)/cts.sum: $(R3_PLACED_DB) FORCE
+	$(call content-stamp,$(R3_PLACED_DB) $(R3_RESULTS)/3_place.sdc $(R3_FLOW_SDC) flow/config.mk flow/pre_cts.tcl \
+		flow/r2_clock_tree.tcl tools/tools.mk,setup margins $(R3_SETUP_MARGIN) $(R3_RECOVER_MARGIN))
+
+r3-cts: $(R3_CTS_DB)
+
+$(R3_CTS_DB): $(R3_STAMPS)/cts.sum
+	$(run-clock-tree)
+
+$(R3_STAMPS)/global-route.sum: $(R3_CTS_DB) FORCE
+	$(call content-stamp,$(R3_CTS_DB) $(R3_RESULTS)/4_cts.sdc $(R3_MODE_SDCS) flow/config.mk flow/fastroute.tcl \
+		flow/input_diodes.tcl flow/mode_slack.tcl tools/tools.mk)
+
+r3-global-route: $(R3_GRT_DB)
+
+$(R3_GRT_DB): $(R3_STAMPS)/global-route.sum
+	$(run-global-route)
+
+$(R3_STAMPS)/route.sum: $(R3_GRT_DB) FORCE
+	$(call content-stamp,$(R3_GRT_DB) $(R3_RESULTS)/5_1_grt.sdc flow/config.mk flow/decap.tcl)
+
+r3-route: $(R3_ROUTED_DB)
+
+$(R3_ROUTED_DB): $(R3_STAMPS)/route.sum
+	$(run-detailed-route)
+
+$(R3_STAMPS)/finish.sum: $(R3_ROUTED_DB) FORCE
+	$(call content-stamp,$(R3_ROUTED_DB) $(R3_RESULTS)/5_route.sdc flow/config.mk)
+
+r3-finish: $(R3_FINAL_DB)
+
+$(R3_FINAL_DB): $(R3_STAMPS)/finish.sum
+	$(run-finish)
+
+$(R3_STAMPS)/final.sum: $(R3_FINAL_DB) FORCE
+	$(call content-stamp,$(R3_RESULTS)/6_final.def $(R3_RESULTS)/6_final.gds $(R3_RESULTS)/6_final.v scripts/fill_metal.py)
+
+R3_TM2_FILL_CELL := $(DESIGN)_topmetal2_fill
+
+r3-final: $(R3_FINAL_DEF) $(R3_FINAL_GDS) $(R3_FINAL_NETLIST)
+
+$(R3_FINAL_DEF) $(R3_FINAL_GDS) $(R3_FINAL_NETLIST) &: $(R3_STAMPS)/final.sum
+	cp $(R3_RESULTS)/6_final.def $(R3_FINAL_DEF)
+	cp $(R3_RESULTS)/6_final.v $(R3_FINAL_NETLIST)
+	klayout -b -r scripts/fill_metal.py -rd input=$(R3_RESULTS)/6_final.gds -rd output=$(R3_FINAL_GDS) \
+		-rd top=$(DESIGN) -rd tm2_cell=$(R3_TM2_FILL_CELL) > $(R3_DIR)/logs/fill.log 2>&1 \
+		|| { tail -20 $(R3_DIR)/logs/fill.log; exit 1; }
+	grep -E '^fill' $(R3_DIR)/logs/fill.log
+	python3 scripts/power_sources.py $(R3_FINAL_DEF) $(R3_CONFIG)
+
+# VIEWS, SIGN-OFF AND OWN CHECKS OF 3.0
+R3_HANDOFF_DIR := build/handoff_$(R3)
+R3_SIGNOFF_DIR := build/signoff-$(R3)
+R3_CHECK_DIR := build/checks_$(R3)
+
+.PHONY: r3-views r3-update-views r3-signoff own-checks-r3
+
+r3-views: $(R3_HANDOFF_DIR)/views.done
+
+$(R3_HANDOFF_DIR)/views.done: private FLOW_SDC = $(R3_FLOW_SDC)
+$(R3_HANDOFF_DIR)/views.done: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_HANDOFF_DIR)/views.done: $(R3_FINAL_DB) $(R3_FINAL_DEF) $(R3_FINAL_GDS) $(R3_FINAL_NETLIST) $(R3_MODE_SDCS) \
+		$(R3_FLOW_SDC) $(VIEW_SCRIPTS)
+	$(call make-views,$(R3_HANDOFF_DIR),$(R3_FINAL_DB),$(R3_FINAL_DEF),$(R3_FINAL_GDS),$(R3_FINAL_NETLIST))
+
+r3-update-views: r3-views
+	@mkdir -p views/$(R3)
+	cp $(R3_HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(R3_HANDOFF_DIR)/$(DESIGN)_$(corner).lib) views/$(R3)/
+
+r3-signoff: final r3-src r3-synth r3-final r3-views
+	signoff run $(R3_CONFIG) -j $(SIGNOFF_CORES) --out $(R3_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+own-checks-r3: r3-final r3-src
+	$(MAKE) --no-print-directory own-checks SIGNOFF_CONFIG=$(R3_CONFIG) CHECK_NETLIST=$(R3_FINAL_NETLIST) \
+		CHECK_RTL="$(R3_RTL)" CHECK_DIR=$(R3_CHECK_DIR)
+
+# HAND-OFF REPORTS OF 3.0
+R3_STRICT_DIR := $(R3_DIR)/antenna_strict
+R3_FILL_DIR := $(R3_DIR)/fill_timing
+
+.PHONY: r3-antenna-strict r3-liberty-compare r3-picture r3-fill-timing r3-clock-tree-report r3-power-groups
+
+r3-antenna-strict: $(R3_STRICT_DIR)/verdict.txt
+
+$(R3_STRICT_DIR)/verdict.txt: $(R3_FINAL_GDS) scripts/antenna_strict_deck.py scripts/antenna_markers.py
+	$(call run-antenna-strict,$(R3_FINAL_GDS),$(DESIGN),$(R3_STRICT_DIR))
+
+$(R3_DIR)/clock_tree_final.txt: private FLOW_SDC = $(R3_FLOW_SDC)
+$(R3_DIR)/clock_tree_final.txt: $(R3_FINAL_DB) flow/clock_report.tcl
+	$(call run-clock-report,$(R3_FINAL_DB),$@)
+
+# Every port arc of 3.0's Liberty against 2.0's, corner by corner
+r3-liberty-compare: $(R3_HANDOFF_DIR)/views.done
+	python3 scripts/compare_liberty.py --old views/$(R2) --new $(R3_HANDOFF_DIR) --corners "$(VIEW_CORNERS)" \
+		--csv $(R3_DIR)/liberty_compare.csv
+
+r3-picture: $(R3_DIR)/layout.png $(R3_DIR)/clock_tree.png
+
+$(R3_DIR)/layout.png: $(R3_FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(R3_FINAL_DEF) IMAGE=$@ PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		SRAM_MACROS="$(SRAM_MACROS)" openroad -exit -no_splash scripts/layout_picture.tcl > $(R3_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(R3_DIR)/logs/picture.log; exit 1; }
+
+$(R3_DIR)/clock_tree.png: $(R3_FINAL_DEF) scripts/clock_tree_picture.tcl
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(R3_FINAL_DEF) IMAGE=$@ PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		SRAM_MACROS="$(SRAM_MACROS)" openroad -exit -no_splash scripts/clock_tree_picture.tcl > $(R3_DIR)/logs/clock_picture.log 2>&1 \
+		|| { tail -20 $(R3_DIR)/logs/clock_picture.log; exit 1; }
+
+r3-fill-timing: $(R3_FILL_DIR)/fill_timing.md
+
+$(R3_FILL_DIR)/spef.done: $(R3_FINAL_DEF) $(R3_FINAL_GDS) scripts/fill_def.py flow/extract_corner.tcl
+	$(call make-fill-spef,$(R3_FILL_DIR),$(R3_FINAL_DEF),$(R3_FINAL_GDS))
+
+$(R3_FILL_DIR)/fill_timing.md: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_FILL_DIR)/fill_timing.md: private FLOW_SDC = $(R3_FLOW_SDC)
+$(R3_FILL_DIR)/fill_timing.md: $(R3_FILL_DIR)/spef.done $(R3_FINAL_DB) $(R3_MODE_SDCS) $(R3_FLOW_SDC) flow/corner_slack.tcl \
+		flow/load_corner.tcl scripts/fill_table.py tools/tools.mk
+	$(call make-fill-table,$(R3_FILL_DIR),$(R3_FINAL_DB))
+
+r3-clock-tree-report: private MODE_SDC_DIR = $(R3_SDC_DIR)
+r3-clock-tree-report: $(R3_FINAL_DB)
+	$(call run-clock-tree-report,$(R3_FINAL_DB),$(R3_DIR)/clock_tree,$(R3_SIGNOFF_DIR))
+
+r3-power-groups:
+	$(KIT_ENV) python3 -B scripts/power_groups.py --run $(R3_SIGNOFF_DIR) --out $(R3_DIR)/power_groups.md
+
+# Sign-off's lock, design and bench checks on 3.0's RTL
+.PHONY: function-r3
+
+function-r3: r3-src
+	signoff run $(R3_CONFIG) --only $(FUNCTION_CHECKS_ECO) --out build/function-$(R3)
+
+# SCAN ENABLE REPORT
+# The paths from scan_en of each release under 3.0's shift constraints, with
+# sign-off's parasitics at the slow and fast corners. In 1.0 to 2.0 the clock
+# gates' SCE is test_mode, so scan_en reaches only the scan flops there, and in
+# 3.0 it must reach every gate as well. The targets only read a finished
+# layout, so they do not name the database as a prerequisite and never build
+# one.
+SCAN_EN_INPUTS := flow/scan_en_report.tcl flow/load_corner.tcl scripts/scan_en_report.py constraints/r3/shift.sdc
+SCAN_EN_DIR ?= $(BUILD)/scan_en_report
+ECO_SCAN_EN_DIR ?= $(ECO_DIR)/scan_en_report
+R2_SCAN_EN_DIR ?= $(R2_DIR)/scan_en_report
+R3_SCAN_EN_DIR ?= $(R3_DIR)/scan_en_report
+
+.PHONY: scan-en-report eco-scan-en-report r2-scan-en-report r3-scan-en-report scan-en-report-bad
+
+scan-en-report: $(SCAN_EN_INPUTS)
+	$(call make-scan-en-report,$(SCAN_EN_DIR),$(FINAL_DB),$(SIGNOFF_DIR),1.0,none)
+
+eco-scan-en-report: $(SCAN_EN_INPUTS)
+	$(call make-scan-en-report,$(ECO_SCAN_EN_DIR),$(ECO_FINAL_DB),$(ECO_SIGNOFF_DIR),1.1,none)
+
+r2-scan-en-report: $(SCAN_EN_INPUTS)
+	$(call make-scan-en-report,$(R2_SCAN_EN_DIR),$(R2_FINAL_DB),$(R2_SIGNOFF_DIR),2.0,none)
+
+r3-scan-en-report: $(SCAN_EN_INPUTS)
+	$(call make-scan-en-report,$(R3_SCAN_EN_DIR),$(R3_FINAL_DB),$(R3_SIGNOFF_DIR),3.0,every)
+
+# $(1) gets the report of the final database $(2), timed with the SPEF files
+# of the sign-off run in $(3). $(4) names the release and $(5) says whether
+# scan_en reaches every clock gate or none.
+define make-scan-en-report
+	rm -rf $(1)
+	@mkdir -p $(1)
+	$(call run-scan-en-report,$(1),$(2),$(3),)
+	python3 scripts/scan_en_report.py $(1)/scan_en_slow.log $(1)/scan_en_fast.log --release $(4) --gates $(5) \
+		> $(1)/scan_en_report.txt || { cat $(1)/scan_en_report.txt; exit 1; }
+	cat $(1)/scan_en_report.txt
+endef
+
+# 2.0 with a core clock of 2 ns read after the shift constraints: setup fails
+# from scan_en to every core flop, and so must the report.
+scan-en-report-bad: $(SCAN_EN_INPUTS) tests/cases/fill_timing_bad.sdc
+	rm -rf $(R2_SCAN_EN_DIR)/bad
+	@mkdir -p $(R2_SCAN_EN_DIR)/bad
+	$(call run-scan-en-report,$(R2_SCAN_EN_DIR)/bad,$(R2_FINAL_DB),$(R2_SIGNOFF_DIR),tests/cases/fill_timing_bad.sdc)
+	! python3 scripts/scan_en_report.py $(R2_SCAN_EN_DIR)/bad/scan_en_slow.log $(R2_SCAN_EN_DIR)/bad/scan_en_fast.log \
+		--release 2.0 --gates none > $(R2_SCAN_EN_DIR)/bad/verdict.log
+	cat $(R2_SCAN_EN_DIR)/bad/verdict.log
+	grep -E '^FAIL scan-en-report' $(R2_SCAN_EN_DIR)/bad/verdict.log
+
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -exit -no_splash scripts/check_floorplan.tcl \
@@ -898,7 +1176,7 @@ function:
 
 # LANDING CHECKS
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := tools-present function function-eco eco-proofs ci-flow
+CI_STEPS := tools-present function function-eco function-r3 eco-proofs ci-flow
 
 ci:
 	@passed=0; failed=0; \

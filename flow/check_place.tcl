@@ -8,7 +8,11 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $results/3_place.odb
-read_sdc constraints/$mode.sdc
+set sdc_dir constraints
+if {[info exists ::env(MODE_SDC_DIR)]} {
+    set sdc_dir $::env(MODE_SDC_DIR)
+}
+read_sdc $sdc_dir/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

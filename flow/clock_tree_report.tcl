@@ -21,7 +21,11 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     set parasitics "estimate placement"
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set func_sdc constraints/func.sdc
+if {[info exists ::env(MODE_SDC_DIR)]} {
+    set func_sdc $::env(MODE_SDC_DIR)/func.sdc
+}
+read_sdc $func_sdc
 if {$parasitics eq "estimate placement"} {
     estimate_parasitics -placement
 }
@@ -30,7 +34,7 @@ puts "== clock tree report"
 puts "database [file normalize $::env(STAGE_DB)]"
 puts "corner $corner $cells $macros"
 puts "parasitics $parasitics"
-puts "mode func constraints/func.sdc"
+puts "mode func $func_sdc"
 foreach clock [all_clocks] {
     puts [format "clock %s period %.3f propagated %d" [get_name $clock] [get_property $clock period] [$clock is_propagated]]
 }

@@ -11,8 +11,12 @@ read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
+set sdc_dir constraints
+if {[info exists ::env(MODE_SDC_DIR)]} {
+    set sdc_dir $::env(MODE_SDC_DIR)
+}
 foreach mode $::env(MODES) {
-    read_sdc constraints/$mode.sdc
+    read_sdc $sdc_dir/$mode.sdc
     estimate_parasitics -placement
     puts [format "mode %s: setup %.3f ns, hold %.3f ns" $mode [worst_slack -max] [worst_slack -min]]
 }
