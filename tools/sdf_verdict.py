@@ -10,29 +10,16 @@ SDF_LINE = re.compile(
     r"IOPATH (?P<iopath>\d+) \((?P<iopath_applied>\d+) applied\); "
     r"INTERCONNECT/PORT (?P<nets>\d+) \((?P<nets_applied>\d+) applied, (?P<unresolved>\d+) unresolved\); "
     r"TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\); .*"
-    r"parse errors (?P<parse_errors>\d+);.*"
-    r"coverage: (?P<full>\d+) of (?P<annotatable>\d+) annotatable instances fully annotated "
-    r"\((?P<partial>\d+) partial, (?P<bare>\d+) not, (?P<default>\d+) path rows at default\); "
-    r"macro shells: (?P<shells>\d+)/(?P<shell_total>\d+) matched")
+    r"parse errors (?P<parse_errors>\d+);.*?"
+    r"(coverage: (?P<full>\d+) of (?P<annotatable>\d+) annotatable instances fully annotated "
+    r"\((?P<partial>\d+) partial, (?P<bare>\d+) not, (?P<default>\d+) path rows at default\).*?)?"
+    r"(macro shells: (?P<shells>\d+)/(?P<shell_total>\d+) matched.*)?$")
 NOT_APPLIED = re.compile(r"^poppy: warning: \S+: (\d+) entries were not applied$")
 TCHK_LINE = re.compile(r"^\[tchk\] timing checks \(([^)]*)\): (\d+) violation\(s\)")
 KNOWN_WARNINGS = [
     re.compile(r"^\S+axt_sram_core\.sv:\d+: warning: march_(address|armed) is used ahead of its declaration"),
 ]
 TCHK_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
-
-
-def macro_cond_checks(sdf):
-    """Timing checks of the macros that name the model's own access terms."""
-    count = 0
-    macro = False
-    for line in sdf.open():
-        text = line.strip()
-        if text.startswith("(CELLTYPE"):
-            macro = text.startswith('(CELLTYPE "RM_')
-        elif macro and text.startswith(("(SETUP", "(HOLD")) and "(COND " in text:
-            count += 1
-    return count
 
 
 def main():
@@ -63,7 +50,6 @@ def main():
     not_applied = None
     tchk = None
     verdict = None
-    late = []
     errors = {}
     falls = {}
     for line in args.log.read_text(errors="replace").splitlines():
@@ -89,8 +75,6 @@ def main():
                 problems.append(f"reset line not understood: {line[:120]}")
             else:
                 falls.setdefault(fields[3], []).append(int(fields[4]))
-        elif line.startswith("SDF late pin"):
-            late.append(line)
         elif line.startswith("ERROR at "):
             key = re.sub(r"^ERROR at [0-9.]+ ns: ", "", line)
             key = re.sub(r"\d+", "N", key)
@@ -103,18 +87,21 @@ def main():
     if sdf is None:
         problems.append("no annotation summary")
     else:
-        numbers = {key: int(value) for key, value in sdf.groupdict().items() if value.isdigit()}
+        numbers = {key: int(value) for key, value in sdf.groupdict().items() if value and value.isdigit()}
         if numbers["missing"] or numbers["mismatch"] or numbers["unresolved"] or numbers["parse_errors"]:
             problems.append("cells or nets of the SDF not found in the netlist")
         if numbers["iopath_applied"] != numbers["iopath"]:
             problems.append("delay paths left unapplied")
+        if numbers["checks_applied"] != numbers["checks"]:
+            problems.append(f"{numbers['checks'] - numbers['checks_applied']} timing checks left unapplied")
         if args.all_nets and numbers["nets_applied"] != numbers["nets"]:
             problems.append(f"{numbers['nets'] - numbers['nets_applied']} wire delays left unapplied")
-        if numbers["shells"] != numbers["shell_total"]:
-            problems.append("macros without their timing")
-        expected = macro_cond_checks(args.sdf)
-        if (not_applied or 0) != expected:
-            problems.append(f"{not_applied} SDF entries not applied, {expected} expected (macro checks on access terms)")
+        if numbers.get("partial") or numbers.get("bare"):
+            problems.append(f"{numbers['partial'] + numbers['bare']} instances not fully annotated")
+        if numbers.get("shell_total"):
+            problems.append("macros timed at their pins, not by their models' checks")
+        if not_applied:
+            problems.append(f"{not_applied} SDF entries not applied")
     if tchk is None:
         problems.append("no timing check summary")
 
@@ -168,14 +155,14 @@ def main():
         problems.append(f"timing check report holds {len(rows) - 1} rows, the summary says {tchk.group(2)}")
     if violations:
         problems.append(f"{sum(violations.values())} timing check violations")
-    if late:
-        problems.append(f"{len([line for line in late if line.startswith('SDF late pins ')])} macro ports with late pins")
 
     with args.summary.open("w") as out:
         if sdf:
             out.write("annotation: cells {matched}/{cells}, IOPATH {iopath_applied}/{iopath}, "
-                      "nets {nets_applied}/{nets}, checks {checks_applied}/{checks}, "
-                      "instances fully annotated {full}/{annotatable} ({partial} partial)\n".format(**sdf.groupdict()))
+                      "nets {nets_applied}/{nets}, checks {checks_applied}/{checks}".format(**sdf.groupdict()))
+            if sdf.group("full"):
+                out.write(", instances fully annotated {full}/{annotatable} ({partial} partial)".format(**sdf.groupdict()))
+            out.write("\n")
         out.write(f"violations: {startup} before {args.settle_ns} ns, {sum(waived.values())} on synchronizers, "
                   f"{sum(at_reset.values())} on {len(at_reset)} checks at reset assertion "
                   f"({sum(len(times) for times in falls.values())} falls), {sum(violations.values())} other\n")
@@ -186,8 +173,6 @@ def main():
             out.write(f"  reset {count:6d} {check:10s} {cell:18s} {instance}\n")
         for message, count in sorted(errors.items(), key=lambda item: -item[1]):
             out.write(f"bench error x{count}: {message}\n")
-        for line in late[:12]:
-            out.write(line + "\n")
         for problem in problems:
             out.write(f"problem: {problem}\n")
 
