@@ -335,3 +335,20 @@ define run-scan-en-report
 			|| { echo "FAIL scan-en-report: warnings at $$corner in $$log"; exit 1; }; \
 	done
 endef
+
+# CLOCK ECO
+# flow/clock_eco.tcl on the routed database $(1) at the slow corner, with the
+# SPEF and the fast clock tree report of $(2). $(3) gets the logs, the list
+# of changes and the predicted arrivals, $(4) and $(5) the database and DEF.
+define run-clock-eco
+	@mkdir -p $(3)/logs
+	TIMING_CORNER=slow FINAL_DB=$(abspath $(1)) TIMING_SPEF=$(abspath $(2))/parasitics/slow_1p08V_125C.spef \
+	FAST_REPORT_LOG=$(abspath $(2))/clock_tree/fast.log MODE_SDC=$(MODE_SDC_DIR)/func.sdc \
+	ECO_OUT_DB=$(abspath $(4)) ECO_OUT_DEF=$(abspath $(5)) ECO_CHANGES=$(abspath $(3))/clock_eco_changes.txt \
+	ECO_ARRIVALS=$(abspath $(3))/clock_eco_arrivals.txt ECO_DRC_REPORT=$(abspath $(3))/logs/clock_eco_drc.rpt \
+	FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) $(KIT_ENV) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_eco.tcl > $(3)/logs/clock_eco.log 2>&1 \
+		|| { tail -30 $(3)/logs/clock_eco.log; exit 1; }
+	grep -E 'FLW-10(6[2-9]|7[0-2])|DRT-0199|ANT-000' $(3)/logs/clock_eco.log | tail -30
+endef
