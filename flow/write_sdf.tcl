@@ -21,6 +21,10 @@ read_spef $::env(TIMING_SPEF)
 read_sdc $::env(TIMING_SDC)
 
 # SDF
+# The timer leaves the register clear arcs out of its graph by default and
+# writes them with a zero delay, so a reset would clear every register at once
+# in simulation. They are turned on here for their delays alone.
+set sta_preset_clear_arcs_enabled 1
 report_parasitic_annotation -report_unannotated
 write_sdf -digits 4 -no_timestamp $::env(SDF_FILE)
 puts "wrote $::env(SDF_FILE) at $corner ($cells, macros $macros)"

@@ -36,4 +36,55 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .b_bist_din ('0), .b_bist_bm ('0)
   );
 
+  // TIMING
+  // The check conditions carry the names of the macro Liberty's sdf_cond, so
+  // that the SDF's conditional checks find them. Limits and the clock to
+  // output delay stay 0 until an SDF sets them, and FUNCTIONAL leaves the
+  // block out, as it does in the cell library.
+`ifndef FUNCTIONAL
+  import axt_tb_pkg::*;
+
+  wire A_RW_ACCESS = (A_WEN || A_REN) && A_MEN;
+  wire A_W_ACCESS = A_WEN && A_MEN;
+  wire A_BIST_RW_ACCESS = (A_BIST_WEN || A_BIST_REN) && A_BIST_MEN;
+  wire A_BIST_W_ACCESS = A_BIST_WEN && A_BIST_MEN;
+  reg  notifier;
+
+  // A violation counts once the pins are judged, as the model's other checks do
+  always @(notifier)
+    if (macro_pins_judged)
+      fail($sformatf("%m pin timing check violated"));
+
+  specify
+    (A_CLK *> A_DOUT) = 0;
+    $width(posedge A_CLK, 0, 0, notifier);
+    $setuphold(posedge A_CLK, posedge A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK, negedge A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_MEN, posedge A_WEN &&& A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_MEN, negedge A_WEN &&& A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_MEN, posedge A_REN &&& A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_MEN, negedge A_REN &&& A_MEN, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_RW_ACCESS, posedge A_ADDR &&& A_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_RW_ACCESS, negedge A_ADDR &&& A_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_RW_ACCESS, posedge A_BM &&& A_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_RW_ACCESS, negedge A_BM &&& A_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_W_ACCESS, posedge A_DIN &&& A_W_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_CLK &&& A_W_ACCESS, negedge A_DIN &&& A_W_ACCESS, 0, 0, notifier);
+
+    $width(posedge A_BIST_CLK, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK, posedge A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK, negedge A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_MEN, posedge A_BIST_WEN &&& A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_MEN, negedge A_BIST_WEN &&& A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_MEN, posedge A_BIST_REN &&& A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_MEN, negedge A_BIST_REN &&& A_BIST_MEN, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, posedge A_BIST_ADDR &&& A_BIST_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, negedge A_BIST_ADDR &&& A_BIST_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, posedge A_BIST_BM &&& A_BIST_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, negedge A_BIST_BM &&& A_BIST_RW_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_W_ACCESS, posedge A_BIST_DIN &&& A_BIST_W_ACCESS, 0, 0, notifier);
+    $setuphold(posedge A_BIST_CLK &&& A_BIST_W_ACCESS, negedge A_BIST_DIN &&& A_BIST_W_ACCESS, 0, 0, notifier);
+  endspecify
+`endif
+
 endmodule

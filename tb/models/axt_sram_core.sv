@@ -60,7 +60,14 @@ module axt_sram_core
 
   // SAMPLED PINS
   // Pins are sampled on the falling clock edge, half a cycle after the pin
-  // flops change, so a zero-delay netlist cannot race the macro clock.
+  // flops change, so a zero-delay netlist cannot race the macro clock. With
+  // +sram_timed they are taken at the rising edge of the port's own clock
+  // pin, as the macro takes them. That needs the netlist's delays, since
+  // without them the pin flops change at the same edge.
+  bit timed;
+
+  initial timed = $test$plusargs("sram_timed");
+
   typedef struct packed {
     logic             men;
     logic             wen;
@@ -78,7 +85,7 @@ module axt_sram_core
   bit    b_sampled = 1'b0;
 
   always @(negedge a_clk)
-    if (a_bist_en !== 1'b1) begin
+    if (!timed && a_bist_en !== 1'b1) begin
       march_address = -1;
       march_armed = 1'b1;
       a_use_bist = 1'b0;
@@ -87,21 +94,21 @@ module axt_sram_core
     end
 
   always @(negedge a_bist_clk)
-    if (a_bist_en === 1'b1) begin
+    if (!timed && a_bist_en === 1'b1) begin
       a_use_bist = 1'b1;
       a_sampled = 1'b1;
       a_pins = {a_bist_men, a_bist_wen, a_bist_ren, a_bist_addr, a_bist_din, a_bist_bm};
     end
 
   always @(negedge b_clk)
-    if (TWO_PORT && b_bist_en !== 1'b1) begin
+    if (!timed && TWO_PORT && b_bist_en !== 1'b1) begin
       b_use_bist = 1'b0;
       b_sampled = 1'b1;
       b_pins = {b_men, b_wen, b_ren, b_addr, b_din, b_bm};
     end
 
   always @(negedge b_bist_clk)
-    if (TWO_PORT && b_bist_en === 1'b1) begin
+    if (!timed && TWO_PORT && b_bist_en === 1'b1) begin
       b_use_bist = 1'b1;
       b_sampled = 1'b1;
       b_pins = {b_bist_men, b_bist_wen, b_bist_ren, b_bist_addr, b_bist_din, b_bist_bm};
@@ -137,8 +144,30 @@ module axt_sram_core
   logic a_last = 1'b0;
   logic b_last = 1'b0;
 
-  assign a_port_clk = a_use_bist ? a_bist_clk : a_clk;
-  assign b_port_clk = b_use_bist ? b_bist_clk : b_clk;
+  assign a_port_clk = (timed ? a_bist_en === 1'b1 : a_use_bist) ? a_bist_clk : a_clk;
+  assign b_port_clk = (timed ? b_bist_en === 1'b1 : b_use_bist) ? b_bist_clk : b_clk;
+
+  function automatic void take_a_pins();
+    a_use_bist = a_bist_en === 1'b1;
+    if (!a_use_bist) begin
+      march_address = -1;
+      march_armed = 1'b1;
+    end
+    a_sampled = 1'b1;
+    if (a_use_bist)
+      a_pins = {a_bist_men, a_bist_wen, a_bist_ren, a_bist_addr, a_bist_din, a_bist_bm};
+    else
+      a_pins = {a_men, a_wen, a_ren, a_addr, a_din, a_bm};
+  endfunction
+
+  function automatic void take_b_pins();
+    b_use_bist = b_bist_en === 1'b1;
+    b_sampled = 1'b1;
+    if (b_use_bist)
+      b_pins = {b_bist_men, b_bist_wen, b_bist_ren, b_bist_addr, b_bist_din, b_bist_bm};
+    else
+      b_pins = {b_men, b_wen, b_ren, b_addr, b_din, b_bm};
+  endfunction
 
   function automatic logic [WIDTH-1:0] read_word(logic [8:0] address);
     logic [WIDTH-1:0] word;
@@ -149,13 +178,21 @@ module axt_sram_core
   endfunction
 
   always @(a_port_clk or b_port_clk) begin
+    bit a_edge;
+    bit b_edge;
     bit a_rise;
     bit b_rise;
     bit a_write;
     bit b_write;
 
-    a_rise = a_sampled && a_port_clk === 1'b1 && a_last !== 1'b1;
-    b_rise = TWO_PORT && b_sampled && b_port_clk === 1'b1 && b_last !== 1'b1;
+    a_edge = a_port_clk === 1'b1 && a_last !== 1'b1;
+    b_edge = TWO_PORT && b_port_clk === 1'b1 && b_last !== 1'b1;
+    if (timed && a_edge)
+      take_a_pins();
+    if (timed && b_edge)
+      take_b_pins();
+    a_rise = a_sampled && a_edge;
+    b_rise = b_sampled && b_edge;
     a_last = a_port_clk;
     b_last = b_port_clk;
     a_write = a_rise && a_pins.men === 1'b1 && a_pins.wen === 1'b1;

@@ -1,4 +1,4 @@
-// Second top and SRAM pin watch for runs of the functional bench on the timed netlist.
+// Second top for runs of the functional bench on the timed netlist.
 module sdf_harness;
 
   import axt_tb_pkg::*;
@@ -39,57 +39,3 @@ module sdf_harness;
     $display("SDF reset fall ring_rst_n %0d", longint'($realtime * 1000.0));
 
 endmodule
-
-// The bench's SRAM models sample their pins on the falling clock edge. A pin
-// that changes while the clock is low would be missed by the model and taken
-// by the macro, so every such change in an enabled cycle is counted.
-module sdf_pin_watch #(parameter int WIDTH = 1) (
-  input logic             clock,
-  input logic             enable,
-  input logic [WIDTH-1:0] pins
-);
-
-  realtime fall = 0.0;
-  realtime change = -1.0;
-  logic sampled = 1'b0;              // enable as the model took it
-  longint late = 0;
-
-  always @(pins or enable) change = $realtime;
-
-  always @(negedge clock) begin
-    fall = $realtime;
-    sampled = enable;
-  end
-
-  always @(posedge clock)
-    if ((enable === 1'b1 || sampled === 1'b1) && fall > 0.0 && change > fall) begin
-      late++;
-      if (late <= 3)
-        $display("SDF late pin %m at %t: change %.3f ns after the falling edge", $realtime,
-                 change - fall);
-    end
-
-  final if (late > 0) $display("SDF late pins %m %0d", late);
-
-endmodule
-
-bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_a (
-  .clock(A_CLK), .enable(A_MEN), .pins({A_WEN, A_REN, A_ADDR, A_DIN, A_BM}));
-bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_b (
-  .clock(B_CLK), .enable(B_MEN), .pins({B_WEN, B_REN, B_ADDR, B_DIN, B_BM}));
-bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_a_bist (
-  .clock(A_BIST_CLK), .enable(A_BIST_MEN),
-  .pins({A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM}));
-bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_b_bist (
-  .clock(B_BIST_CLK), .enable(B_BIST_MEN),
-  .pins({B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM}));
-bind RM_IHPSG13_1P_512x64_c2_bm_bist sdf_pin_watch #(139) sdf_watch_a (
-  .clock(A_CLK), .enable(A_MEN), .pins({A_WEN, A_REN, A_ADDR, A_DIN, A_BM}));
-bind RM_IHPSG13_1P_512x64_c2_bm_bist sdf_pin_watch #(139) sdf_watch_a_bist (
-  .clock(A_BIST_CLK), .enable(A_BIST_MEN),
-  .pins({A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM}));
-bind RM_IHPSG13_1P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_a (
-  .clock(A_CLK), .enable(A_MEN), .pins({A_WEN, A_REN, A_ADDR, A_DIN, A_BM}));
-bind RM_IHPSG13_1P_512x32_c2_bm_bist sdf_pin_watch #(75) sdf_watch_a_bist (
-  .clock(A_BIST_CLK), .enable(A_BIST_MEN),
-  .pins({A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM}));
