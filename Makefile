@@ -165,21 +165,25 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# The three releases are signed off side by side, each with its own
+# The four releases are signed off in two waves, each run with its own
 # configuration and a share of the cores, since no run reads another's
-# results. The project's own checks run on all three layouts beside them,
+# results. The project's own checks run on every layout beside them,
 # whatever sign-off's verdict, and any one failing fails. Each run's output
 # is printed once all have ended. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and R2_SIGNOFF_FLAGS gives 2.0's run flags of its own.
-# Memory bounds the share: the three runs hold about 7 GB each, and at five
+# runs/signoff.csv, and R2_SIGNOFF_FLAGS and R3_SIGNOFF_FLAGS give the runs
+# of 2.0 and 3.0 flags of their own.
+# Memory bounds the waves: three runs hold about 7 GB each, and at five
 # jobs their DRC tiles with the strict antenna deck beside them took the
-# machine to 47 GB, where the kernel stopped one run (run 13). Run nothing
-# else beside them; four jobs each leave a few GB of room.
+# machine to 47 GB, where the kernel stopped one run (run 13). So 1.0, 1.1
+# and 2.0 run first with four jobs each, then 3.0 alone with eight. Run
+# nothing else beside them.
 SIGNOFF_FLAGS ?=
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+R3_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 4
+R3_SIGNOFF_CORES ?= 8
 
-signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final r2-views
+signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final r2-views r3-src r3-synth r3-final r3-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & full=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
@@ -191,8 +195,11 @@ signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final
 	  $(MAKE) --no-print-directory eco-mask-diff || checks=1; \
 	  $(MAKE) --no-print-directory eco-proofs || checks=1; \
 	  exit $$checks; } > build/own-checks.log 2>&1 & own=$$!; \
-	wait $$full || status=1; wait $$eco || status=1; wait $$r2 || status=1; wait $$own || status=1; \
-	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(R2_SIGNOFF_DIR).log build/own-checks.log; \
+	wait $$full || status=1; wait $$eco || status=1; wait $$r2 || status=1; \
+	signoff run $(R3_CONFIG) -j $(R3_SIGNOFF_CORES) --out $(R3_SIGNOFF_DIR) $(R3_SIGNOFF_FLAGS) > $(R3_SIGNOFF_DIR).log 2>&1 & r3=$$!; \
+	$(MAKE) --no-print-directory own-checks-r3 > build/own-checks-r3.log 2>&1 & own_r3=$$!; \
+	wait $$r3 || status=1; wait $$own || status=1; wait $$own_r3 || status=1; \
+	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(R2_SIGNOFF_DIR).log $(R3_SIGNOFF_DIR).log build/own-checks.log build/own-checks-r3.log; \
 	exit $$status
 
 # HAND-OFF
@@ -891,7 +898,10 @@ R3_PLACED_DB := $(R3_RESULTS)/3_place.odb
 R3_CTS_DB := $(R3_RESULTS)/4_cts.odb
 R3_GRT_DB := $(R3_RESULTS)/5_1_grt.odb
 R3_ROUTED_DB := $(R3_RESULTS)/5_route.odb
-R3_FINAL_DB := $(R3_RESULTS)/6_final.odb
+R3_ROUTED_FINAL_DB := $(R3_RESULTS)/6_final.odb
+R3_ECO := r3_clock
+R3_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R3_ECO)
+R3_FINAL_DB := $(R3_ECO_RESULTS)/6_final.odb
 R3_FINAL_DEF := $(R3_DIR)/$(DESIGN)_final.def
 R3_FINAL_GDS := $(R3_DIR)/$(DESIGN)_final.gds
 R3_FINAL_NETLIST := $(R3_DIR)/$(DESIGN)_final.v
@@ -990,22 +1000,92 @@ $(R3_ROUTED_DB): $(R3_STAMPS)/route.sum
 $(R3_STAMPS)/finish.sum: $(R3_ROUTED_DB) FORCE
 	$(call content-stamp,$(R3_ROUTED_DB) $(R3_RESULTS)/5_route.sdc flow/config.mk)
 
-r3-finish: $(R3_FINAL_DB)
+r3-finish: $(R3_ROUTED_FINAL_DB)
 
-$(R3_FINAL_DB): $(R3_STAMPS)/finish.sum
+$(R3_ROUTED_FINAL_DB): $(R3_STAMPS)/finish.sum
 	$(run-finish)
 
+# CLOCK ECO
+# The tree of the routed layout is tuned on its own extracted parasitics:
+# buffers are sized, early branches get a buffer in front, and only the
+# changed cells are legalized and their nets routed again. The second round
+# starts from the first one's layout, extracted again, and mends what the
+# first one mispredicted, mostly behind its new buffers. The result is
+# finished as the flow variant r3_clock, whose final database is 3.0's.
+R3_ECO_DIR := $(R3_DIR)/clock_eco
+R3_ECO_ROUND1 := $(R3_ECO_DIR)/round1
+R3_ECO_ROUND2 := $(R3_ECO_DIR)/round2
+R3_ECO_DB := $(R3_ECO_ROUND2)/$(DESIGN)_clock_eco.odb
+R3_ECO_SCRIPTS := flow/clock_eco.tcl flow/load_corner.tcl flow/fastroute.tcl flow/extract_corner.tcl \
+	flow/clock_tree_report.tcl scripts/clock_tree_report.py flow/config.mk $(R3_MODE_SDCS) $(R3_FLOW_SDC) tools/tools.mk
+
+.PHONY: r3-clock-eco
+
+# $(1) is a DEF, $(2) gets one SPEF for each corner in $(3), named as in a
+# sign-off run, so that the clock tree report reads them the same way
+CORNER_FILES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+define extract-corners
+	@mkdir -p $(2)
+	for pair in $(filter $(addsuffix :%,$(3)),$(CORNER_FILES)); do \
+		corner=$${pair%%:*}; \
+		EXTRACT_DEF=$(abspath $(1)) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(abspath $(2))/$${pair#*:}.spef $(EXTRACT) \
+			> $(2)/extract_$$corner.log 2>&1 || { tail -20 $(2)/extract_$$corner.log; exit 1; }; \
+		grep -E '^extracted' $(2)/extract_$$corner.log; \
+	done
+endef
+
+# One round on the routed database $(1) with its DEF $(2), in the folder $(3)
+define clock-eco-round
+	rm -rf $(3)
+	@mkdir -p $(3)/start
+	$(call extract-corners,$(2),$(3)/start/parasitics,slow fast)
+	$(call run-clock-tree-report,$(1),$(3)/start/clock_tree,$(abspath $(3))/start)
+	$(call run-clock-eco,$(1),$(3)/start,$(3),$(3)/$(DESIGN)_clock_eco.odb,$(3)/$(DESIGN)_clock_eco.def)
+endef
+
+$(R3_ECO_DIR)/round1.sum: $(R3_ROUTED_FINAL_DB) FORCE
+	$(call content-stamp,$(R3_ROUTED_FINAL_DB) $(R3_RESULTS)/6_final.def $(R3_ECO_SCRIPTS))
+
+$(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.odb: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.odb: $(R3_ECO_DIR)/round1.sum
+	$(call clock-eco-round,$(R3_ROUTED_FINAL_DB),$(R3_RESULTS)/6_final.def,$(R3_ECO_ROUND1))
+
+$(R3_ECO_DIR)/round2.sum: $(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.odb FORCE
+	$(call content-stamp,$(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.odb $(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.def $(R3_ECO_SCRIPTS))
+
+r3-clock-eco: $(R3_ECO_DB)
+
+$(R3_ECO_DB): private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_ECO_DB): $(R3_ECO_DIR)/round2.sum
+	$(call clock-eco-round,$(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.odb,$(R3_ECO_ROUND1)/$(DESIGN)_clock_eco.def,$(R3_ECO_ROUND2))
+
+# The ECO'd database is finished as the 1.1 ECO is, as a variant of its own
+$(R3_ECO_DIR)/finish.sum: $(R3_ECO_DB) FORCE
+	$(call content-stamp,$(R3_ECO_DB) $(R3_RESULTS)/6_final.sdc flow/config.mk)
+
+$(R3_FINAL_DB): private ORFS_VARIANT = SDC_FILE=$(abspath $(R3_FLOW_SDC)) CONSTRAINTS_SDC=$(abspath $(R3_FLOW_SDC))
+$(R3_FINAL_DB): private ECO_RESULTS = $(R3_ECO_RESULTS)
+$(R3_FINAL_DB): private ECO = $(R3_ECO)
+$(R3_FINAL_DB): private ECO_DIR = $(R3_ECO_DIR)
+$(R3_FINAL_DB): private SYNTH_DIR = $(R3_SYNTH_DIR)
+$(R3_FINAL_DB): $(R3_ECO_DIR)/finish.sum
+	@mkdir -p $(R3_ECO_RESULTS) $(R3_ECO_DIR)/logs
+	cp $(R3_ECO_DB) $(R3_ECO_RESULTS)/6_1_fill.odb
+	cp $(R3_RESULTS)/6_final.sdc $(R3_ECO_RESULTS)/6_1_fill.sdc
+	$(run-eco-finish)
+
 $(R3_STAMPS)/final.sum: $(R3_FINAL_DB) FORCE
-	$(call content-stamp,$(R3_RESULTS)/6_final.def $(R3_RESULTS)/6_final.gds $(R3_RESULTS)/6_final.v scripts/fill_metal.py)
+	$(call content-stamp,$(R3_ECO_RESULTS)/6_final.def $(R3_ECO_RESULTS)/6_final.gds $(R3_ECO_RESULTS)/6_final.v scripts/fill_metal.py)
 
 R3_TM2_FILL_CELL := $(DESIGN)_topmetal2_fill
 
 r3-final: $(R3_FINAL_DEF) $(R3_FINAL_GDS) $(R3_FINAL_NETLIST)
 
 $(R3_FINAL_DEF) $(R3_FINAL_GDS) $(R3_FINAL_NETLIST) &: $(R3_STAMPS)/final.sum
-	cp $(R3_RESULTS)/6_final.def $(R3_FINAL_DEF)
-	cp $(R3_RESULTS)/6_final.v $(R3_FINAL_NETLIST)
-	klayout -b -r scripts/fill_metal.py -rd input=$(R3_RESULTS)/6_final.gds -rd output=$(R3_FINAL_GDS) \
+	cp $(R3_ECO_RESULTS)/6_final.def $(R3_FINAL_DEF)
+	cp $(R3_ECO_RESULTS)/6_final.v $(R3_FINAL_NETLIST)
+	klayout -b -r scripts/fill_metal.py -rd input=$(R3_ECO_RESULTS)/6_final.gds -rd output=$(R3_FINAL_GDS) \
 		-rd top=$(DESIGN) -rd tm2_cell=$(R3_TM2_FILL_CELL) > $(R3_DIR)/logs/fill.log 2>&1 \
 		|| { tail -20 $(R3_DIR)/logs/fill.log; exit 1; }
 	grep -E '^fill' $(R3_DIR)/logs/fill.log

@@ -3,8 +3,8 @@ Design review
 
 Each row is a fault in the plan or the RTL, shown with a failing case, and the fix
 that was built. The first two tables were drawn up from the requirements and the plan
-before design work, the third from the RTL at freeze, and the last from the plan of
-release 2.0. Runs are named as in the bench
+before design work, the third from the RTL at freeze, and the last two from the plans
+of releases 2.0 and 3.0. Runs are named as in the bench
 (``+test=NAME``) or in ``runs/``.
 
 First review
@@ -323,3 +323,115 @@ are named as in ``runs/``.
        and every level is built to the fanout limit of 8.
      - Sign-off's ``clocks`` (slew, 150 ps at typical) and ``electrical``
        (fanout) checks (run 11).
+
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (test logic at the SRAMs and clock gates, ``scan_en``
+timed, and the open interface points) was reviewed twice. R22 to R27 were found in
+the draft of the release, and R28 to R32 in the plan's section "Test logic of
+release 3.0", by a reviewer who had no part in it, before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The coverage count left out faults that only test mode blocks. 2.0 reads
+       97% where the conservative count gives 283,269 / 293,034 = 96.67%, and a
+       bypass selected by ``test_mode`` would move the 894 read-capture D faults
+       into the blocked class, so the figure would rise by relabelling.
+     - moderate
+     - Only tied, unused and redundant faults leave the denominator. The bypass
+       select is a scan flop that reset clears. The target is 98.5% on that count.
+     - 3.0's ATPG classes by cause, and 1.0, 1.1 and 2.0 recomputed on the same
+       count (``make handoff``).
+   * - R23
+     - The timed bench cannot pass at slow while its SRAM models sample on the
+       falling edge: BIST write data of ``u_ps_mem_0/1`` reaches the pins 0.4 ns
+       after it in 2.0.
+     - moderate
+     - With delays the models sample at the rising edge of the macro's own clock
+       pin, the SDF's setup and hold checks judge the pins, and the bench drives
+       its inputs at the times that each corner's budgets give.
+     - The timed bench on 2.0 and 3.0 at slow, typical and fast.
+   * - R24
+     - ``scan_en`` is timed in no mode, although every pattern depends on its fall
+       before the capture edge, and 3.0 puts it on every gate's test enable.
+     - moderate
+     - 3.0's shift constraints time ``scan_en`` with the shift budget at every
+       flop and gate, and the flow bounds it by the shift period.
+     - 3.0's sign-off in shift mode, and ``make scan-en-report``,
+       ``eco-scan-en-report``, ``r2-scan-en-report`` and ``r3-scan-en-report``.
+   * - R25
+     - Reset windows taken from one layout's delays are not a contract: the SDC
+       lets a reset path take 8.695 ns, and 1.x has 3.40 ns of insertion against
+       2.0's 1.84 ns.
+     - moderate
+     - The windows are derived per release and corner from the insertion range
+       and a reset arrival from 0 to the SDC's bound, and 3.0's bound is half a
+       period.
+     - The reset run with delays on 2.0 and 3.0 at three corners.
+   * - R26
+     - The functional enables carry ``rd_q & ~test_mode``, 0 throughout test, so a
+       stuck-at 0 on ``rd_q`` there escapes scan and BIST. Nets that reach two pins
+       cancel if folded onto one bit.
+     - minor
+     - The macros are held disabled through their BIST pins, the functional
+       enables are ungated and tapped, and each distinct net is tapped once.
+     - The ATPG's fault list on the wrapper nets, and the pattern testbench on
+       3.0's final netlist.
+   * - R27
+     - The draft targets allowed 91.0 mW, re-based the skew on 2.0's missed figures
+       and dropped the clock network goal.
+     - minor
+     - 2.0's goals carry over unchanged, and a miss stays pending with its figure
+       and cause.
+     - 3.0's configuration and its pending rows.
+   * - R28
+     - The ATPG requires every gate to pass the clock with ``test_mode`` high, and
+       captures every flop as if its gate were open. With the test enable on
+       ``scan_en`` it would stop at the first gate, or its patterns would mismatch
+       on gated registers that hold.
+     - serious
+     - The ATPG captures a gated flop only when the gate's enable, evaluated with
+       ``scan_en`` low, is 1, holds it when 0 and takes X when unknown, and checks
+       that every gate passes the clock in shift.
+     - A known-answer netlist with a closed gate, and the pattern testbench on
+       3.0's final netlist.
+   * - R29
+     - The read mux makes each tap AND with ``bypass`` redundant, so synthesis
+       removes it, and the XOR trees switch with the pin flops in function (about
+       0.2 to 0.4 mW against 0.15 mW of headroom).
+     - moderate
+     - The ANDed taps are kept nets, so the ANDs stay. The workload power is
+       taken from 3.0's sign-off run.
+     - 823 tap AND gates in the synthesized netlist, and sign-off's power check.
+   * - R30
+     - The macro-enable OR can share a bit with its own inputs, where synthesis
+       folds it away, and hold repair can put buffers between a tapped flop and
+       the macro pin, whose faults then still reach only the macro.
+     - minor
+     - Not changed. The remaining faults are counted in the ATPG's classes.
+     - 3.0's ATPG classes (faults that reach only SRAM inputs).
+   * - R31
+     - A reset bound of half a period changes nothing on the synchronizer paths,
+       which already have slack, and the assertion reaches the registers through
+       the asynchronous clear, which the bound does not trace.
+     - minor
+     - The bound is kept, since the release windows rest on the path to the
+       synchronizer, which it covers. The assertion is judged by the bench's
+       windows with delays.
+     - The reset run with delays on 3.0.
+   * - R32
+     - The interface specification and the integration notes say that
+       ``test_mode`` opens the clock gates, which is no longer true in 3.0.
+     - minor
+     - Both documents give the 3.0 test setup.
+     - Interface specification, Test; integration notes, Test.

@@ -931,7 +931,7 @@ high and captures with ``scan_en`` low. In capture each clock gate follows its
 functional enable, so a gated register holds unless its enable is true, and a read
 capture register of an SRAM takes its wrapper's test bypass when the wrapper's
 bypass flop, loaded through the chain, is 1. ``scan_en`` may change at any time in
-the 10 ns after a rising ``clk`` edge of the 40 ns test clock.
+the 4.3 ns after a rising edge of the 40 ns test clocks.
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
 

@@ -449,10 +449,13 @@ Test setup of release 3.0:
 
 Timing of ``scan_en``. Releases 1.0 to 2.0 hold ``scan_en`` at 0 in the
 functional constraints and at 1 in the shift constraints, so its fall before the
-capture edge is timed in no mode. 3.0's shift constraints time it as a port with
-the shift budget of ``scan_in`` (10 ns in, 0 ns hold, 40 ns period) at every scan
-flop and every gate's test enable. The flow's constraints give it the shift
-period with ``set_max_delay``, so that repair does not build its tree for 115 MHz.
+capture edge is timed in no mode. 3.0's shift constraints time it as a port of
+both clocks at the 40 ns shift period, at every scan flop and every gate's test
+enable. It reaches both domains, and the crossing bound of one core period holds
+each launch at the other domain, so it gets the 4.3 ns input budget of the test
+inputs rather than the 10 ns of ``scan_in``, with 0 ns for hold. The flow's
+constraints give it the shift period with ``set_max_delay``, so that repair does
+not build its tree for 115 MHz.
 
 Reset bound. The functional constraints bound each reset's paths by one core
 period (8.695 ns). 3.0's constraints bound them by half a period (4.35 ns), which
@@ -461,3 +464,30 @@ the reset windows of the interface specification are derived from.
 Coverage is counted the conservative way: only tied, unused and redundant faults
 leave the denominator. Faults that need a known macro output or that a test-mode
 constant blocks stay in it.
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 builds 2.0's tree from the floorplan and then tunes it on the
+routed layout (``flow/clock_eco.tcl``, ``make r3-clock-eco``). Runs 11 and 13 tuned
+2.0's tree on placement estimates, which misplace whole branches by about 0.04 ns
+against sign-off's SPEF, and left skew at 0.379 and 0.214 ns. The ECO reads the
+SPEF of the routed layout instead:
+
+* It walks the tree from the ``clk`` port and times every register and macro
+  clock pin at slow, with the fast arrivals from the clock tree report, and
+  scores both corners.
+* The registers furthest out at either end are taken in turn. One size step on
+  each buffer above them (``buf_2`` to ``buf_16``) and a ``buf_2`` in front of a
+  subtree that is early as a whole are tried, and the best change is kept.
+* Each change must keep the skew aims (0.19 ns slow, 0.10 ns fast), the gated
+  lateness of 0.15 ns, a clock slew of 0.20 ns at slow and a setup slack of
+  +0.55 ns. Power rounds then size every buffer above ``buf_2`` one step down
+  under the same guards, alternating with the skew rounds, at most three times.
+* Only the changed cells are placed, each in the nearest free stretch of fill and
+  decap, and only their nets are routed again. The SRAM taps and the tree above
+  them are not touched.
+
+The stage runs twice, the second time on the first one's layout extracted again,
+and its result is finished as a flow variant of its own (``r3_clock``), as the
+1.1 ECO is.

@@ -95,6 +95,8 @@ def summarize(found, problems):
         result["parasitics"] = found["parasitics"][0][0]
     if found["database"]:
         result["database"] = found["database"][0][0]
+    if found["mode"]:
+        result["sdc"] = found["mode"][0][1]
     periods = {clock: (period, propagated) for clock, period, propagated in found["clock"]}
     for clock in CLOCKS:
         if clock not in periods:
@@ -213,7 +215,7 @@ def parasitics_text(text):
 def markdown(corners):
     slow, fast = corners["slow"], corners["fast"]
     out = ["# Clock tree report", ""]
-    out.append(f"Database `{slow['database']}`, mode func (`constraints/func.sdc`). An arrival is the "
+    out.append(f"Database `{slow['database']}`, mode func (`{slow['sdc']}`). An arrival is the "
                "propagated arrival of the rising clock edge at the pin, the mean of its early and late value "
                "(with the SDC's derates), in ns.")
     out.append("")

@@ -79,19 +79,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req$*", "u_regs.ring_ack$*", "u_core_reset.async_stage2$*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request and acknowledge of the ring handshake, and the core reset state that the ring node watches"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.req_write$*", "u_ring.req_addr*", "u_ring.req_wdata*", "u_regs.ring_refused$*", "u_regs.ring_rdata*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held request and answer words, loaded only while the handshake is idle and read once the synchronized request or acknowledge is seen"
 
 # HAND-OFF VIEWS

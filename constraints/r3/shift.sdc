@@ -55,18 +55,14 @@ set_output_delay {*}$ring_edge -max 10.0 [concat $ring_outputs $ring_scan_output
 set_output_delay {*}$ring_edge -min 0.0 [concat $ring_outputs $ring_scan_outputs]
 
 # SCAN ENABLE
-# scan_en has the shift budget of scan_in against both clocks, because it
-# reaches chain 15 as well as the core chains and clock gates.
-set_input_delay {*}$core_edge -max 10.0 $scan_enable
+# scan_en reaches chain 15 and the ring node as well as the core chains and
+# gates, so it is launched from both clocks, and the crossing bound below
+# holds each launch at the other domain. It gets the 4.3 ns of the test
+# inputs rather than scan_in's 10 ns, which would not fit under that bound.
+set_input_delay {*}$core_edge -max 4.3 $scan_enable
 set_input_delay {*}$core_edge -min 0.0 $scan_enable
-set_input_delay {*}$ring_edge -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$ring_edge -max 4.3 -add_delay $scan_enable
 set_input_delay {*}$ring_edge -min 0.0 -add_delay $scan_enable
-# Each launch of scan_en is timed only in its own domain. Without this, the
-# crossing bound below would hold the ring flops to 8.695 ns behind a 10 ns
-# input delay.
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
-# Likewise for the ring launch at the core flops and gates
-set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
 
 # CROSSINGS
 # The tester drives both clocks, but the domains still meet only through the synchronized handshake, which one core period bounds
