@@ -277,7 +277,7 @@ $(TEST_DIR)/verdict.txt: $(TEST_DIR)/$(DESIGN)_stuck.pat tb/scan/scan_pattern_tb
 
 patterns: $(TEST_DIR)/verdict.txt
 
-handoff: handoff-base eco-handoff r2-handoff
+handoff: handoff-base eco-handoff r2-handoff r3-handoff
 
 handoff-base: views $(REPORT_DIR)/clock_tree_final.txt $(STRICT_DIR)/verdict.txt patterns
 	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_DIR) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
@@ -1166,6 +1166,58 @@ r3-clock-tree-report: $(R3_FINAL_DB)
 
 r3-power-groups:
 	$(KIT_ENV) python3 -B scripts/power_groups.py --run $(R3_SIGNOFF_DIR) --out $(R3_DIR)/power_groups.md
+
+# SCAN PATTERNS OF 3.0
+# In capture each clock gate of 3.0 follows its functional enable, which the
+# ATPG models from the netlist. The conservative coverage goes into the log
+# beside the other figures, is checked to add up, and must reach the
+# release's target of 98.5%.
+R3_TEST_DIR := $(R3_HANDOFF_DIR)/test
+R3_PATTERNS := $(R3_TEST_DIR)/$(DESIGN)_stuck.pat
+
+.PHONY: r3-patterns r3-patterns-bad
+
+$(R3_PATTERNS): $(R3_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
+	$(call run-atpg,$(R3_FINAL_NETLIST),$(R3_TEST_DIR))
+	$(MAKE) --no-print-directory check-atpg-coverage ATPG_LOG=$(R3_TEST_DIR)/atpg.log ATPG_MIN_CONSERVATIVE=98.5
+
+$(R3_TEST_DIR)/verdict.txt: $(R3_PATTERNS) tb/scan/scan_pattern_tb.sv
+	$(call run-patterns,$(R3_FINAL_NETLIST),$(R3_TEST_DIR))
+
+r3-patterns: $(R3_TEST_DIR)/verdict.txt
+
+# $(1) netlist, $(2) folder, $(3) expected FAIL line as a regular expression
+define expect-atpg-failure
+	@mkdir -p $(2)
+	@if python3 -B scripts/atpg/atpg.py --netlist $(1) --liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) \
+		--threads $(ATPG_THREADS) --out $(2) > $(2)/atpg.log 2>&1; then \
+		echo "the ATPG passed $(1)"; exit 1; fi
+	@grep -E '^FAIL atpg: $(3)' $(2)/atpg.log || { tail $(2)/atpg.log; exit 1; }
+endef
+
+# The ATPG must refuse a netlist with a cell that the library lacks and one
+# whose clock gates are not open in shift. The coverage check must refuse a
+# log whose classes do not add up, and the testbench a pattern file with one
+# expected bit flipped.
+r3-patterns-bad: $(R3_PATTERNS) $(ATPG_ENGINE)
+	@mkdir -p $(R3_TEST_DIR)/bad
+	sed -f tests/cases/atpg_bad.sed $(R3_FINAL_NETLIST) > $(R3_TEST_DIR)/bad/unknown_cell.v
+	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/unknown_cell.v,$(R3_TEST_DIR)/bad,unknown cell)
+	sed -f tests/cases/atpg_gate_bad.sed $(R3_FINAL_NETLIST) > $(R3_TEST_DIR)/bad/closed_gates.v
+	! cmp -s $(R3_FINAL_NETLIST) $(R3_TEST_DIR)/bad/closed_gates.v
+	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/closed_gates.v,$(R3_TEST_DIR)/bad/gates,clock gate .* does not pass the clock)
+	$(MAKE) --no-print-directory check-atpg-coverage-bad ATPG_LOG=$(R3_TEST_DIR)/atpg.log BAD_DIR=$(R3_TEST_DIR)/bad
+	$(MAKE) --no-print-directory check-scan-patterns-bad CHECK_NETLIST=$(R3_FINAL_NETLIST) PATTERN_FILE=$(R3_PATTERNS) \
+		BAD_DIR=$(R3_TEST_DIR)/bad
+
+# HAND-OFF OF 3.0
+.PHONY: r3-handoff
+
+r3-handoff: r3-views $(R3_DIR)/clock_tree_final.txt $(R3_STRICT_DIR)/verdict.txt r3-patterns
+	python3 scripts/handoff_reports.py --signoff $(R3_SIGNOFF_DIR) --gds $(R3_FINAL_GDS) --def $(R3_FINAL_DEF) \
+		--clock-report $(R3_DIR)/clock_tree_final.txt --antenna-strict $(R3_STRICT_DIR)/verdict.txt \
+		--macro-lef $(MACRO_LEFS) --modes "$(VIEW_MODES)" --out $(R3_HANDOFF_DIR)/reports
+	ls $(R3_HANDOFF_DIR)
 
 # Sign-off's lock, design and bench checks on 3.0's RTL
 .PHONY: function-r3

@@ -3,7 +3,7 @@ BAD_DIR := $(CHECK_DIR)/bad
 CHECK_THREADS ?= 4
 
 .PHONY: own-checks own-checks-bad check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
-.PHONY: check-scan-patterns check-scan-patterns-shift check-scan-patterns-bad
+.PHONY: check-scan-patterns check-scan-patterns-shift check-scan-patterns-bad check-atpg-coverage check-atpg-coverage-bad
 .PHONY: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-decap-bad check-spares-bad check-outline-bad
 
 # INPUTS
@@ -89,6 +89,15 @@ check-scan-patterns-shift:
 	python3 -B scripts/shift_patterns.py $(CHECK_DIR)/patterns/lengths.f --output $(CHECK_DIR)/patterns/shift.pat --patterns 24
 	@$(MAKE) --no-print-directory check-scan-patterns PATTERN_FILE=$(CHECK_DIR)/patterns/shift.pat
 
+# ATPG COVERAGE
+# The conservative classes in ATPG_LOG must add up to the ATPG's fault total,
+# and the conservative coverage must reach ATPG_MIN_CONSERVATIVE percent.
+ATPG_LOG ?= $(CHECK_DIR)/atpg.log
+ATPG_MIN_CONSERVATIVE ?= 0
+
+check-atpg-coverage:
+	@python3 -B scripts/atpg/coverage_check.py $(ATPG_LOG) --min-conservative $(ATPG_MIN_CONSERVATIVE)
+
 # RESETS AND UNKNOWNS
 RESET_X_SEED ?= 1
 RESET_X_ROUNDS ?= 16
@@ -143,6 +152,12 @@ check-scan-patterns-bad:
 	@mkdir -p $(BAD_DIR)
 	sed -f tests/cases/scan_patterns_bad.sed $(PATTERN_FILE) > $(BAD_DIR)/scan_patterns_bad.pat
 	$(call expect-failure,check-scan-patterns,PATTERN_FILE=$(BAD_DIR)/scan_patterns_bad.pat CHECK_DIR=$(BAD_DIR))
+
+check-atpg-coverage-bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/atpg_coverage_bad.sed $(ATPG_LOG) > $(BAD_DIR)/atpg_coverage_bad.log
+	! cmp -s $(ATPG_LOG) $(BAD_DIR)/atpg_coverage_bad.log
+	$(call expect-failure,check-atpg-coverage,ATPG_LOG=$(BAD_DIR)/atpg_coverage_bad.log)
 
 check-reset-x-bad:
 	@mkdir -p $(BAD_DIR)

@@ -148,6 +148,12 @@ def solve_group(group):
 
 
 MERGE_FAILURES = 24
+PROVER = None
+
+
+def prove_one(job):
+    node, value = job
+    return PROVER.generate(node, value, justify=False)[0]
 
 
 # CHECKS OF THE TEST-MODE SET-UP
@@ -161,10 +167,10 @@ def check_setup(model, held_nodes):
             node = info[key]
             if node is not None and values[node] != 0:
                 raise AtpgError(f"the {label} of flop {flop} can be active under the held test-mode values")
-    for gate, nodes in model.gate_enables.items():
-        if not any(values[node] == 1 for node in nodes):
-            raise AtpgError(f"clock gate {gate} does not pass the clock under the held test-mode values")
     shifting = fault_module.propagate(model, {**free, int(scan_en): 1})
+    for gate, nodes in model.gate_enables.items():
+        if not any(shifting[node] == 1 for node in nodes):
+            raise AtpgError(f"clock gate {gate} does not pass the clock with scan_en = 1")
     for flop in model.ppi_flops:
         pins = model.flop_nodes[flop]["pins"]
         if "SCE" not in pins or shifting[pins["SCE"]] != 1:
@@ -384,13 +390,16 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sat-budget", type=int, default=20000, help="conflicts before a fault is aborted")
-    parser.add_argument("--time-limit", type=float, default=1080.0, help="seconds before the remaining targets abort")
+    parser.add_argument("--time-limit", type=float, default=3600.0,
+                        help="seconds before the remaining targets abort, which makes the run unrepeatable")
     parser.add_argument("--max-random-blocks", type=int, default=400)
     parser.add_argument("--random-stop", type=float, default=0.002,
                         help="the random phase stops when a block of 64 detects fewer than this share of the faults")
     parser.add_argument("--compaction-passes", type=int, default=4)
     parser.add_argument("--groups", type=int, default=16, help="target groups per round of SAT")
     parser.add_argument("--group-size", type=int, default=64)
+    parser.add_argument("--proof-budget", type=int, default=200000,
+                        help="conflicts before a proof of redundancy in function is left undecided")
     args = parser.parse_args()
 
     started = time.time()
@@ -457,6 +466,9 @@ def run(args, macro_directory, started):
     log(f"model: {len(model.types)} nodes, {len(model.source_node)} sources, {len(model.obs_node)} observation points, "
         f"{len(fault_list)} faults, {len(clock_sites) * 2} clock-network faults and {len(spare_faults)} faults of "
         f"{spare_instances} unused spare cells left out")
+    gated_gates = len({gate for gates in model.gated.values() for gate in gates})
+    log(f"clock gates in capture: {len(model.open_gates)} held open by the test-mode values, {gated_gates} following "
+        f"their enable in front of {len(model.gated)} chain flops")
 
     count = len(fault_list)
     status = np.zeros(count, dtype=np.int8)
@@ -475,6 +487,18 @@ def run(args, macro_directory, started):
             reason[index] = "blocked"
         if reason[index]:
             status[index] = 2
+    # what a fault with no path to a chain flop or port still reaches
+    macro_sinks = [node for node, kind in model.sink_kind.items() if kind == "macro"]
+    gate_sinks = [node for node, kind in model.sink_kind.items() if kind == "clock_gate"]
+    reach_macro = fault_module.observable(model, None, macro_sinks)
+    reach_gate = fault_module.observable(model, None, gate_sinks)
+    disabled_cause = {}
+    for index, fault in enumerate(fault_list):
+        if reason[index] == "disabled":
+            node = fault.node
+            disabled_cause[index] = "sram-inputs" if reach_macro[node] else \
+                "gate-enable" if reach_gate[node] else "off-chain"
+    function_sinks = sorted(set(all_sinks))
     log("structural: " + ", ".join(f"{key} {value}" for key, value in
                                     sorted(collections.Counter(r for r in reason if r).items())))
 
@@ -663,9 +687,53 @@ def run(args, macro_directory, started):
             classes.append("AB")
         else:
             classes.append("ND")
+
+    # REDUNDANCY IN FUNCTION
+    # A fault leaves the conservative denominator only when no assignment of every port, flop state and
+    # SRAM output brings it to any load. An aborted proof keeps it in.
+    global PROVER
+    PROVER = satgen.Generator(model, [tie_values, tie_values], model.fanout_start, model.fanout,
+                              budget=args.proof_budget, observed=function_sinks)
+    candidates = [index for index, name in enumerate(classes) if name not in ("DT", "UT-tied", "UT-unused")
+                  and tie_values[fault_list[index].node] != fault_list[index].value]
+    proof_start = time.time()
+    jobs = [(fault_list[index].node, fault_list[index].value) for index in candidates]
+    if threads > 1:
+        with context.Pool(threads) as proof_pool:
+            results = proof_pool.map(prove_one, jobs, chunksize=8)
+    else:
+        results = [prove_one(job) for job in jobs]
+    proofs = dict(zip(candidates, results))
+    proof_counts = collections.Counter(results)
+    log(f"redundancy in function: {len(candidates)} faults, {proof_counts['untestable']} redundant, "
+        f"{proof_counts['test']} testable, {proof_counts['aborted']} undecided, {time.time() - proof_start:.0f} s")
+
+    conservative = []
+    for index, name in enumerate(classes):
+        fault = fault_list[index]
+        if name == "DT":
+            conservative.append("detected")
+        elif tie_values[fault.node] == fault.value:
+            conservative.append("tied")
+        elif name == "UT-tied":
+            conservative.append("redundant")
+        elif name == "UT-unused":
+            conservative.append("unused")
+        elif proofs.get(index) == "untestable":
+            conservative.append("redundant")
+        elif name == "ND-X":
+            conservative.append("sram-output")
+        elif name in ("UT-blocked", "UT-redundant"):
+            conservative.append("test-mode")
+        elif name == "UT-disabled":
+            conservative.append(disabled_cause[index])
+        elif name == "AB":
+            conservative.append("aborted")
+        else:
+            conservative.append("scan-path")
     write_outputs(args, model, final, out_values, flop_values, fault_list, classes, clock_sites, started,
                   deterministic_time, sat_targets, shift_credit, block_log,
-                  (len(spare_faults), spare_instances))
+                  (len(spare_faults), spare_instances), conservative, proof_counts)
 
 
 def add_and_simulate(engine, patterns, rows, clocks, enables, status, first, threads):
@@ -764,7 +832,7 @@ def shift_path_credit(model, final, flop_values, scan_in_path, scan_out_path, fa
 
 
 def write_outputs(args, model, final, out_values, flop_values, fault_list, classes, clock_sites, started,
-                  deterministic_time, sat_targets, shift_credit, block_log, spares):
+                  deterministic_time, sat_targets, shift_credit, block_log, spares, conservative, proof_counts):
     pattern_path = os.path.join(args.out, "axt_analyzer_stuck.pat")
     write_patterns(pattern_path, model, final, out_values, flop_values)
 
@@ -774,6 +842,9 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
     untestable = sum(value for key, value in counts.items() if key.startswith("UT"))
     fault_coverage = 100.0 * detected / total
     test_coverage = 100.0 * detected / (total - untestable)
+    kinds = collections.Counter(conservative)
+    left_out = kinds["tied"] + kinds["unused"] + kinds["redundant"]
+    conservative_coverage = 100.0 * detected / (total - left_out)
     phase_clock = collections.Counter((phase, CLOCKS[clock], enable)
                                       for phase, clock, enable in zip(final.phases, final.clocks, final.enables))
     elapsed = time.time() - started
@@ -810,6 +881,8 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
               "| figure | value |", "| --- | ---: |",
               f"| fault coverage (detected / total) | {fault_coverage:.2f}% |",
               f"| test coverage (detected / (total - untestable)) | {test_coverage:.2f}% |",
+              f"| conservative coverage (detected / (total - tied - unused - redundant)) | "
+              f"{conservative_coverage:.2f}% |",
               f"| patterns | {len(final)} |",
               f"| run time | {elapsed:.0f} s |",
               f"| threads | {args.threads} |",
@@ -819,6 +892,37 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
               "", "## Patterns", "", "| phase | clock | scan_en | patterns |", "| --- | --- | ---: | ---: |"]
     for (phase, clock, enable), value in sorted(phase_clock.items()):
         lines.append(f"| {phase} | {clock} | {enable} | {value} |")
+    conservative_names = [
+        ("detected", "detected"),
+        ("tied", "tied, at the value of a tie cell"),
+        ("unused", "unused, no path to any load"),
+        ("redundant", "redundant in function (blocked by tie cells, or no test with every port, flop and SRAM "
+                      "output free)"),
+        ("sram-output", "needs a known SRAM output or off-chain flop"),
+        ("test-mode", "blocked by the test-mode constants (test_mode, resets, scan_in)"),
+        ("sram-inputs", "reaches only SRAM inputs"),
+        ("gate-enable", "reaches only clock-gate enables"),
+        ("off-chain", "reaches only off-chain flops"),
+        ("aborted", "aborted or undecided"),
+        ("scan-path", "on a scan path, not credited by the loads and unloads"),
+    ]
+    lines += ["", "## Conservative coverage", "",
+              "Only tied, unused and redundant faults leave the denominator. A redundant fault has no test in "
+              "function, so its proof leaves test_mode, the resets, scan_en, every flop and every SRAM output "
+              "free and observes every load, SRAM and clock-gate pins included. A proof that runs out of its "
+              "conflict budget keeps the fault in.", "",
+              "| class | faults | share |", "| --- | ---: | ---: |"]
+    for key, text in conservative_names:
+        lines.append(f"| {text} | {kinds[key]} | {100.0 * kinds[key] / total:.2f}% |")
+    lines += [f"| total | {total} | |", "",
+              f"Conservative coverage: {detected} / {total - left_out} = {conservative_coverage:.2f}%. "
+              f"Proofs of redundancy in function: {sum(proof_counts.values())} faults tried, "
+              f"{proof_counts['untestable']} redundant, {proof_counts['test']} testable, "
+              f"{proof_counts['aborted']} undecided.", ""]
+    summary = (f"coverage atpg: conservative {conservative_coverage:.2f}% {detected}/{total - left_out}, "
+               + ", ".join(f"{key} {kinds[key]}" for key, _ in conservative_names[1:])
+               + f", undecided {proof_counts['aborted']}")
+    lines += ["```", summary, "```"]
     lines += ["", "## Undetected faults by module", "", "| class | module | faults |", "| --- | --- | ---: |"]
     for (key, module), value in sorted(by_module.items(), key=lambda item: -item[1])[:40]:
         lines.append(f"| {key} | {module} | {value} |")
@@ -828,13 +932,15 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
     with open(os.path.join(args.out, "report.md"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "undetected.txt"), "w") as handle:
-        handle.write("# class site stuck-at cell\n")
+        handle.write("# class conservative-class site stuck-at cell\n")
         for index in undetected:
             fault = fault_list[index]
-            handle.write(f"{classes[index]} {fault.site} {fault.value} {fault.master}\n")
+            handle.write(f"{classes[index]} {conservative[index]} {fault.site} {fault.value} {fault.master}\n")
     print("\n".join(lines[4:4 + 11]))
+    print(summary)
     print(f"PASS atpg: {len(final)} patterns, fault coverage {fault_coverage:.2f}%, test coverage "
-          f"{test_coverage:.2f}%, {detected}/{total} faults detected, {untestable} untestable, "
+          f"{test_coverage:.2f}%, conservative coverage {conservative_coverage:.2f}%, {detected}/{total} faults "
+          f"detected, {untestable} untestable, "
           f"{counts['ND-X']} X-limited, {counts['AB']} aborted, {elapsed:.0f} s on {args.threads} threads, "
           f"patterns in {pattern_path}")
 

@@ -230,6 +230,7 @@ class Cell:
         self.latch = False
         self.statetable = False
         self.clock_gate = None      # clock_gating_integrated_cell value
+        self.gate_pins = []         # enable and test pins of a clock gate
         self.pin_kinds = {}
 
     @property
@@ -262,6 +263,9 @@ def read_cells(path):
                 cell.pin_kinds[name] = direction
                 if direction == "input":
                     cell.inputs.append(name)
+                    if any(pin.attributes.get(key, "").strip('"') == "true"
+                           for key in ("clock_gate_enable_pin", "clock_gate_test_pin")):
+                        cell.gate_pins.append(name)
                 elif direction == "output":
                     function = pin.attributes.get("function")
                     cell.outputs[name] = parse_function(function) if function else None

@@ -26,6 +26,24 @@ CLOCKS = ["clk", "ring_clk"]
 CHAINS = 16
 
 
+def gate_value(kind, inputs):
+    # three-valued, 2 for X
+    if kind == BUF:
+        return inputs[0]
+    if kind == NOT:
+        return 2 if inputs[0] == 2 else 1 - inputs[0]
+    if kind in (AND, NAND):
+        result = 0 if 0 in inputs else (2 if 2 in inputs else 1)
+        return result if kind == AND or result == 2 else 1 - result
+    if kind in (OR, NOR):
+        result = 1 if 1 in inputs else (2 if 2 in inputs else 0)
+        return result if kind == OR or result == 2 else 1 - result
+    if 2 in inputs:
+        return 2
+    result = sum(inputs) & 1
+    return result if kind == XOR else 1 - result
+
+
 def expand(vector):
     bits = []
     for name, msb in vector:
@@ -215,6 +233,9 @@ class Builder:
             kind = self.kind[name]
             if name in self.clock_cells and kind == "clock_gate":
                 for pin in self.cells[master].inputs:
+                    if pin != "CLK" and pin not in self.cells[master].gate_pins:
+                        raise ModelError(f"pin {pin} of clock gate {name} ({master}) is neither its clock, "
+                                         f"enable nor test enable")
                     if pin != "CLK" and pins.get(pin):
                         index = self.pin_node(canon(pins[pin][0]), f"{name}/{pin}")
                         self.sinks[index] = "clock_gate"
@@ -257,6 +278,9 @@ class Builder:
 
         self.resolve()
         self.levelize()
+        self.capture_gates()
+        if self.gated:
+            self.levelize()
 
     def trace_clocks(self):
         netlist = self.netlist
@@ -275,6 +299,7 @@ class Builder:
                     drivers[self.canon(net)] = (name, pin)
         self.clock_cells = set()
         self.domain = {}
+        self.flop_gates = {}
         for name, (master, pins) in netlist.instances.items():
             if self.kind[name] != "flop":
                 continue
@@ -293,6 +318,10 @@ class Builder:
                 source_kind = self.kind[source]
                 source_pins = netlist.instances[source][1]
                 if source_kind == "clock_gate":
+                    style = (self.cells[source_master].clock_gate or "").strip('"')
+                    if not style.startswith("latch_posedge"):
+                        raise ModelError(f"clock gate {source} ({source_master}) is of style {style}, "
+                                         f"not a latch ahead of an AND")
                     clock_input = "CLK"
                 elif source_kind == "combinational":
                     tree = self.cells[source_master].outputs[pin]
@@ -314,6 +343,7 @@ class Builder:
                 raise ModelError(f"flop {name} is on an inverted clock of {net}")
             self.domain[name] = CLOCKS.index(net)
             self.clock_cells.update(path)
+            self.flop_gates[name] = [source for source in path if self.kind[source] == "clock_gate"]
 
         # every load of a clock net must be a clock pin, a clock buffer or a clock gate
         loads = netlist.loads()
@@ -438,16 +468,70 @@ class Builder:
             else:
                 raise ModelError(f"output {pin} of flop {name} ({cell.name}) is not its state")
             self.drive(canon(pins[pin][0]), index, name)
-        following = self.decompose(flop["next_state"], nodes, "")
+        data = self.decompose(flop["next_state"], nodes, "")
         clear = self.decompose(flop["clear"], nodes, "") if flop["clear"] else None
         preset = self.decompose(flop["preset"], nodes, "") if flop["preset"] else None
+        following = data
         if clear is not None:
             following = self.node(AND, [following, self.node(NOT, [clear], "")], "")
         if preset is not None:
             following = self.node(OR, [following, preset], "")
         following = self.node(BUF, [following], f"{name}/next")
+        # the first node after the data takes it on its first input, and a gated flop's hold goes in there
+        consumer = following
+        while self.fanins[consumer][0] != data:
+            consumer = self.fanins[consumer][0]
         self.flop_nodes[name] = {"state": state, "next": following, "clear": clear, "preset": preset,
-                                 "pins": nodes}
+                                 "pins": nodes, "data": data, "consumer": consumer}
+
+    # CLOCK GATES IN CAPTURE
+    def settle(self, fixed):
+        types = self.types
+        fanins = self.fanins
+        value = [2] * len(types)
+        for index in self.order:
+            kind = types[index]
+            if kind == SRC:
+                value[index] = fixed.get(index, 2)
+            elif kind == CONST0:
+                value[index] = 0
+            elif kind == CONST1:
+                value[index] = 1
+            elif kind != XSRC:
+                value[index] = gate_value(kind, [value[source] for source in fanins[index]])
+        return value
+
+    def capture_gates(self):
+        # Every gate must be open in shift. In capture a gate whose enable is not constant 1 under the
+        # test-mode values clocks its flops only when the enable is 1, so those flops capture a mux of
+        # the data and their own state.
+        held = {self.port_node[name]: value for name, value in HELD}
+        scan_en = self.port_node["scan_en"]
+        shift = self.settle({**held, scan_en: 1})
+        capture = self.settle({**held, scan_en: 0})
+        for gate, nodes in self.gate_enables.items():
+            if not any(shift[node] == 1 for node in nodes):
+                raise ModelError(f"clock gate {gate} does not pass the clock with scan_en = 1")
+        self.open_gates = sorted(gate for gate, nodes in self.gate_enables.items()
+                                 if any(capture[node] == 1 for node in nodes))
+        self.gated = {}
+        enables = {}
+        for flop in self.ppi_flops:
+            gates = [gate for gate in self.flop_gates[flop] if gate not in self.open_gates]
+            if not gates:
+                continue
+            terms = []
+            for gate in gates:
+                if gate not in enables:
+                    pins = self.gate_enables[gate]
+                    enables[gate] = pins[0] if len(pins) == 1 else self.node(OR, pins, "")
+                terms.append(enables[gate])
+            enable = terms[0] if len(terms) == 1 else self.node(AND, terms, "")
+            info = self.flop_nodes[flop]
+            load = self.node(AND, [enable, info["data"]], "")
+            hold = self.node(AND, [self.node(NOT, [enable], ""), info["state"]], "")
+            self.fanins[info["consumer"]][0] = self.node(OR, [load, hold], "")
+            self.gated[flop] = gates
 
     def resolve(self):
         for index, net in self.pending.items():
@@ -554,6 +638,8 @@ def build(netlist_path, liberty_path, macro_directory):
                                for key, value in info.items()}
                         for flop, info in builder.flop_nodes.items()}
     model.clock_cells = builder.clock_cells
+    model.gated = builder.gated
+    model.open_gates = builder.open_gates
     model.gate_enables = {name: [int(old_to_new[index]) for index in nodes] for name, nodes in builder.gate_enables.items()}
     model.kind = builder.kind
     model.netlist = netlist

@@ -59,7 +59,7 @@ class Encoder:
 class Generator:
     """SAT-based test generation on the cone of one fault."""
 
-    def __init__(self, model, constants, fanout_start, fanout, solver="glucose4", budget=20000):
+    def __init__(self, model, constants, fanout_start, fanout, solver="glucose4", budget=20000, observed=None):
         self.types = model.types.tolist()
         self.level = model.level.tolist()
         start = model.fanin_start.tolist()
@@ -73,6 +73,8 @@ class Generator:
         self.obs_domain = {}
         for node, domain in zip(model.obs_node.tolist(), model.obs_domain.tolist()):
             self.obs_domain[node] = domain
+        if observed is not None:
+            self.obs_domain = {node: -1 for node in observed}
         self.solver = solver
         self.budget = budget
 
@@ -156,7 +158,7 @@ class Generator:
                          encoder.disjunction([encoder.conjunction([one, other_one]), encoder.conjunction([zero, other_zero])]))
         return (zero, one) if kind == XNOR else (one, zero)
 
-    def generate(self, site, stuck, exact=False, clock=None, enable=0, nearest=False, cube=None):
+    def generate(self, site, stuck, exact=False, clock=None, enable=0, nearest=False, cube=None, justify=True):
         """Returns ('test', {source: bit}, clock), ('untestable',) or ('aborted',); under a cube
         of fixed sources 'untestable' only means that the fault does not fit the cube."""
         types = self.types
@@ -238,6 +240,8 @@ class Generator:
             if not result:
                 return ("untestable",)
             model = solver.get_model()
+        if not justify:
+            return ("test",)
         assignment = self.care_bits(site, stuck, model, good, faulty, observed, constants, ring, exact)
         return ("test", assignment, 1 if ring <= len(model) and model[ring - 1] > 0 else 0)
 

@@ -359,6 +359,11 @@ module scan_pattern_tb;
   // clocks rise a quarter period later and fall at three quarters. A shift
   // compares the unload of one pattern and drives the load of the next, and
   // either may be -1 for none.
+  //
+  // The latch of a clock gate is open while its clock is low. scan_en
+  // therefore changes only at the start of a cycle, so that in capture each
+  // gate whose test enable is scan_en passes the functional enable of the
+  // loaded state, and in shift every gate is open.
   task automatic shift_chains(int unloaded, int loaded);
     for (int cycle = 0; cycle < shift; cycle++) begin
       scan_en = 1'b1;
@@ -375,6 +380,10 @@ module scan_pattern_tb;
       #(PERIOD - RISE - PERIOD / 2);
     end
   endtask
+
+  always @(scan_en)
+    if (clk !== 1'b0 || ring_clk !== 1'b0)
+      fail($sformatf("scan_en changed at %0.3f us while a clock was high", $realtime / 1000.0));
 
   task automatic capture(int pattern);
     scan_en = records[pattern].enable;
