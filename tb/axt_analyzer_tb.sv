@@ -122,12 +122,30 @@ module axt_analyzer_tb;
   realtime ring_rise_at[$];
   bit      ready_at[EDGE_DEPTH];           // sp_ready sampled at each clk rise
 
+  // REQUEST CROSSING
+  // A request issued at a ring_clk rise is caught by the first clk rise at or
+  // after it plus a delay in [crossing_min, crossing_max] ns. The two clock
+  // trees differ in insertion delay, so on a netlist a clk rise just before
+  // the ring_clk rise at the ports can catch it. A timed run that gives no
+  // range of its own takes the reset window.
+  real     crossing_min = 0.0;
+  real     crossing_max = 0.0;
+  bit      crossing_spread = 1'b0;
+
   initial begin
     void'($value$plusargs("reset_delay_min_ns=%f", reset_delay_min));
     void'($value$plusargs("reset_delay_max_ns=%f", reset_delay_max));
     reset_spread = reset_delay_min != 0.0 || reset_delay_max != 0.0;
     if (reset_delay_max < reset_delay_min)
       fail($sformatf("reset delay range %.3f to %.3f ns", reset_delay_min, reset_delay_max));
+
+    crossing_min = reset_delay_min;
+    crossing_max = reset_delay_max;
+    void'($value$plusargs("crossing_min_ns=%f", crossing_min));
+    void'($value$plusargs("crossing_max_ns=%f", crossing_max));
+    crossing_spread = crossing_min != 0.0 || crossing_max != 0.0;
+    if (crossing_max < crossing_min)
+      fail($sformatf("crossing delay range %.3f to %.3f ns", crossing_min, crossing_max));
   end
 
   always @(negedge rst_n) begin
@@ -551,26 +569,38 @@ module axt_analyzer_tb;
     int index;
     bit lost_sure;
     bit lost_maybe;
+    bit settling;
     bit must;
     bit may;
     logic valid;
+    longint last_judged;
 
     if (out_edge <= RING_DELAY)
       return;
     source = out_edge - RING_DELAY;
     index = int'(source % RING_DEPTH);
     out_index = int'(out_edge % RING_DEPTH);
+
+    // At an edge where the reset may be taken, the asynchronous clear can be
+    // on its way through the output flops while the ports are sampled. The
+    // byte there may come out whole, cleared or mixed, so its data is not
+    // judged and it may be lost.
+    settling = in_reset_at_edge(1'b1, out_edge, 1'b0, 0) && !in_reset_at_edge(1'b1, out_edge - 1, 1'b1, 0);
+    last_judged = settling ? out_edge - 1 : out_edge;
+
     lost_sure = 1'b0;
     lost_maybe = 1'b0;
-    for (longint e = source + 1; e <= out_edge; e++) begin
+    for (longint e = source + 1; e <= last_judged; e++) begin
       lost_sure |= in_reset_at_edge(1'b1, e, 1'b1, 0);
       lost_maybe |= in_reset_at_edge(1'b1, e, 1'b0, 0);
     end
-    must = ring_valid_at[index] && !in_reset_at_edge(1'b1, source, 1'b0) && !lost_maybe;
+    must = ring_valid_at[index] && !in_reset_at_edge(1'b1, source, 1'b0) && !lost_maybe && !settling;
     may = ring_valid_at[index] && !in_reset_at_edge(1'b1, source, 1'b1) && !lost_sure;
     valid = ring_out_valid_at[out_index];
     if (ring_reset_seen && (valid !== 1'b1 && valid !== 1'b0 || valid === 1'b1 && !may || valid !== 1'b1 && must))
       fail($sformatf("ring_out_valid %b, expected %0s", valid, must ? "1" : may ? "either" : "0"));
+    else if (settling)
+      return;
     else if (valid === 1'b1 && !ring_replaced_at[index] && ring_out_data_at[out_index] !== ring_data_at[index])
       fail($sformatf("ring byte %02h forwarded as %02h", ring_data_at[index], ring_out_data_at[out_index]));
     else if (valid === 1'b1 && ring_status_at[index] && ring_out_data_at[out_index] !== 8'h01
@@ -613,6 +643,28 @@ module axt_analyzer_tb;
     return ring_core_edge_at[int'(issue_ring_edge % RING_DEPTH)] + REQUEST_TAKE_EDGES;
   endfunction
 
+  // Every clk edge that may take the request, once the crossing window has passed
+  function automatic void take_edges_of(longint issue_ring_edge, output longint first, output longint last);
+    realtime issued;
+    first = take_edge_of(issue_ring_edge);
+    last = first;
+    if (!crossing_spread)
+      return;
+    issued = ring_time_at[int'(issue_ring_edge % RING_DEPTH)];
+    first = edge_at_or_after(1'b0, issued + crossing_min) + REQUEST_TAKE_EDGES - 1;
+    last = edge_at_or_after(1'b0, issued + crossing_max) + REQUEST_TAKE_EDGES - 1;
+  endfunction
+
+  // Take edges counted from the latest fall of rst_n, for messages
+  function automatic string take_edges_text(longint issue_ring_edge);
+    longint first;
+    longint last;
+    take_edges_of(issue_ring_edge, first, last);
+    if (first == last)
+      return $sformatf("edge %0d", first - reset_fall_edge);
+    return $sformatf("edges %0d to %0d", first - reset_fall_edge, last - reset_fall_edge);
+  endfunction
+
   // Class of a take against the latest core reset: 1 at an edge with rst_n
   // high, 2 and 3 at the first and second edge after the fall, 4 later in reset
   function automatic int take_class_in_reset(longint take);
@@ -650,6 +702,18 @@ module axt_analyzer_tb;
       if (after > 0 && take < rise_last)
         classes |= 1 << ((after >= 3) ? 4 : int'(after) + 1);
     end
+    return classes;
+  endfunction
+
+  // Classes over every edge that may take the request
+  function automatic int request_classes(longint issue_ring_edge);
+    longint first;
+    longint last;
+    int classes;
+    take_edges_of(issue_ring_edge, first, last);
+    classes = 0;
+    for (longint take = first; take <= last; take++)
+      classes |= take_classes(take);
     return classes;
   endfunction
 
@@ -2436,7 +2500,7 @@ module axt_analyzer_tb;
       bit done;
       bit landed;
       int issue;
-      longint take;
+      string taken_at;
       int classes;
       int take_class;
       string name;
@@ -2476,11 +2540,11 @@ module axt_analyzer_tb;
       // Issued after rst_n fell, the access is refused while the core is still
       // in reset at its take. After that the node may have refused it on its
       // own, so take class 0 judges only that the status is truthful.
-      take = -1;
+      taken_at = "";
       classes = 1;
       if (ring_tx_edges.size() > issue) begin
-        take = take_edge_of(ring_tx_edges[issue]);
-        classes = (kind == 1) ? 2 : take_classes(take);
+        taken_at = take_edges_text(ring_tx_edges[issue]);
+        classes = (kind == 1) ? 2 : request_classes(ring_tx_edges[issue]);
         if (kind != 1 && ring_time_at[int'(ring_tx_edges[issue] % RING_DEPTH)]
             >= reset_fall_time + reset_delay_min && classes[1])
           classes = 1;
@@ -2514,9 +2578,9 @@ module axt_analyzer_tb;
       // the second edge is carried out and a later one is refused.
       if (kind == 0) begin
         if (classes != 0 && (classes & ~14) == 0 && !done)
-          fail($sformatf("%s taken at edge %0d after rst_n fell was refused", name, take - reset_fall_edge));
+          fail($sformatf("%s taken at %s after rst_n fell was refused", name, taken_at));
         if (classes == 16 && done)
-          fail($sformatf("%s taken at edge %0d after rst_n fell was carried out", name, take - reset_fall_edge));
+          fail($sformatf("%s taken at %s after rst_n fell was carried out", name, taken_at));
         if (!done && landed)
           fail($sformatf("%s refused under core reset, yet the word changed", name));
       end
@@ -2572,7 +2636,7 @@ module axt_analyzer_tb;
       ring_reply_t reply;
       logic [31:0] data;
       int address;
-      longint after;
+      string taken_at;
       int classes;
       int take_class;
       string name;
@@ -2593,9 +2657,9 @@ module axt_analyzer_tb;
         end
       join
 
-      classes = take_classes(take_edge_of(ring_tx_edges[7]));
+      classes = request_classes(ring_tx_edges[7]);
       take_class = single_class(classes);
-      after = take_edge_of(ring_tx_edges[7]) - reset_fall_edge;
+      taken_at = take_edges_text(ring_tx_edges[7]);
       register_trials[loaded_bit][take_class][reply.done]++;
       for (int c = 1; c <= 4; c++)
         if (classes[c])
@@ -2603,11 +2667,11 @@ module axt_analyzer_tb;
       if (!reply.complete)
         fail($sformatf("%s write under reset lost on the ring", name));
       else if (classes == 2 && !reply.done)
-        fail($sformatf("%s write taken at edge %0d, before rst_n fell, gave status %02h, expected done",
-                       name, after, reply.status));
+        fail($sformatf("%s write taken at %s, before rst_n fell, gave status %02h, expected done",
+                       name, taken_at, reply.status));
       else if (!classes[1] && reply.status !== 8'h02)
-        fail($sformatf("%s write taken at edge %0d after rst_n fell gave status %02h, expected refused",
-                       name, after, reply.status));
+        fail($sformatf("%s write taken at %s after rst_n fell gave status %02h, expected refused",
+                       name, taken_at, reply.status));
 
       ring_gap(4);
       check_model_read(REG_CONFIG);
