@@ -981,8 +981,7 @@ $(R3_CTS_DB): $(R3_STAMPS)/cts.sum
 	$(run-clock-tree)
 
 $(R3_STAMPS)/global-route.sum: $(R3_CTS_DB) FORCE
-	$(call content-stamp,$(R3_CTS_DB) $(R3_RESULTS)/4_cts.sdc $(R3_MODE_SDCS) flow/config.mk flow/fastroute.tcl \
-		flow/input_diodes.tcl flow/mode_slack.tcl tools/tools.mk)
+	$(call content-stamp,$(R3_CTS_DB) $(R3_RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/input_diodes.tcl tools/tools.mk)
 
 r3-global-route: $(R3_GRT_DB)
 
@@ -1074,6 +1073,46 @@ $(R3_FINAL_DB): $(R3_ECO_DIR)/finish.sum
 	cp $(R3_ECO_DB) $(R3_ECO_RESULTS)/6_1_fill.odb
 	cp $(R3_RESULTS)/6_final.sdc $(R3_ECO_RESULTS)/6_1_fill.sdc
 	$(run-eco-finish)
+
+# TAP ECO TRIAL
+# Repair and hold fixing left buffers between the pin flops and the macro
+# pins, behind the nets that the tap gates read, so their faults reach the
+# macros alone. The stage moves each such tap gate input down its buffer
+# chain to the net at a macro pin and routes the changed nets again. It is a
+# trial on the clock ECO's database and does not feed the release.
+R3_TAP_DIR := $(R3_DIR)/tap_eco
+R3_TAP_DB := $(R3_TAP_DIR)/$(DESIGN)_tap_eco.odb
+R3_TAP_DEF := $(R3_TAP_DIR)/$(DESIGN)_tap_eco.def
+R3_TAP_SCRIPTS := flow/tap_eco.tcl flow/fastroute.tcl flow/config.mk tools/tools.mk
+R3_TAP_SETUP_FLOOR := 0.5
+
+.PHONY: r3-tap-eco r3-tap-eco-timing
+
+$(R3_TAP_DIR)/start.sum: $(R3_ECO_DB) FORCE
+	$(call content-stamp,$(R3_ECO_DB) $(R3_TAP_SCRIPTS))
+
+r3-tap-eco: $(R3_TAP_DB)
+
+$(R3_TAP_DB) $(R3_TAP_DEF) &: $(R3_TAP_DIR)/start.sum
+	$(call run-tap-eco,$(R3_ECO_DB),$(R3_TAP_DIR),$(R3_TAP_DB),$(R3_TAP_DEF))
+
+# TIMING OF THE TAP ECO
+# Both layouts extracted as sign-off extracts them, each mode at slow and
+# fast. The tap ECO must keep func setup at slow above the floor and every
+# hold at zero or better.
+r3-tap-eco-timing: $(R3_TAP_DIR)/timing.txt
+
+$(R3_TAP_DIR)/timing.txt: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_TAP_DIR)/timing.txt: $(R3_TAP_DB) $(R3_TAP_DEF) $(R3_MODE_SDCS) flow/corner_slack.tcl flow/load_corner.tcl flow/extract_corner.tcl
+	rm -rf $(R3_TAP_DIR)/before $(R3_TAP_DIR)/after
+	$(call extract-corners,$(R3_ECO_ROUND2)/$(DESIGN)_clock_eco.def,$(R3_TAP_DIR)/before/parasitics,slow fast)
+	$(call extract-corners,$(R3_TAP_DEF),$(R3_TAP_DIR)/after/parasitics,slow fast)
+	$(call run-tap-eco-timing,$(R3_ECO_DB),$(R3_TAP_DIR)/before/parasitics,$(R3_TAP_DIR)/before,before)
+	$(call run-tap-eco-timing,$(R3_TAP_DB),$(R3_TAP_DIR)/after/parasitics,$(R3_TAP_DIR)/after,after)
+	grep -h '^slack' $(R3_TAP_DIR)/before/slack_*.log $(R3_TAP_DIR)/after/slack_*.log > $@.new
+	awk '$$5 == "after" && (($$2 == "func" && $$4 == "slow" && $$7 < $(R3_TAP_SETUP_FLOOR)) || $$9 < 0) \
+		{ print "FAIL tap eco timing: " $$0; bad = 1 } END { exit bad }' $@.new
+	mv $@.new $@
 
 $(R3_STAMPS)/final.sum: $(R3_FINAL_DB) FORCE
 	$(call content-stamp,$(R3_ECO_RESULTS)/6_final.def $(R3_ECO_RESULTS)/6_final.gds $(R3_ECO_RESULTS)/6_final.v scripts/fill_metal.py)

@@ -8,6 +8,12 @@ design = "r3/design.json"
 # that load in run 12.
 patience = 2
 
+# CLOCKS
+# In test the tester drives both clocks from one clock in phase, and the
+# shift constraints time them together. In function they stay unrelated,
+# since the functional constraints bound their crossings.
+related_clocks = [["clk", "ring_clk"]]
+
 # Release 3.0: the function of 1.1 with test logic at the SRAMs and clock
 # gates, laid out with 2.0's flow
 [files]

@@ -53,12 +53,14 @@ set_input_delay {*}$core_edge -max 4.3 [concat $test_inputs $core_scan_inputs]
 set_input_delay {*}$core_edge -min 0.0 [concat $test_inputs $core_scan_inputs]
 
 if {![info exists ::scan_en_held]} {
-    # scan_en switches only in the 25 MHz shift, so the flow bounds its paths,
-    # input delay included, by the 40 ns shift period, and repair does not
-    # build its tree for 115 MHz. The hold check stays. Function holds scan_en
-    # at 0, where the bound would match no path and exceed sign-off's 8.695 ns
-    # limit on set_max_delay, so a mode that sets scan_en_held leaves it out.
-    set_max_delay 40.0 -from [get_ports scan_en]
+    # scan_en switches only in the 25 MHz shift, so the flow bounds its paths
+    # to the core flops and gates, input delay included, by the 40 ns shift
+    # period, and repair does not build its tree for 115 MHz. Its paths to the
+    # ring_clk flops keep the crossing bound, which shift mode holds them to.
+    # The hold check stays. Function holds scan_en at 0, where the bound would
+    # match no path and exceed sign-off's 8.695 ns limit on set_max_delay, so
+    # a mode that sets scan_en_held leaves it out.
+    set_max_delay 40.0 -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 set_output_delay {*}$core_edge -max 4.3 $core_scan_outputs

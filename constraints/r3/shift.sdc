@@ -55,21 +55,19 @@ set_output_delay {*}$ring_edge -max 10.0 [concat $ring_outputs $ring_scan_output
 set_output_delay {*}$ring_edge -min 0.0 [concat $ring_outputs $ring_scan_outputs]
 
 # SCAN ENABLE
-# scan_en reaches chain 15 and the ring node as well as the core chains and
-# gates, so it is launched from both clocks, and the crossing bound below
-# holds each launch at the other domain. It gets the 4.3 ns of the test
-# inputs rather than scan_in's 10 ns, which would not fit under that bound.
-set_input_delay {*}$core_edge -max 4.3 $scan_enable
+# scan_en has the shift budget against each clock, since it reaches chain 15
+# and the ring node's gates as well as the core chains and gates
+set_input_delay {*}$core_edge -max 10.0 $scan_enable
 set_input_delay {*}$core_edge -min 0.0 $scan_enable
-set_input_delay {*}$ring_edge -max 4.3 -add_delay $scan_enable
+set_input_delay {*}$ring_edge -max 10.0 -add_delay $scan_enable
 set_input_delay {*}$ring_edge -min 0.0 -add_delay $scan_enable
 
 # CROSSINGS
-# The tester drives both clocks, but the domains still meet only through the synchronized handshake, which one core period bounds
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same bound holds from the ring node into the core
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold between the two domains is left to the synchronizers
+# In test the tester drives clk and ring_clk from one 25 MHz clock in phase,
+# so the two are timed together here, setup at the shift period. No chain
+# crosses between them, and a capture pulses only one of them, so no path
+# between the domains is launched and captured in one pattern, and hold
+# between them is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Likewise from the ring node into the core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
