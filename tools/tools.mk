@@ -352,3 +352,35 @@ define run-clock-eco
 		|| { tail -30 $(3)/logs/clock_eco.log; exit 1; }
 	grep -E 'FLW-10(6[2-9]|7[0-2])|DRT-0199|ANT-000' $(3)/logs/clock_eco.log | tail -30
 endef
+
+# TAP ECO
+# flow/tap_eco.tcl on the routed database $(1). $(2) gets the logs and the
+# list of changes, $(3) and $(4) the database and DEF.
+define run-tap-eco
+	@mkdir -p $(2)/logs
+	ECO_START_DB=$(abspath $(1)) ECO_OUT_DB=$(abspath $(3)) ECO_OUT_DEF=$(abspath $(4)) \
+	ECO_CHANGES=$(abspath $(2))/tap_eco_changes.txt ECO_DRC_REPORT=$(abspath $(2))/logs/tap_eco_drc.rpt \
+	FASTROUTE_TCL=flow/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/tap_eco.tcl > $(2)/logs/tap_eco.log 2>&1 \
+		|| { tail -30 $(2)/logs/tap_eco.log; exit 1; }
+	grep -E 'FLW-108[0-9]|DRT-0199|ANT-000' $(2)/logs/tap_eco.log | tail -16
+endef
+
+# Worst setup and hold of each mode at slow and fast on the database $(1)
+# with the SPEF files in $(2). $(3) gets one log a mode and corner, each
+# line tagged with the state $(4).
+define run-tap-eco-timing
+	@mkdir -p $(3)
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; \
+		for mode in $(VIEW_MODES); do \
+			log=$(3)/slack_$${mode}_$$corner.log; \
+			TIMING_CORNER=$$corner TIMING_SPEF=$(abspath $(2))/$${pair#*:}.spef FINAL_DB=$(abspath $(1)) $(KIT_ENV) \
+			TIMING_MODE=$$mode TIMING_STATE=$(4) MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc \
+			$(LAYPNR) -exit -no_init -threads $(THREADS) flow/corner_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			! grep -E '$(SPEF_WARNING)' $$log | head -3 | grep . || exit 1; \
+		done; \
+	done
+	grep -h '^slack' $(3)/slack_*.log
+endef
