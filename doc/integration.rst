@@ -2,9 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip integrator who places ``axt_analyzer`` in the
-certifier die. They describe release 2.0, which is the function of release 1.1
-laid out again with a clock tree of its own, in the footprint of 1.0 (see
-Revisions). The ports and registers are specified in the
+certifier die. They describe release 3.0, which is the function of release 1.1
+with test logic at the SRAMs and clock gates, laid out with 2.0's flow in the
+footprint of 1.0 (see Revisions). Release 2.0 stays available with its own views. The ports and registers are specified in the
 interface specification (*Interface of the alien-crosstalk power-sum analyzer*),
 and the plan gives the structure and floorplan. Figures name the run in ``runs/``
 that gave them.
@@ -14,11 +14,13 @@ Views
 
 ``make views`` writes the views of release 1.0 from its final database into
 ``build/handoff``, ``make eco-views`` those of release 1.1 into
-``build/handoff_eco1`` and ``make r2-views`` those of release 2.0 into
-``build/handoff_r2``. ``make handoff`` adds the reports to all three once sign-off
-has run. The abstract and the three Liberty files are also committed, those of 1.0
-in ``views/``, those of 1.1 in ``views/eco1/`` and those of 2.0 in ``views/r2/``,
-and each configuration's sign-off holds them equal to the rebuilt ones. The file
+``build/handoff_eco1``, ``make r2-views`` those of release 2.0 into
+``build/handoff_r2`` and ``make r3-views`` those of release 3.0 into
+``build/handoff_r3``. ``make handoff`` adds the reports and scan patterns to all
+four once sign-off has run. The abstract and the three Liberty files are also
+committed, those of 1.0 in ``views/``, those of 1.1 in ``views/eco1/``, those of
+2.0 in ``views/r2/`` and those of 3.0 in ``views/r3/``, and each configuration's
+sign-off holds them equal to the rebuilt ones. The file
 names are the same in every release.
 
 .. list-table::
@@ -123,6 +125,12 @@ Clocks and resets
   one on the mean of the macros, and at least 1.06 and 0.42 ns for each macro
   against the earliest register that drives it (clock tree report, run 13). It is
   built into the block and needs nothing at the top.
+* Release 3.0 builds 2.0's tree and tunes it on the routed layout, which adds
+  0.28 ns of ``clk`` insertion at the slow corner and 0.08 ns at the fast one. A
+  chip balanced for 2.0 must re-balance ``clk`` for 3.0: against 2.0's views the
+  port arcs of 3.0 move by up to 0.36 ns at the fast corner, 0.52 ns at the
+  typical and 0.95 ns at the slow one (``make r3-liberty-compare``, run 19). The
+  SRAM lead of 3.0 is at least 1.37 and 0.49 ns per macro (mean 1.44 and 0.57 ns).
 * Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
   chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
   balanced for 1.1, the outputs of 2.0 change 0.25 to 0.63 ns earlier at the fast
@@ -139,30 +147,37 @@ Clocks and resets
      - Corner
      - 1.1 (ns)
      - 2.0 (ns)
+     - 3.0 (ns)
    * - ``clk``
      - slow
      - 3.400
      - 1.843
+     - 2.118
    * - ``clk``
      - typical
      - 2.055
      - 1.173
+     - 1.328
    * - ``clk``
      - fast
      - 1.315
      - 0.791
+     - 0.874
    * - ``ring_clk``
      - slow
      - 2.433
      - 0.863
+     - 0.850
    * - ``ring_clk``
      - typical
      - 1.438
      - 0.552
+     - 0.544
    * - ``ring_clk``
      - fast
      - 0.890
      - 0.374
+     - 0.369
 
 Timing at the boundary
 ----------------------
@@ -233,9 +248,28 @@ chains 0 to 13 hold 405 and chain 15 holds the 249 ``ring_clk`` flops. Memory BI
 is started over the ring (``COMMAND`` bit 2) and runs at core speed in functional
 mode.
 
-In test mode every clock gate passes its clock, the reset synchronizers are
-bypassed and the SRAMs are disabled, so their outputs are unknown. ``rst_n`` and
-``ring_rst_n`` must be held high for the whole test.
+In releases 1.0 to 2.0 test mode makes every clock gate pass its clock, bypasses
+the reset synchronizers and disables the SRAMs, so their outputs are unknown.
+``rst_n`` and ``ring_rst_n`` must be held high for the whole test.
+
+Release 3.0 changes the test setup:
+
+* Each clock gate's test enable is ``scan_en``. Shift (``test_mode`` and
+  ``scan_en`` high) clocks every register. In capture (``scan_en`` low) each
+  gate follows its functional enable, so a gated register holds unless its
+  enable is true, and patterns of 1.x or 2.0 must not be applied to 3.0.
+* ``scan_en`` may change in the 10 ns after a rising edge of the 25 MHz test
+  clock, the shift budget of every port. ``clk`` and ``ring_clk`` must be driven
+  from one test clock in phase, and a capture pulses only one of them, since the
+  shift constraints time the two domains together.
+* The SRAMs are held disabled through their BIST select and enable pins. Each
+  wrapper has a bypass flop in the chains, cleared by ``rst_n``. When the patterns
+  load it with 1, the wrapper's read capture register takes the XOR fold of the
+  nets at the macro's input pins in place of the macro's output, once its read is
+  pending. Memory BIST and functional mode do not change.
+* The chains are stitched anew: chains 0 and 5 hold 405 ``clk`` flops, the other
+  core chains 406, and chain 15 the 249 ``ring_clk`` flops, 6,337 flops in all
+  with the 12 bypass flops.
 
 Scan patterns of 2.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +364,10 @@ Release 1.1 is the release 1.0 layout after a metal-only ECO (run 09). Release 2
 lays out the function of 1.1 again from its RTL, with a clock tree built from the
 floorplan and the limit checker against the east edge, in the outline and with the
 ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives a
-new GDS and new views, and must re-balance its clocks for 2.0.
+new GDS and new views, and must re-balance its clocks for 2.0. Release 3.0 adds the
+test logic to 1.1's RTL and is laid out with 2.0's flow and a clock ECO in the same
+footprint (run 19). Its functional ports behave as 2.0's, but its views and test
+setup are new.
 
 .. list-table::
    :header-rows: 1
@@ -339,30 +376,36 @@ new GDS and new views, and must re-balance its clocks for 2.0.
      - 1.0
      - 1.1
      - 2.0
+     - 3.0
    * - ``ID``
      - ``0x41585401``
      - ``0x41585402``
      - ``0x41585402``
+     - ``0x41585403``
    * - ``STATUS`` bit 11
      - reads 0
      - ``rejected`` (interface specification, Registers)
+     - as 1.1
      - as 1.1
    * - Cells
      - as placed
      - the same cells in the same places, fill and decap included; eight spare
        cells of four groups are wired
      - placed and routed anew, with a new clock tree (1,002 buffers on 11 levels)
+     - placed and routed anew with 2.0's flow, the tree tuned after routing
    * - Masks
      - as released
      - Metal1 to Metal4 and Via1 to Via3 change; the base layers, Via4, Metal5,
        TopVia1, TopMetal1 and TopMetal2 are unchanged (GDS compared mask by mask)
      - every mask changes. TopMetal2 holds fill only, in the cell
        ``axt_analyzer_topmetal2_fill``
+     - every mask changes, TopMetal2 as in 2.0
    * - Abstract
      - ``views/axt_analyzer.lef``
      - ``views/eco1/axt_analyzer.lef``: the same pins and taps, and Metal4
        obstructions that differ by a few rectangles near the register block
      - ``views/r2/axt_analyzer.lef``: the same outline, pins and taps
+     - ``views/r3/axt_analyzer.lef``: the same outline, pins and taps
    * - Timing views
      - ``views/axt_analyzer_*.lib``
      - ``views/eco1/axt_analyzer_*.lib``: no arc moves by more than 8 ps at the
@@ -371,18 +414,23 @@ new GDS and new views, and must re-balance its clocks for 2.0.
        the fast corner and 0.71 to 1.88 ns at the slow one, input setup 0.24 to
        0.71 ns and 0.88 to 2.14 ns larger, and hold 0.26 to 0.74 ns and 0.87 to
        2.12 ns smaller (run 13)
+     - ``views/r3/axt_analyzer_*.lib``: against 2.0, port arcs move by up to
+       0.36 ns at fast, 0.52 ns at typical and 0.95 ns at slow (run 19)
    * - Clock insertion, ``clk``, slow and fast
      - 3.40 and 1.32 ns
      - 3.40 and 1.32 ns
      - 1.84 and 0.79 ns
+     - 2.12 and 0.87 ns
    * - Scan
      - chain 8 of 405 flops
      - chain 8 of 406 flops
      - chains stitched anew, chain 14 of 406 flops
+     - chains stitched anew, 12 bypass flops more; gates open on ``scan_en``
    * - Hand-off folder
      - ``build/handoff``
      - ``build/handoff_eco1``
      - ``build/handoff_r2``
+     - ``build/handoff_r3``
 
-All three releases are built and signed off by ``make signoff`` from the same
+All four releases are built and signed off by ``make signoff`` from the same
 checkout.

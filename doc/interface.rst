@@ -90,6 +90,303 @@ A reset of one domain alone:
   started. The handshake returns to idle in both domains. The core is otherwise
   unaffected, and a measurement in progress goes on.
 
+Port timing in timed simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timed bench drives the core and ring inputs at a fixed time after the rising
+edge of their clock at the port, and judges each reset change against the clock
+edges at the port. Both figures depend on the release and the corner. We derive
+them here from what sign-off holds, so that the runs judge the design against its
+constraints and not against the port edges.
+
+Inputs
+^^^^^^
+
+The constraints give the data inputs a budget relative to the mean clock arrival
+at the registers (``at_mean_arrival``): ``sp_valid``, ``sp_ref_*`` and
+``sp_dist_*`` arrive 0 to 3.5 ns after it, ``ring_in_valid`` and
+``ring_in_data`` 0 to 20 ns. The hand-off SDC of each corner holds these budgets
+as port times, with the early and late derates of the mean arrival applied. The
+bench drives at the latest time of the budget at every corner, so that each input
+meets its registers' setup with no more margin than the budget gives. Hold against
+the earliest time is left to sign-off's checks.
+
+.. list-table:: Input budgets after the port's clock rise, ns (the bench drives at the upper end)
+   :header-rows: 1
+
+   * - Release
+     - Corner
+     - Core inputs
+     - Ring inputs
+   * - 1.0, 1.1
+     - slow
+     - 3.227 to 7.067
+     - 2.312 to 22.555
+   * - 1.0, 1.1
+     - typ
+     - 1.951 to 5.656
+     - 1.366 to 21.510
+   * - 1.0, 1.1
+     - fast
+     - 1.248 to 4.879
+     - 0.845 to 20.934
+   * - 2.0
+     - slow
+     - 1.747 to 5.431
+     - 0.822 to 20.909
+   * - 2.0
+     - typ
+     - 1.112 to 4.729
+     - 0.525 to 20.580
+   * - 2.0
+     - fast
+     - 0.750 to 4.329
+     - 0.354 to 20.392
+
+Resets
+^^^^^^
+
+A change of ``rst_n`` or ``ring_rst_n`` at port time *t* is taken at the first
+rising port edge *E* of the reset's own clock with *E* >= *t* + *d*. The delay *d*
+is not known exactly, only that it lies in a window [*X*, *Y*]. It follows from
+three things that sign-off holds:
+
+* The reset reaches a register between 0 and the bound of the functional
+  constraints after the port change. The bound is 8.695 ns
+  (``set_max_delay -ignore_clock_latency`` from the reset ports) in releases 1.0
+  to 2.0 and 4.35 ns in 3.0.
+* The clock edge reaches the registers between the shortest and the longest
+  insertion delay of the rising-edge registers of that clock at the corner, early
+  and late derates applied. Macros, clock gates and spare flops are left out.
+* A release is taken at an edge whose clock arrives at least the recovery time
+  (the setup time, for the synchronous copy ``sync_stage1``) after it, and cannot
+  be taken at an edge whose clock arrives more than the removal (hold) time before
+  it. A fall clears at once.
+
+So, with *B* the bound, *L* the insertion range, *rec* the larger of recovery and
+setup and *rem* the larger of removal and hold, each at least 0:
+
+* *X* = -max(*L*) - *rem*
+* *Y* = *B* - min(*L*) + *rec*
+
+The constraints launch each reset at the mean clock arrival of its domain, so
+sign-off holds the reset's arrival plus that insertion and the recovery time
+within *B*. We keep the whole bound as the arrival range, which makes the windows
+wider than the layout needs by about the mean insertion.
+
+The timer does not time through the clear arcs of the registers, so the bound
+holds from the port to the synchronizers only. A fall reaches the other
+registers later, through the clear of ``async_stage2`` and the reset tree. Where
+that arrival exceeds *B*, it replaces *B* in *Y*. In releases 1.0 to 2.0 the
+latest arrival of a fall at any register (column "Tree" below, read from the
+tree's recovery paths with the clock to output delay of ``async_stage2`` for its
+clear) stays well inside the bound, so *B* sets every window.
+
+The rule at the port is then: a reset change whose port time *t* falls in the
+window of edge *E*, *E* - *Y* < *t* <= *E* - *X*, may be taken at *E* or at the
+next edge. A change before the window is taken at *E* at the latest, and one after
+it is taken after *E*. Where the windows of neighbouring edges overlap, which
+happens for the core reset in releases 1.0 to 2.0 since *Y* - *X* exceeds one
+``clk`` period, the change may be taken at any edge from the first whose window
+holds it to the one after the last.
+
+The insertion delays and check times were read by OpenSTA on each release's final
+netlist with the hand-off SPEF and functional SDC of the corner
+(``scripts/timed_windows.tcl``, ``make r2-sdf-windows`` for 2.0). The hand-off
+SPEF matches sign-off's extraction net for net. 1.0 and 1.1 share a layout, and their
+figures agree to 4 ps (the ring insertion), so they are given once with the larger
+value.
+
+.. list-table:: Reset windows, ns
+   :header-rows: 1
+
+   * - Release
+     - Corner
+     - Reset
+     - Insertion
+     - *rec*
+     - Removal, hold
+     - Tree
+     - *X*
+     - *Y*
+   * - 1.0, 1.1
+     - slow
+     - ``rst_n``
+     - 3.104 to 3.722
+     - 0.322
+     - -0.173
+     - 2.764
+     - -3.721
+     - 5.913
+   * - 1.0, 1.1
+     - slow
+     - ``ring_rst_n``
+     - 2.250 to 2.617
+     - 0.207
+     - -0.172
+     - 1.675
+     - -2.617
+     - 6.651
+   * - 1.0, 1.1
+     - typ
+     - ``rst_n``
+     - 1.858 to 2.255
+     - 0.193
+     - -0.101
+     - 1.741
+     - -2.255
+     - 7.030
+   * - 1.0, 1.1
+     - typ
+     - ``ring_rst_n``
+     - 1.324 to 1.552
+     - 0.122
+     - -0.100
+     - 1.053
+     - -1.552
+     - 7.493
+   * - 1.0, 1.1
+     - fast
+     - ``rst_n``
+     - 1.175 to 1.452
+     - 0.131
+     - -0.068
+     - 1.176
+     - -1.452
+     - 7.651
+   * - 1.0, 1.1
+     - fast
+     - ``ring_rst_n``
+     - 0.814 to 0.972
+     - 0.079
+     - -0.067
+     - 0.710
+     - -0.972
+     - 7.960
+   * - 2.0
+     - slow
+     - ``rst_n``
+     - 1.549 to 2.142
+     - 0.487
+     - -0.173
+     - 3.725
+     - -2.142
+     - 7.633
+   * - 2.0
+     - slow
+     - ``ring_rst_n``
+     - 0.723 to 0.995
+     - 0.201
+     - -0.167
+     - 2.103
+     - -0.995
+     - 8.173
+   * - 2.0
+     - typ
+     - ``rst_n``
+     - 0.958 to 1.373
+     - 0.273
+     - -0.100
+     - 2.317
+     - -1.373
+     - 8.009
+   * - 2.0
+     - typ
+     - ``ring_rst_n``
+     - 0.461 to 0.638
+     - 0.119
+     - -0.098
+     - 1.307
+     - -0.638
+     - 8.354
+   * - 2.0
+     - fast
+     - ``rst_n``
+     - 0.624 to 0.937
+     - 0.164
+     - -0.067
+     - 1.523
+     - -0.937
+     - 8.236
+   * - 2.0
+     - fast
+     - ``ring_rst_n``
+     - 0.312 to 0.433
+     - 0.077
+     - -0.065
+     - 0.850
+     - -0.433
+     - 8.460
+   * - 3.0
+     - slow
+     - ``rst_n``
+     - 1.906 to 2.387
+     - 0.321
+     - -0.175
+     - 3.341
+     - -2.387
+     - 2.765
+   * - 3.0
+     - slow
+     - ``ring_rst_n``
+     - 0.724 to 1.108
+     - 0.191
+     - -0.158
+     - 2.270
+     - -1.108
+     - 3.817
+   * - 3.0
+     - typ
+     - ``rst_n``
+     - 1.212 to 1.514
+     - 0.192
+     - -0.102
+     - 1.991
+     - -1.514
+     - 3.330
+   * - 3.0
+     - typ
+     - ``ring_rst_n``
+     - 0.459 to 0.698
+     - 0.116
+     - -0.095
+     - 1.403
+     - -0.698
+     - 4.007
+   * - 3.0
+     - fast
+     - ``rst_n``
+     - 0.764 to 1.025
+     - 0.130
+     - -0.067
+     - 1.282
+     - -1.025
+     - 3.715
+   * - 3.0
+     - fast
+     - ``ring_rst_n``
+     - 0.311 to 0.462
+     - 0.076
+     - -0.064
+     - 0.920
+     - -0.462
+     - 4.115
+
+The removal and hold times are negative in every release, so *rem* is 0 and *X*
+is minus the longest insertion. The recovery column holds the larger of the
+synchronizers' recovery and the setup of ``sync_stage1``.
+
+Release 3.0's figures come from its final netlist and hand-off
+(``make r3-sdf-windows``). With the 4.35 ns bound, *Y* - *X* is 5.2 ns for
+``rst_n`` at the slow corner against 9.8 ns in 2.0, less than one ``clk`` period, so
+every change of a 3.0 reset is taken at one of two edges. The core reset tree of
+3.0 takes 3.34 ns at slow, inside the bound.
+
+The bench takes one delay range for both resets
+(``+reset_delay_min_ns``, ``+reset_delay_max_ns``), so the timed runs pass it the
+span of the two windows of the release and corner. The figures that the runs use
+are kept in ``tb/sdf/windows.csv``.
+
 West edge: spectral input
 -------------------------
 

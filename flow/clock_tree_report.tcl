@@ -1,8 +1,8 @@
 # CORNER
 # One corner to a session, so that no delay of another corner can leak into this one
 set corner $::env(TIMING_CORNER)
-set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set macros [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cells.lib
 foreach macro $::env(SRAM_MACROS) {
