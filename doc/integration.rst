@@ -230,11 +230,14 @@ Not run
   10,000 cells, and they were not run on their own.
 * Timing with fill is checked separately (``make fill-timing``, fill as grounded
   metal), since sign-off extracts the layout before fill is drawn.
-* The bench with delays on 2.0 (``make r2-sdf-bench``, run 16) passes every run
-  but the reset run, which fails at both corners on the bench's own timing
-  reference for the resets. In the memory BIST runs at slow, BIST write data
-  reaches two SRAMs after the edge on which the bench's models sample, so those
-  runs rest on the models.
+* The bench with delays (``make r2-sdf-bench``, ``make r3-sdf-bench``, run 21)
+  runs one seed, with the inputs driven at the latest time of each corner's
+  budget. Hold at the ports rests on sign-off's checks.
+* Transition-fault patterns were not generated for any release.
+* Hold between the ``clk`` and ``ring_clk`` domains is not checked in 3.0's
+  shift mode (``scan_en`` is timed against each domain's own clock). The test
+  program must drive both clocks from one clock in phase and pulse only one of
+  them in each capture.
 
 Test
 ----
@@ -340,22 +343,45 @@ Results of run 15:
      - Patterns
      - Fault coverage
      - Test coverage
-     - Test coverage, SRAM inputs and gate enables counted
+     - Conservative coverage (run 20)
    * - 1.0
      - 2,994
      - 94.32%
      - 99.34%
-     - 96.91%
+     - 97.26%
    * - 1.1
      - 2,975
      - 94.32%
      - 99.34%
-     - 96.91%
+     - 97.26%
    * - 2.0
      - 2,963
      - 94.39%
      - 99.28%
-     - 97.03%
+     - 97.36%
+   * - 3.0
+     - 3,068
+     - 94.02%
+     - 99.01%
+     - 97.23%
+
+The conservative count leaves only tied, unused and redundant faults out of the
+denominator, and keeps those that need a known SRAM output or that the test-mode
+constants block, since the logic behind them works in function.
+
+Scan patterns of 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make r3-patterns`` generates 3.0's patterns (``build/handoff_r3/test``) in the
+same format. The ATPG models each clock gate in capture, so a gated register
+holds unless its enable is true, and the bypass flops select the taps into the
+read capture registers. All 3,068 patterns pass on the final netlist (19.6
+million bits compared, run 20). The conservative coverage of 97.23% misses the
+target of 98.5%: the faults left are on tie cells at constant SRAM pins (2,105),
+on repair and hold buffers between the pin flops and the macro pins (1,872), on
+the macro side of the read muxes (2,965, which need a known SRAM output) and
+behind the test-mode constants (1,301). Patterns of 1.x or 2.0 must not be
+applied to 3.0.
 
 Revisions
 ---------
