@@ -72,12 +72,17 @@ Both draws meet the bars. The survivors are:
    survivor 2 (all): power_sum.sv:63: bit 5 of a constant inverted in 'old_sum = take_second ? mem_rd_data[63:32] : mem_rd_data[31:0];'
    survivor 19 (all): capture_aligner.sv:218: bit 1 of 'last_frame[k]' stuck at 1 in '{1'b0, last_frame[k]} - {1'b0, frame_number}'
 
-None of the three has a better test or a proof yet. They stand as open items.
+Two of them are the mutants that run 03 proved equal at the ports by
+k-induction (``make proofs``): the aligner's ``end_select`` and bit 1 of
+``last_frame``. Those proofs read 1.0's RTL, and 3.0 changes the aligner only in
+the test enable of its clock gates. They were not run again on 3.0's RTL. The
+power-sum survivor inverts a constant bit of the old-word select, and rests on run
+03's measurement (no change at ``res_margin``), not on a proof or a better test.
 
 On 1.0's RTL with the changed bench, sign-off's draw catches 30 of 30 and 19 of
 20 (CI run of ``e26f1ef``, ``make function``), against 29 of 30 before, and the
 seed 2 draw 27 of 30 and 20 of 20, against 25 of 30 before, so it now meets its
 bar. Its survivors are the ``power_sum.sv`` and ``capture_aligner.sv`` ones above
 and a stuck-at 1 on the enable of ``u_normalizer.u_stage2_gate`` in lane 0, which
-clocks that stage in every cycle rather than on valid beats. None of them has a
-proof that no port changes.
+clocks that stage in every cycle rather than on valid beats. That one is run 03's
+``normalizer`` ``stage2_gate`` proof.
