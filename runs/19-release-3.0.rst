@@ -147,5 +147,6 @@ Not run or open
 
 * Sign-off's DRC check on layout 3 was stopped in this build to leave memory to
   the release run, which runs it (run 22).
-* The strict antenna deck was stopped for the same reason.
+* The strict antenna deck was stopped for the same reason, and run again on the
+  same GDS afterwards: 0 markers in 31 rules (``make r3-antenna-strict``).
 * A third clock ECO round was not tried. The clock power is given in run 22.

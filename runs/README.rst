@@ -3,10 +3,10 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of the three configurations: release 1.0 (``axt_analyzer``) and release 1.1
+figures of three configurations: release 1.0 (``axt_analyzer``) and release 1.1
 (``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
 and release 2.0 (``axt_analyzer_r2``), written in run 13 by a ``--record`` run of
-the groups that give them.
+the groups that give them. Release 3.0 (``axt_analyzer_r3``) has no rows yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,48 @@ the groups that give them.
      - 0
      - 0
      - 789,598 (2.0)
+   * - `18 <18-bench-3.0.rst>`_
+     - bench and specification for 3.0 (COMMAND combinations, requests that meet,
+       bit-exact margins), mutants of 3.0 at both draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `19 <19-release-3.0.rst>`_
+     - 3.0 laid out three times with its clock ECO; sign-off on the last passes
+       every group that ran
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0 (router)
+     - 811,169 (3.0)
+   * - `20 <20-scan-patterns-3.0.rst>`_
+     - scan patterns of 3.0 (97.23% conservative, target missed) and the
+       conservative count of every release; tap ECO trial
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)
+   * - `21 <21-timed-bench-3.0.rst>`_
+     - the bench with SDF at three corners: 36 of 36 on 2.0 and on 3.0
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)
+   * - `22 <22-release.rst>`_
+     - all four releases from a clean checkout; the recipe stopped after its
+       first wave, the second run by hand (PASS on 1.0, 1.1 and 2.0; 3.0 see the
+       record)
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)

@@ -8,82 +8,118 @@ pair's power sum on the combination's last frame, and sends per-bin margins
 against the limit line out of its east edge. Two MAC lanes, two normalizer slices,
 a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
-![routed layout of release 2.0](runs/13-layout.png)
+![routed layout of release 3.0](runs/19-layout.png)
 
-![clock tree of release 2.0: clock nets, tree buffers, clock gates and macros](runs/13-clock-tree.png)
+![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/19-clock-tree.png)
 
-Release **2.0** is the current release, signed off in run 14: the function of
-1.1, laid out again from its RTL with a clock tree of our own, built from the
-floorplan (`flow/r2_clock_tree.tcl`), and with the limit checker and the `res_`
-register against the east edge. It keeps the outline, ports, pins, pin order
-and supply taps of 1.0, and takes 5% less power than 1.1 on the workload.
-Releases 1.0 and 1.1 are still built and signed off from this checkout.
-`make signoff` builds 1.0 from the RTL, runs the metal-only ECO of 1.1 on its
-routed database, lays out 2.0 from the patched RTL, and signs off all three,
-each with its own configuration (`signoff/axt_analyzer.toml`,
-`signoff/axt_analyzer_eco1.toml` and `signoff/axt_analyzer_r2.toml`), beside the
-project's own checks on all three layouts. The chip must re-balance `clk` and
-`ring_clk` for 2.0 (integration notes, Clocks and resets).
+Release **3.0** is the current release, not yet signed off (see below): the function of 1.1 with test logic at
+the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
+in every SRAM wrapper that observes the nets at the macro's input pins), laid out
+with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
+database (`flow/clock_eco.tcl`). `scan_en` is timed in shift. Releases 2.0, 1.1
+and 1.0 are still built and signed off from this checkout with their final DEF
+files unchanged. `make signoff` builds 1.0 from the RTL, runs the metal-only ECO
+of 1.1 on its routed database, lays out 2.0 and 3.0 from their patched RTL, and
+signs off all four, each with its own configuration (`signoff/axt_analyzer.toml`,
+`signoff/axt_analyzer_eco1.toml`, `signoff/axt_analyzer_r2.toml` and
+`signoff/axt_analyzer_r3.toml`), beside the project's own checks on all four
+layouts. The chip must re-balance `clk` for 3.0 (integration notes, Clocks and
+resets), and its test program must follow 3.0's test setup (integration notes,
+Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 14; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 14; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 14; first released in run 08 |
+| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF FAIL: 31 groups passed, `record` failed (no record rows for 3.0 in `runs/signoff.csv` yet), `levels` and `faults` not applicable | 22 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 22; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 22; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 22; first released in run 08 |
 
-Run 14 (`runs/14-release.rst`) built all three releases from a clean checkout of
-`2b3473e` with an empty build folder and signed them off with
-`make signoff SIGNOFF_FLAGS=--release` in 116 minutes, with the project's own
-checks passing on all three layouts (6 of 6 each), the mask comparison of 1.1
-and its flag proof. The final DEF files of 1.0 and 1.1 are byte for byte those
-of runs 08 and 09, and 2.0's that of run 13. Two targets of 2.0 are missed and
-stand in `signoff/pending` (see below).
-`runs/signoff.csv`, which each configuration compares with, holds the record
-rows of 1.0 and 1.1 from run 09 and those of 2.0 from run 13. Every figure of
-2.0 below comes from run 14, and those of 1.0 and 1.1 from run 10, unless its
-row names another. Run 15 (`runs/15-scan-patterns.rst`) generated the scan patterns of all three
-releases and wrote 2.0's hand-off reports on run 14's build. Run 16 (`runs/16-timed-bench.rst`) ran
-the functional bench on 2.0's final netlist with delays. Run 17 (`runs/17-release.rst`) repeated the
-release run from a clean checkout of `b238a3c`: SIGNOFF PASS on all three
-configurations in 89 minutes, own checks 6 of 6 on each layout, and the same
-final DEF files.
+Run 22 (`runs/22-release.rst`) built all four releases from a clean checkout of
+`38d3be3` with an empty build folder under `make signoff SIGNOFF_FLAGS=--release`.
+Its recipe's shell was stopped by a stray kill after the first wave had started,
+so the second wave (3.0's sign-off and own checks) and the rest of the own checks
+were run by hand in the same clone with the recipe's commands. 1.0, 1.1 and 2.0
+gave SIGNOFF PASS. 3.0 passed 31 groups and failed `record` alone, since
+`runs/signoff.csv` has no rows for it yet (a `--record` run of 3.0 is still to be
+made and committed), so **3.0 is not signed off**. The own checks passed on all
+four layouts. `make signoff` has not yet run through in one invocation with four
+releases.
+The final DEF files of 1.0, 1.1 and 2.0 are byte for byte those of run 17, and
+3.0's that of run 19. Two targets of 3.0 are missed and stand in `signoff/pending`
+beside the two of 2.0 (see below). `runs/signoff.csv` holds the record rows of 1.0
+and 1.1 from run 09 and those of 2.0 from run 13. 3.0 has no record rows, since
+sign-off refuses `--record` with `--release` and no recording run was made. The
+3.0 figures below come from runs 19 to 22 (run 19's layout is the released one),
+those of 2.0 from run 14 and those of 1.0 and 1.1 from run 10, unless a row names
+another. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
+work for 3.0, run 20 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the
+conservative coverage of all four releases, and run 21
+(`runs/21-timed-bench-3.0.rst`) the bench with delays on 2.0 and 3.0.
 
 ## Targets and results
 
-| Target | Requirement | 1.0 | 1.1 | 2.0 |
-| --- | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) |
-| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) |
-| Workload power | 2.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW |
-| Clock network power | 2.0 at most 60% of 1.1's | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` |
-| `clk` insertion, slow, register mean | 2.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) |
-| Skew over all registers, slow and fast | 2.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` |
-| Latest gated register against the free mean, slow | 2.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) |
-| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow |
-| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) |
-| Scan patterns | full scan, stuck-at | 2,994 patterns, test coverage 99.34% (96.91%), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34% (96.91%), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28% (97.03% with the faults that reach only SRAM inputs or clock-gate enables counted as testable), fault coverage 94.39%; all applied to the final netlist with no mismatch (run 15) |
-| Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles |
-| Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
-| Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
-| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist |
-| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW |
-| Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% |
-| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups |
-| Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) |
-| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) |
-| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) |
-| Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | |
-| `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Target | Requirement | 1.0 | 1.1 | 2.0 | 3.0 |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) | +0.633 ns (func), +5.761 ns (shift, `scan_en` timed) |
+| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) | +0.066 ns (func and shift, fast) |
+| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW | 90.2 mW |
+| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.14 mW (65%), **missed**, see `signoff/pending` |
+| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) | 2.118 ns (0.874 ns fast) |
+| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | 0.199 and 0.097 ns (run 19) |
+| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) | 0.066 ns (0.045 ns fast) |
+| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.367 and 0.492 ns, mean 1.441 ns slow |
+| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (chains 0 and 5 have 405 flops, the other core chains 406) |
+| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +19.83 ns, hold +0.220 ns at the flops; +22.16 and +0.440 ns at the 59 gates (run 19) |
+| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,068 patterns, conservative coverage 97.23% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 20) |
+| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (run 21) | 36 of 36 (run 21) |
+| Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
+| Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
+| Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
+| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.30% by the synthesized netlist |
+| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized | 38,016 logic cells, 40,282 synthesized |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW | 1.12% at 90.2 mW |
+| Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% | 96.7% |
+| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups | farthest flop 108.7 um, 227 groups |
+| Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) | every mask (a new layout) |
+| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers (main rules and density), LVS clean |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) | sign-off's check passed; the strict deck found 0 markers (run 19) |
+| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) | func slow setup +0.633 to +0.552 ns with fill (run 19) |
+| Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | | |
+| `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2: 28 of 30, 20 of 20 (run 18) |
 
 `signoff/pending` holds two rows of the project's own, both for 2.0: the skew
 over all registers and the clock network power, each with its best figure and
 cause (runs 11 to 13).
 
 ## Not run, open or weak
+
+Release 3.0:
+
+- Conservative stuck-at coverage is 97.23% against the target of 98.5%, and
+  stands in `signoff/pending`. 3.0 is not signed off on that row. The faults
+  left are 2,105 on tie cells at constant SRAM pins, 1,872 on repair and hold
+  buffers between the pin flops and the macro pins, 2,965 that need a known SRAM
+  output, and 1,301 blocked by the test-mode constants (run 20). Two attempts
+  were made: the bypass itself, and a tap ECO that moves the taps onto the
+  buffered macro pin nets (97.75%, a trial that does not feed the release). A
+  third, observing the constant pins, was not tried.
+- Clock network power is 9.14 mW against 8.40 mW and stands in `signoff/pending`; 3.0 is not signed off on that row. The clock ECO sized buffers down where slew and skew allowed, but most of the network's power is in the register clock pins and the leaf wires.
+- In shift the two clocks are timed together and hold between the domains is
+  not checked (`scan_en` is timed against each domain's own clock), which rests
+  on the tester driving both from one clock in phase and on a capture pulsing
+  only one of them (run 19). The chip's test program must do so.
+- The ECO raised the clock slew at the typical corner from 116 to 140.5 ps
+  against sign-off's limit of 150 ps, and the mean SRAM lead to 1.441 ns, above
+  the aim of about 1.0 ns.
+- About 2,500 cells were added against the plan's 1,700, since synthesis builds
+  each read mux bit as an AOI gate and an inverter and buffers the bypass nets.
+- Of the 3.0 mutant survivors (run 18), two are answered by run 03's proofs on
+  1.0's RTL, which were not run again on 3.0's, and the power-sum constant bit
+  rests on a measurement.
+- 3.0 has no record rows in `runs/signoff.csv`.
+- Not run on 3.0: the kit's extra DRC rules, and any transition-fault patterns.
 
 Release 2.0:
 
@@ -107,22 +143,21 @@ Release 2.0:
   run of the groups that give them
   (`--record --only design,bench,size,placement,routing,exceptions,constrained,corners,parasitics,slack,power`)
   on the same layout, before the release run.
-- The three sign-off runs of `make signoff` need about 40 GB together. In run 13,
-  with the strict antenna deck running beside them, the machine's 47 GB ran out
-  and the kernel stopped 1.1's run; `make signoff` now gives each run four jobs,
-  and nothing else may run beside it.
-- The scan patterns (run 15) leave 6,642 faults that reach only SRAM inputs or
-  clock-gate enables, since test mode has no observation point in front of the
-  SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults that
-  need a known SRAM output. Only stuck-at patterns exist, simulated without
-  delays, and 2,963 patterns is more than a commercial ATPG would give. The
-  same holds for the patterns of 1.0 and 1.1.
-- The functional bench with delays on 2.0 (run 16, `make r2-sdf-bench`) passes
-  18 of its 24 runs. The reset run fails at both corners because the bench
-  judges the resets at the port edges, while the clock and the reset reach the
-  registers later; the bench was not changed. The four memory BIST runs at slow
-  pass, but BIST write data reaches two SRAMs after the falling edge on which
-  the bench's SRAM models sample, so they are counted as failed.
+- The three sign-off runs of 1.0, 1.1 and 2.0 need about 40 GB together. In run
+  13, with the strict antenna deck running beside them, the machine's 47 GB ran
+  out and the kernel stopped 1.1's run. `make signoff` gives each of them four
+  jobs, runs 3.0 alone after them with eight, and nothing else may run beside it.
+- The scan patterns (run 15) leave 4,385 faults that reach only SRAM inputs and
+  152 on clock-gate enables, since test mode has no observation point in front
+  of the SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults
+  that need a known SRAM output: 97.36% on the conservative count (run 20).
+  Only stuck-at patterns exist, simulated without delays, and 2,963 patterns is
+  more than a commercial ATPG would give. The same holds for the patterns of 1.0
+  and 1.1 (97.26%).
+- The functional bench with delays on 2.0 failed 6 of 24 runs in run 16, on the
+  bench's own port timing and SRAM models. With the reset windows, the crossing
+  windows and SRAM models timed at their own clock pins it passes 36 of 36 at
+  slow, typical and fast (run 21).
 - The 2.0 layout was not checked with the kit's extra DRC rules.
 
 Release 1.1:
@@ -189,7 +224,7 @@ Release 1.0:
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench, reference model, macro models and the own checks' benches |
-| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow, and 3.0's in `constraints/r3/` |
 | `flow/` | Flow settings and Tcl hooks from outline to hand-off views |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job, versions and which tool runs each step |
 | `scripts/` | Project checks: floorplan, cell count, own sign-off scripts, fill |
@@ -199,22 +234,24 @@ Release 1.0:
 | `tests/cases/` | Bad inputs that each own check must refuse |
 | `tests/proofs/` | Proofs that surviving mutants change no output |
 | `eco/` | Release 1.1: RTL, model and bench changes as patches, and the design file of the patched copy, which release 2.0 builds too |
-| `views/` | Committed abstract and Liberty of 1.0, of 1.1 in `views/eco1/` and of 2.0 in `views/r2/` |
+| `r3/` | Release 3.0: RTL and bench patches over 1.1's, and the design file of the patched copy |
+| `views/` | Committed abstract and Liberty of 1.0, of 1.1 in `views/eco1/`, of 2.0 in `views/r2/` and of 3.0 in `views/r3/` |
 
 ## Use
 
 The project needs the machine's `signoff` command (the sign-off), the synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`,
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
-Verilator, Yosys, OpenROAD, KLayout, g++ and Python 3 with NumPy. The ATPG of
-2.0 also imports python-sat (`python3 -m pip install python-sat`).
+Verilator, Yosys, OpenROAD, KLayout, g++ and Python 3 with NumPy. The ATPG also
+imports python-sat (`python3 -m pip install python-sat`).
 
 The test command, which CI runs:
 
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL,
-its lock, design and bench checks on the patched RTL and bench of release 1.1,
+its lock, design and bench checks on the patched RTL and bench of releases 1.1
+and 3.0,
 the proof of the new status flag,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), equivalence
@@ -225,26 +262,45 @@ minutes).
 Other targets:
 
 - `make signoff` rebuilds release 1.0 from a clean checkout to the final GDS,
-  runs the ECO of release 1.1 on its routed database, writes the hand-off views of
-  both, and runs the whole sign-off of each configuration, the project's own
-  checks on both layouts (`own-checks`, `own-checks-eco`) and the mask comparison
-  (`eco-mask-diff`), in about an hour and a half. `SIGNOFF_FLAGS=--record` renews
+  runs the ECO of release 1.1 on its routed database, lays out 2.0 and 3.0,
+  writes the hand-off views of all four, and runs the whole sign-off of each
+  configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
+  checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
+  `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof, in
+  about two hours when it runs alone (the first wave took about 90 minutes in
+  run 22 beside other work, 3.0's sign-off about 40 minutes). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars.
 - `make handoff`, after sign-off, adds the reports to the views in
-  `build/handoff` (1.0), `build/handoff_eco1` (1.1) and `build/handoff_r2` (2.0):
-  GDS, abstract, Liberty, SPEF and standalone SDCs per corner, netlists. It runs
-  the strict antenna deck on each GDS if it has not run there. It also runs
-  `make patterns`, `make eco-patterns` and `make r2-patterns`, which generate
-  the stuck-at scan patterns of each final netlist in the hand-off folder's
-  `test/` (about seven minutes each on eight threads, `ATPG_THREADS`) and apply
-  all of them to that netlist in simulation (about eight minutes each). `make r2-patterns-bad` shows the ATPG refusing an unknown cell
-  and the pattern testbench refusing a flipped bit, and
-  `make check-scan-patterns-shift` proves the testbench on known answers. `make update-views` and
-  `make eco-update-views` copy the abstract and Liberty of a new layout into
-  `views/` and `views/eco1/`, which sign-off holds equal to the rebuilt ones.
-- `make r2-sdf-bench` writes 2.0's SDF at the slow and fast corners and runs
-  the bench's twelve runs on the final netlist with it (about 18 minutes at eight
-  runs side by side, `SDF_JOBS`).
+  `build/handoff` (1.0), `build/handoff_eco1` (1.1), `build/handoff_r2` (2.0) and
+  `build/handoff_r3` (3.0): GDS, abstract, Liberty, SPEF and standalone SDCs per
+  corner, netlists. It runs the strict antenna deck on each GDS if it has not run
+  there. It also runs `make patterns`, `make eco-patterns`, `make r2-patterns`
+  and `make r3-patterns`, which generate the stuck-at scan patterns of each final
+  netlist in the hand-off folder's `test/` (about ten minutes each on four
+  threads, `ATPG_THREADS`) and apply all of them to that netlist in simulation.
+  `make r3-patterns` fails on 3.0's coverage target, which is missed, after it
+  has written the patterns. `make r2-patterns-bad` and `make r3-patterns-bad` show
+  the ATPG refusing an unknown cell and gates that do not open in shift, the
+  coverage check refusing classes that do not add up, and the pattern testbench
+  refusing a flipped bit, and `make check-scan-patterns-shift` proves the
+  testbench on known answers. `make update-views`, `make eco-update-views`,
+  `make r2-update-views` and `make r3-update-views` copy the abstract and Liberty
+  of a new layout into `views/`, which sign-off holds equal to the rebuilt ones.
+- `make r2-sdf-bench` and `make r3-sdf-bench` write the SDF of 2.0 or 3.0 at
+  the slow, typical and fast corners and run the bench's twelve runs on the
+  final netlist with each, with the drive times and reset windows of
+  `tb/sdf/windows.csv` (`make r2-sdf-windows`, `make r3-sdf-windows` derive
+  them), about an hour at four runs side by side (`SDF_JOBS`).
+- Release 3.0's stages: `make r3-src` writes its patched RTL and bench whole into
+  `build/r3/src`, `make r3-synth`, `make r3-final` (layout, clock ECO, finish,
+  fill), `make r3-views`, `make r3-patterns` (with the coverage check at 98.5%),
+  `make r3-clock-tree-report`, `make r3-liberty-compare` (against 2.0's views),
+  `make r3-fill-timing`, `make r3-antenna-strict` and the tap ECO trial
+  (`make r3-tap-eco`, `make r3-tap-eco-timing`).
+- `make scan-en-report`, `eco-scan-en-report`, `r2-scan-en-report` and
+  `r3-scan-en-report` time `scan_en` with 3.0's shift constraints on each
+  release's final layout, and `make scan-en-report-bad` shows the report failing
+  on a 2 ns clock.
 - The ECO's stages alone: `make eco-src` (the patched RTL and bench),
   `make eco-synth` (the patched RTL resynthesized, for the equivalence check),
   `make eco-final` (the ECO on the routed 1.0 database, its final report, GDS and
