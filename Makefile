@@ -1264,6 +1264,15 @@ r3-handoff: r3-views $(R3_DIR)/clock_tree_final.txt $(R3_STRICT_DIR)/verdict.txt
 function-r3: r3-src
 	signoff run $(R3_CONFIG) --only $(FUNCTION_CHECKS_ECO) --out build/function-$(R3)
 
+# The proofs of the mutants that the bench cannot kill, on 3.0's RTL
+.PHONY: r3-proofs r3-proofs-bad
+
+r3-proofs: r3-src
+	$(MAKE) --no-print-directory proofs PROOF_RTL_DIR=$(R3_SRC)/rtl PROOF_TEST_PORT=scan_en PROOF_DIR=$(R3_DIR)/proofs
+
+r3-proofs-bad: r3-src
+	$(MAKE) --no-print-directory proofs-bad PROOF_RTL_DIR=$(R3_SRC)/rtl PROOF_TEST_PORT=scan_en PROOF_DIR=$(R3_DIR)/proofs-bad
+
 # SCAN ENABLE REPORT
 # The paths from scan_en of each release under 3.0's shift constraints, with
 # sign-off's parasitics at the slow and fast corners. In 1.0 to 2.0 the clock

@@ -199,7 +199,9 @@ own-checks-bad:
 # rtl/ at every run, and the folder is cleared first so that no status file
 # of an earlier run can stand in for a proof that did not start.
 PROOF_DIR ?= $(CHECK_DIR)/proofs
-PROOF_RTL := rtl/clock_gate.sv rtl/capture_aligner.sv rtl/normalizer.sv
+PROOF_RTL_DIR ?= rtl
+PROOF_TEST_PORT ?= test_mode
+PROOF_RTL = $(addprefix $(PROOF_RTL_DIR)/,clock_gate.sv capture_aligner.sv normalizer.sv)
 PROOFS := aligner:end_select aligner:last_frame normalizer:stage2_gate
 PROOFS_BAD := aligner:config_while_busy normalizer:every_cycle
 
@@ -209,7 +211,8 @@ proof-sources:
 	@rm -rf $(PROOF_DIR)
 	@mkdir -p $(PROOF_DIR)/src
 	@cp $(PROOF_RTL) tests/proofs/*.sv tests/proofs/*.sby $(PROOF_DIR)/src/
-	@perl tests/proofs/mutants.pl rtl $(PROOF_DIR)/src > /dev/null
+	@perl tests/proofs/mutants.pl $(PROOF_RTL_DIR) $(PROOF_DIR)/src > /dev/null
+	@sed -i 's/\.test_mode (/.$(PROOF_TEST_PORT) (/' $(PROOF_DIR)/src/aligner_miter.sv $(PROOF_DIR)/src/normalizer_stage2.sv
 
 # Runs the tasks given as JOB:TASK, those of one job side by side, and lists
 # each task's status word. The verdict comes from the status files alone.

@@ -115,9 +115,9 @@ Release 3.0:
   the aim of about 1.0 ns.
 - About 2,500 cells were added against the plan's 1,700, since synthesis builds
   each read mux bit as an AOI gate and an inverter and buffers the bypass nets.
-- Of the 3.0 mutant survivors (run 18), two are answered by run 03's proofs on
-  1.0's RTL, which were not run again on 3.0's, and the power-sum constant bit
-  rests on a measurement.
+- Of the 3.0 mutant survivors (run 18), two are proved equal at the ports on
+  3.0's own RTL (`make r3-proofs`, run 23). The power-sum constant bit rests on
+  a measurement, with no proof or better test.
 - 3.0 has no record rows in `runs/signoff.csv`.
 - Not run on 3.0: the kit's extra DRC rules, and any transition-fault patterns.
 
@@ -318,6 +318,7 @@ Other targets:
   the flag. It runs in CI and after sign-off.
 - `make proofs` proves three surviving mutants of run 03 equal to the design at
   the ports (SymbiYosys with Yices, about eight minutes), and `make proofs-bad`
-  shows each proof failing on its bad input.
+  shows each proof failing on its bad input. `make r3-proofs` and
+  `make r3-proofs-bad` do the same on 3.0's RTL (about 14 minutes).
 
 Build results go to `build/`, which may be a link to a cache folder.
