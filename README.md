@@ -118,7 +118,6 @@ Release 3.0:
 - Of the 3.0 mutant survivors (run 18), two are proved equal at the ports on
   3.0's own RTL (`make r3-proofs`, run 23). The power-sum constant bit rests on
   a measurement, with no proof or better test.
-- 3.0 has no record rows in `runs/signoff.csv`.
 - Not run on 3.0: the kit's extra DRC rules, and any transition-fault patterns.
 
 Release 2.0:
