@@ -254,11 +254,12 @@ $(ATPG_ENGINE): scripts/atpg/engine.cpp
 	@mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
 
-# $(1) final netlist, $(2) folder of the patterns and reports
+# $(1) final netlist, $(2) folder of the patterns and reports, $(3) further
+# options of the ATPG
 define run-atpg
 	@mkdir -p $(2)
 	python3 -B scripts/atpg/atpg.py --netlist $(1) --liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) \
-		--threads $(ATPG_THREADS) --out $(2) > $(2)/atpg.log 2>&1 || { tail -20 $(2)/atpg.log; exit 1; }
+		--threads $(ATPG_THREADS) $(3) --out $(2) > $(2)/atpg.log 2>&1 || { tail -20 $(2)/atpg.log; exit 1; }
 	grep -E '^(PASS|FAIL) atpg' $(2)/atpg.log
 endef
 
@@ -1210,14 +1211,17 @@ r3-power-groups:
 # In capture each clock gate of 3.0 follows its functional enable, which the
 # ATPG models from the netlist. The conservative coverage goes into the log
 # beside the other figures, is checked to add up, and must reach the
-# release's target of 98.5%.
+# release's target of 98.5%. The patterns of 3.0 also pulse each reset port
+# low between a load and an unload.
 R3_TEST_DIR := $(R3_HANDOFF_DIR)/test
 R3_PATTERNS := $(R3_TEST_DIR)/$(DESIGN)_stuck.pat
+R3_ATPG_OPTIONS := --reset-pulse
+RESET_PULSE_CASE := tests/cases/reset_pulse.v
 
 .PHONY: r3-patterns r3-patterns-bad
 
 $(R3_PATTERNS): $(R3_FINAL_NETLIST) $(ATPG_ENGINE) $(ATPG_SCRIPTS)
-	$(call run-atpg,$(R3_FINAL_NETLIST),$(R3_TEST_DIR))
+	$(call run-atpg,$(R3_FINAL_NETLIST),$(R3_TEST_DIR),$(R3_ATPG_OPTIONS))
 	$(MAKE) --no-print-directory check-atpg-coverage ATPG_LOG=$(R3_TEST_DIR)/atpg.log ATPG_MIN_CONSERVATIVE=98.5
 
 $(R3_TEST_DIR)/verdict.txt: $(R3_PATTERNS) tb/scan/scan_pattern_tb.sv
@@ -1225,11 +1229,12 @@ $(R3_TEST_DIR)/verdict.txt: $(R3_PATTERNS) tb/scan/scan_pattern_tb.sv
 
 r3-patterns: $(R3_TEST_DIR)/verdict.txt
 
-# $(1) netlist, $(2) folder, $(3) expected FAIL line as a regular expression
+# $(1) netlist, $(2) folder, $(3) expected FAIL line as a regular expression,
+# $(4) further options of the ATPG
 define expect-atpg-failure
 	@mkdir -p $(2)
 	@if python3 -B scripts/atpg/atpg.py --netlist $(1) --liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) \
-		--threads $(ATPG_THREADS) --out $(2) > $(2)/atpg.log 2>&1; then \
+		--threads $(ATPG_THREADS) $(4) --out $(2) > $(2)/atpg.log 2>&1; then \
 		echo "the ATPG passed $(1)"; exit 1; fi
 	@grep -E '^FAIL atpg: $(3)' $(2)/atpg.log || { tail $(2)/atpg.log; exit 1; }
 endef
@@ -1238,16 +1243,34 @@ endef
 # whose clock gates are not open in shift. The coverage check must refuse a
 # log whose classes do not add up, and the testbench a pattern file with one
 # expected bit flipped.
+#
+# In the known-answer case the stuck-at-1 fault of rst_buf/X, the buffer on
+# rst_n, must be detected by a reset pulse and stay in the test-mode class
+# without the pulses. The fault check must refuse the test-mode class on the
+# run with pulses, and the testbench a pulse whose unload has one bit flipped.
 r3-patterns-bad: $(R3_PATTERNS) $(ATPG_ENGINE)
 	@mkdir -p $(R3_TEST_DIR)/bad
 	sed -f tests/cases/atpg_bad.sed $(R3_FINAL_NETLIST) > $(R3_TEST_DIR)/bad/unknown_cell.v
-	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/unknown_cell.v,$(R3_TEST_DIR)/bad,unknown cell)
+	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/unknown_cell.v,$(R3_TEST_DIR)/bad,unknown cell,$(R3_ATPG_OPTIONS))
 	sed -f tests/cases/atpg_gate_bad.sed $(R3_FINAL_NETLIST) > $(R3_TEST_DIR)/bad/closed_gates.v
 	! cmp -s $(R3_FINAL_NETLIST) $(R3_TEST_DIR)/bad/closed_gates.v
-	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/closed_gates.v,$(R3_TEST_DIR)/bad/gates,clock gate .* does not pass the clock)
+	$(call expect-atpg-failure,$(R3_TEST_DIR)/bad/closed_gates.v,$(R3_TEST_DIR)/bad/gates,clock gate .* does not pass the clock,$(R3_ATPG_OPTIONS))
 	$(MAKE) --no-print-directory check-atpg-coverage-bad ATPG_LOG=$(R3_TEST_DIR)/atpg.log BAD_DIR=$(R3_TEST_DIR)/bad
 	$(MAKE) --no-print-directory check-scan-patterns-bad CHECK_NETLIST=$(R3_FINAL_NETLIST) PATTERN_FILE=$(R3_PATTERNS) \
 		BAD_DIR=$(R3_TEST_DIR)/bad
+	$(call run-atpg,$(RESET_PULSE_CASE),$(R3_TEST_DIR)/reset_pulse,$(R3_ATPG_OPTIONS))
+	python3 -B scripts/atpg/fault_class_check.py $(R3_TEST_DIR)/reset_pulse --site rst_buf/X --stuck-at 1 \
+		--expect reset-pulse
+	$(call run-atpg,$(RESET_PULSE_CASE),$(R3_TEST_DIR)/reset_held)
+	python3 -B scripts/atpg/fault_class_check.py $(R3_TEST_DIR)/reset_held --site rst_buf/X --stuck-at 1 \
+		--expect test-mode
+	! python3 -B scripts/atpg/fault_class_check.py $(R3_TEST_DIR)/reset_pulse --site rst_buf/X --stuck-at 1 \
+		--expect test-mode > $(R3_TEST_DIR)/bad/fault_class_bad.log
+	grep -E '^FAIL' $(R3_TEST_DIR)/bad/fault_class_bad.log
+	$(call run-patterns,$(RESET_PULSE_CASE),$(R3_TEST_DIR)/reset_pulse)
+	$(MAKE) --no-print-directory check-scan-patterns-bad CHECK_NETLIST=$(RESET_PULSE_CASE) \
+		PATTERN_FILE=$(R3_TEST_DIR)/reset_pulse/$(DESIGN)_stuck.pat PATTERNS_BAD_SED=tests/cases/reset_pulse_bad.sed \
+		BAD_DIR=$(R3_TEST_DIR)/bad/reset_pulse
 
 # HAND-OFF OF 3.0
 .PHONY: r3-handoff

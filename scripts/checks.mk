@@ -148,9 +148,11 @@ check-scan-shift-bad:
 	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(BAD_DIR)/scan_shift_bad.v
 	$(call expect-failure,check-scan-shift,CHECK_NETLIST=$(BAD_DIR)/scan_shift_bad.v CHECK_DIR=$(BAD_DIR))
 
+PATTERNS_BAD_SED ?= tests/cases/scan_patterns_bad.sed
+
 check-scan-patterns-bad:
 	@mkdir -p $(BAD_DIR)
-	sed -f tests/cases/scan_patterns_bad.sed $(PATTERN_FILE) > $(BAD_DIR)/scan_patterns_bad.pat
+	sed -f $(PATTERNS_BAD_SED) $(PATTERN_FILE) > $(BAD_DIR)/scan_patterns_bad.pat
 	$(call expect-failure,check-scan-patterns,PATTERN_FILE=$(BAD_DIR)/scan_patterns_bad.pat CHECK_DIR=$(BAD_DIR))
 
 check-atpg-coverage-bad:

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import faults as fault_module  # noqa: E402
 import model as model_module  # noqa: E402
+import reset_pulse  # noqa: E402
 import satgen  # noqa: E402
 from model import CLOCKS, ModelError  # noqa: E402
 
@@ -186,12 +187,14 @@ class Patterns:
         self.clocks = []
         self.enables = []
         self.phases = []
+        self.pulses = []
 
-    def add(self, row, clock, enable, phase):
+    def add(self, row, clock, enable, phase, pulse=None):
         self.rows.append(row)
         self.clocks.append(clock)
         self.enables.append(enable)
         self.phases.append(phase)
+        self.pulses.append(pulse)
 
     def __len__(self):
         return len(self.rows)
@@ -301,8 +304,11 @@ def write_patterns(path, model, patterns, out_values, flop_values):
         handle.write(f"inputs {model.in_count}\n")
         handle.write(f"outputs {len(model.out_nodes)}\n")
         for index, row in enumerate(patterns.rows):
-            clock = CLOCKS[patterns.clocks[index]]
-            handle.write(f"pattern {index} {clock} {patterns.enables[index]}\n")
+            if patterns.pulses[index]:
+                handle.write(f"pattern {index} pulse {patterns.pulses[index]}\n")
+            else:
+                clock = CLOCKS[patterns.clocks[index]]
+                handle.write(f"pattern {index} {clock} {patterns.enables[index]}\n")
             loads = []
             unloads = []
             for chain, indices in enumerate(positions):
@@ -370,6 +376,19 @@ def shift_paths(model):
 
 
 # REPORT
+def pulse_lines(pulse_credit):
+    if pulse_credit is None:
+        return []
+    patterns, detected, unknown = pulse_credit
+    lines = [f"Reset-pulse patterns: {patterns} ({', '.join(reset_pulse.PORTS)} each low once with both clocks "
+             f"low), detecting {detected} faults that no capture detects."]
+    for port, count in unknown.items():
+        if count:
+            lines.append(f"The reset of {count} flop{'s' if count > 1 else ''} depends on flop state or is unknown "
+                         f"during the pulse on {port}, so {'they are' if count > 1 else 'it is'} X in its unload.")
+    return [" ".join(lines), ""]
+
+
 def module_of(instance):
     if not instance:
         return "(ports)"
@@ -400,6 +419,8 @@ def main():
     parser.add_argument("--group-size", type=int, default=64)
     parser.add_argument("--proof-budget", type=int, default=200000,
                         help="conflicts before a proof of redundancy in function is left undecided")
+    parser.add_argument("--reset-pulse", action="store_true",
+                        help="add patterns that pulse rst_n and ring_rst_n low between load and unload")
     args = parser.parse_args()
 
     started = time.time()
@@ -671,6 +692,15 @@ def run(args, macro_directory, started):
     shift_credit = shift_path_credit(model, final, flop_values, scan_in_path, scan_out_path, fault_list,
                                      final_status, final_first)
 
+    # RESET PULSES
+    pulse_credit = None
+    if args.reset_pulse:
+        pulse_values, pulse_credit = add_reset_pulses(args, model, final, held_sources, held_nodes, fault_list,
+                                                      final_status, final_first, reason)
+        out_values = np.concatenate([out_values, np.full((len(pulse_values), out_values.shape[1]), X,
+                                                         dtype=np.int8)])
+        flop_values = np.concatenate([flop_values, pulse_values])
+
     # CLASSES
     classes = []
     for index in range(count):
@@ -733,7 +763,59 @@ def run(args, macro_directory, started):
             conservative.append("scan-path")
     write_outputs(args, model, final, out_values, flop_values, fault_list, classes, clock_sites, started,
                   deterministic_time, sat_targets, shift_credit, block_log,
-                  (len(spare_faults), spare_instances), conservative, proof_counts)
+                  (len(spare_faults), spare_instances), conservative, proof_counts, pulse_credit)
+
+
+def add_reset_pulses(args, model, final, held_sources, held_nodes, fault_list, status, first, reason):
+    # One pattern per reset port: load, the port low for a while with both clocks low, unload. Every
+    # fault not yet detected is simulated, the test-mode ones included.
+    rows = []
+    kinds = {}
+    for port in reset_pulse.PORTS:
+        kinds[port] = reset_pulse.pulse_kinds(model, held_nodes, port)
+        counts = collections.Counter(kinds[port])
+        log(f"reset pulse on {port}: {counts['clear']} flops cleared, {counts['preset']} preset, "
+            f"{counts['hold']} holding, {counts['unknown']} unknown")
+        unknown = [flop for flop, kind in zip(model.ppi_flops, kinds[port]) if kind == "unknown"]
+        if unknown:
+            log(f"reset pulse on {port}: the reset of {len(unknown)} flop{'s' if len(unknown) > 1 else ''} depends "
+                f"on flop state or is unknown while the pulse lasts, left X in its unload: "
+                f"{', '.join(unknown[:8])}{' ...' if len(unknown) > 8 else ''}")
+        rows.append(reset_pulse.pulse_row(model, held_sources, port, kinds[port]))
+
+    # each pulse gets an engine file of its own beside the capture model
+    fault_nodes = np.array([fault.node for fault in fault_list], dtype=np.int64)
+    fault_values = np.array([fault.value for fault in fault_list], dtype=np.int64)
+    pulse_engines = []
+    values = []
+    for position, port in enumerate(reset_pulse.PORTS):
+        graph = reset_pulse.pulse_graph(model, kinds[port])
+        path = os.path.join(args.out, f"pulse_{port}.bin")
+        model_module.write_engine_file(graph, path, (fault_nodes, fault_values))
+        pulse_engines.append(Engine(args.engine, path, graph))
+        values.append(reset_pulse.unload_values(pulse_engines[-1], [rows[position]])[0])
+
+    base = len(final)
+    trial = np.where(status == 1, 1, 0).astype(np.int8)
+    trial_first = np.full(len(fault_list), -1, dtype=np.int32)
+    for position, port in enumerate(reset_pulse.PORTS):
+        pulse_engines[position].fault_sim(np.array([rows[position]]), [0], trial, trial_first, base + position,
+                                          args.threads)
+        final.add(rows[position], 0, 0, "reset pulse", port)
+    credited = np.nonzero((trial == 1) & (status != 1))[0]
+    status[credited] = 1
+    first[credited] = trial_first[credited]
+    by_reason = collections.Counter(reason[index] or "not blocked" for index in credited)
+    log(f"reset pulses: {len(rows)} patterns detect {len(credited)} more faults "
+        f"({', '.join(f'{key} {value}' for key, value in sorted(by_reason.items())) or 'none'})")
+    with open(os.path.join(args.out, "reset_pulse.txt"), "w") as handle:
+        handle.write("# site stuck-at cell pattern port\n")
+        for index in credited:
+            fault = fault_list[index]
+            pattern = int(first[index])
+            handle.write(f"{fault.site} {fault.value} {fault.master} {pattern} {final.pulses[pattern]}\n")
+    unknown = {port: kinds[port].count("unknown") for port in reset_pulse.PORTS}
+    return np.array(values), (len(rows), len(credited), unknown)
 
 
 def add_and_simulate(engine, patterns, rows, clocks, enables, status, first, threads):
@@ -832,7 +914,8 @@ def shift_path_credit(model, final, flop_values, scan_in_path, scan_out_path, fa
 
 
 def write_outputs(args, model, final, out_values, flop_values, fault_list, classes, clock_sites, started,
-                  deterministic_time, sat_targets, shift_credit, block_log, spares, conservative, proof_counts):
+                  deterministic_time, sat_targets, shift_credit, block_log, spares, conservative, proof_counts,
+                  pulse_credit=None):
     pattern_path = os.path.join(args.out, "axt_analyzer_stuck.pat")
     write_patterns(pattern_path, model, final, out_values, flop_values)
 
@@ -845,8 +928,9 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
     kinds = collections.Counter(conservative)
     left_out = kinds["tied"] + kinds["unused"] + kinds["redundant"]
     conservative_coverage = 100.0 * detected / (total - left_out)
-    phase_clock = collections.Counter((phase, CLOCKS[clock], enable)
-                                      for phase, clock, enable in zip(final.phases, final.clocks, final.enables))
+    phase_clock = collections.Counter((phase, "none" if pulse else CLOCKS[clock], enable)
+                                      for phase, clock, enable, pulse
+                                      in zip(final.phases, final.clocks, final.enables, final.pulses))
     elapsed = time.time() - started
     memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024.0
     children = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024.0
@@ -878,6 +962,7 @@ def write_outputs(args, model, final, out_values, flop_values, fault_list, class
               f"(clock pins of flops and clock gates, clock buffers, the clock gates, ports clk and ring_clk).", "",
               f"Unused spare cells left out of the total: {spares[1]} cells with {spares[0]} faults.", "",
               f"Shift-path faults credited from the loads and unloads: {shift_credit}.", "",
+              *pulse_lines(pulse_credit),
               "| figure | value |", "| --- | ---: |",
               f"| fault coverage (detected / total) | {fault_coverage:.2f}% |",
               f"| test coverage (detected / (total - untestable)) | {test_coverage:.2f}% |",

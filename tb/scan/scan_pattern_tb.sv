@@ -9,6 +9,8 @@ module scan_pattern_tb;
   localparam realtime PERIOD = 40.0;       // scan shift at 25 MHz
   localparam realtime RISE = PERIOD / 4;   // rising edge within the cycle
   localparam realtime SAMPLE = RISE - 1.0;
+  localparam realtime PULSE = PERIOD / 2;  // reset low with both clocks low
+  localparam realtime RECOVERY = 5.0;      // release to the next clock edge, at least
 
   // DUT
   logic        clk = 1'b0;
@@ -61,6 +63,7 @@ module scan_pattern_tb;
     int    line;
     bit    ring;                  // capture on ring_clk rather than clk
     bit    enable;                // scan_en during the capture cycle
+    string pulse;                 // reset port pulsed instead of a capture, or empty
     string load [CHAINS];
     string inputs;
     string outputs;
@@ -84,6 +87,8 @@ module scan_pattern_tb;
   int     output_errors;
   int     pattern_errors [];
   int     errors;
+  int     pulses;
+  realtime released = -1.0;
 
   // VERDICT LINES
   task automatic fail(string text);
@@ -207,17 +212,25 @@ module scan_pattern_tb;
       parse_error($sformatf("pattern '%s' where pattern %0d is expected", words[1], records.size()));
       return;
     end
-    if (words[2] == "clk") record.ring = 1'b0;
-    else if (words[2] == "ring_clk") record.ring = 1'b1;
-    else begin
-      parse_error($sformatf("capture clock '%s'", words[2]));
-      return;
-    end
-    if (words[3] == "0") record.enable = 1'b0;
-    else if (words[3] == "1") record.enable = 1'b1;
-    else begin
-      parse_error($sformatf("scan enable '%s'", words[3]));
-      return;
+    if (words[2] == "pulse") begin
+      if (words[3] != "rst_n" && words[3] != "ring_rst_n") begin
+        parse_error($sformatf("reset port '%s'", words[3]));
+        return;
+      end
+      record.pulse = words[3];
+    end else begin
+      if (words[2] == "clk") record.ring = 1'b0;
+      else if (words[2] == "ring_clk") record.ring = 1'b1;
+      else begin
+        parse_error($sformatf("capture clock '%s'", words[2]));
+        return;
+      end
+      if (words[3] == "0") record.enable = 1'b0;
+      else if (words[3] == "1") record.enable = 1'b1;
+      else begin
+        parse_error($sformatf("scan enable '%s'", words[3]));
+        return;
+      end
     end
 
     expect_line("load", CHAINS, words);
@@ -247,6 +260,13 @@ module scan_pattern_tb;
       parse_error($sformatf("out: %s", problem));
       return;
     end
+    // No output is compared during a reset pulse, so a known one there is a fault in the file
+    if (record.pulse != "")
+      for (int i = 0; i < OUTPUTS; i++)
+        if (words[1].getc(i) != "X") begin
+          parse_error($sformatf("out: character %0d is '%s' in a reset pulse", i, words[1].substr(i, i)));
+          return;
+        end
     record.outputs = words[1];
 
     expect_line("unload", CHAINS, words);
@@ -385,6 +405,15 @@ module scan_pattern_tb;
     if (clk !== 1'b0 || ring_clk !== 1'b0)
       fail($sformatf("scan_en changed at %0.3f us while a clock was high", $realtime / 1000.0));
 
+  always @(rst_n or ring_rst_n)
+    if (clk !== 1'b0 || ring_clk !== 1'b0)
+      fail($sformatf("a reset changed at %0.3f us while a clock was high", $realtime / 1000.0));
+
+  always @(posedge clk or posedge ring_clk)
+    if (released >= 0.0 && $realtime - released < RECOVERY)
+      fail($sformatf("a clock rose at %0.3f us, %0.1f ns after a reset was released", $realtime / 1000.0,
+                     $realtime - released));
+
   task automatic capture(int pattern);
     scan_en = records[pattern].enable;
     scan_in = '0;
@@ -401,6 +430,25 @@ module scan_pattern_tb;
     #(PERIOD - RISE - PERIOD / 2);
   endtask
 
+  // A reset pulse takes one cycle with both clocks low. The port is asserted
+  // a quarter period in and released at three quarters, so the next clock
+  // edge comes half a period after the release.
+  task automatic pulse_reset(int pattern);
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int i = 0; i < INPUTS; i++)
+      functional_in[INPUTS - 1 - i] = records[pattern].inputs.getc(i) == "1";
+    #(RISE);
+    if (records[pattern].pulse == "rst_n") rst_n = 1'b0;
+    else ring_rst_n = 1'b0;
+    #(PULSE);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    released = $realtime;
+    pulses++;
+    #(PERIOD - RISE - PULSE);
+  endtask
+
   task automatic run();
     int limit;
 
@@ -412,7 +460,8 @@ module scan_pattern_tb;
     #(PERIOD);
     for (int pattern = 0; pattern < applied; pattern++) begin
       shift_chains(pattern - 1, pattern);
-      capture(pattern);
+      if (records[pattern].pulse != "") pulse_reset(pattern);
+      else capture(pattern);
       if ((pattern + 1) % 250 == 0) $display("pattern %0d applied at %0.3f us", pattern, $realtime / 1000.0);
     end
 
@@ -481,6 +530,9 @@ module scan_pattern_tb;
     end else if (applied < records.size()) begin
       $display("PASS scan-patterns: only %0d of %0d patterns applied (+max_patterns), %0d bits compared (%0d scan, %0d outputs)",
                applied, records.size(), compared, compared_scan, compared_outputs);
+    end else if (pulses > 0) begin
+      $display("PASS scan-patterns: %0d patterns applied, %0d of them reset pulses, %0d bits compared (%0d scan, %0d outputs)",
+               applied, pulses, compared, compared_scan, compared_outputs);
     end else begin
       $display("PASS scan-patterns: %0d patterns applied, %0d bits compared (%0d scan, %0d outputs)",
                applied, compared, compared_scan, compared_outputs);
