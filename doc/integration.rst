@@ -273,6 +273,11 @@ Release 3.0 changes the test setup:
 * The chains are stitched anew: chains 0 and 5 hold 405 ``clk`` flops, the other
   core chains 406, and chain 15 the 249 ``ring_clk`` flops, 6,337 flops in all
   with the 12 bypass flops.
+* The last two patterns are reset pulses. After the load, with ``scan_en`` low and
+  both clocks low, ``rst_n`` (then, in the other pattern, ``ring_rst_n``) is
+  pulled low 10 ns into the cycle and released 20 ns later, at least 20 ns before
+  the next clock edge, and the unload follows. The resets must not change while a
+  clock is high. In every other pattern both resets stay high.
 
 Scan patterns of 2.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -359,8 +364,8 @@ Results of run 15:
      - 94.39%
      - 99.28%
      - 97.36%
-   * - 3.0
-     - 3,068
+   * - 3.0 (run 24)
+     - 3,070
      - 94.02%
      - 99.01%
      - 97.23%
@@ -375,13 +380,16 @@ Scan patterns of 3.0
 ``make r3-patterns`` generates 3.0's patterns (``build/handoff_r3/test``) in the
 same format. The ATPG models each clock gate in capture, so a gated register
 holds unless its enable is true, and the bypass flops select the taps into the
-read capture registers. All 3,068 patterns pass on the final netlist (19.6
-million bits compared, run 20). The conservative coverage of 97.23% misses the
-target of 98.5%: the faults left are on tie cells at constant SRAM pins (2,105),
-on repair and hold buffers between the pin flops and the macro pins (1,872), on
-the macro side of the read muxes (2,965, which need a known SRAM output) and
-behind the test-mode constants (1,301). Patterns of 1.x or 2.0 must not be
-applied to 3.0.
+read capture registers. Two reset pulses follow the 3,068 capture patterns. All
+3,070 patterns pass on the final netlist (19.6 million bits compared, run 24).
+The conservative coverage of 97.23% misses the target of 98.5%: the faults left
+are on tie cells at constant SRAM pins (2,105), on repair and hold buffers between
+the pin flops and the macro pins (1,872), on the macro side of the read muxes
+(2,965, which need a known SRAM output) and behind the test-mode constants
+(1,289). In test mode the reset synchronizers' outputs are held inactive by
+``test_mode``, so the pulses clear only the four synchronizer flops and the reset
+trees behind them stay untested. Patterns of 1.x or 2.0 must not be applied to
+3.0.
 
 Revisions
 ---------

@@ -3,10 +3,10 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of three configurations: release 1.0 (``axt_analyzer``) and release 1.1
+figures of four configurations: release 1.0 (``axt_analyzer``) and release 1.1
 (``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
-and release 2.0 (``axt_analyzer_r2``), written in run 13 by a ``--record`` run of
-the groups that give them. Release 3.0 (``axt_analyzer_r3``) has no rows yet.
+and releases 2.0 (``axt_analyzer_r2``) and 3.0 (``axt_analyzer_r3``), written in
+runs 13 and 23 by a ``--record`` run of the groups that give them.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +206,24 @@ the groups that give them. Release 3.0 (``axt_analyzer_r3``) has no rows yet.
      - all four releases from a clean checkout; the recipe stopped after its
        first wave, the second run by hand (PASS on 1.0, 1.1 and 2.0; 3.0 see the
        record)
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)
+   * - `23 <23-record-3.0.rst>`_
+     - record rows of 3.0; survivor proofs on 3.0's RTL; 2.0's timed bench 36 of
+       36 with the final bench
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)
+   * - `24 <24-reset-pulses-3.0.rst>`_
+     - reset pulses in 3.0's patterns, third coverage attempt (97.23%, target
+       missed)
      - +0.633 (3.0)
      - 0
      - +0.066 (3.0)

@@ -70,7 +70,7 @@ conservative coverage of all four releases, and run 21
 | SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.367 and 0.492 ns, mean 1.441 ns slow |
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (chains 0 and 5 have 405 flops, the other core chains 406) |
 | `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +19.83 ns, hold +0.220 ns at the flops; +22.16 and +0.440 ns at the 59 gates (run 19) |
-| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,068 patterns, conservative coverage 97.23% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 20) |
+| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,070 patterns (two of them reset pulses), conservative coverage 97.23% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 24) |
 | Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (run 21) | 36 of 36 (run 21) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
@@ -101,10 +101,12 @@ Release 3.0:
   stands in `signoff/pending`. 3.0 is not signed off on that row. The faults
   left are 2,105 on tie cells at constant SRAM pins, 1,872 on repair and hold
   buffers between the pin flops and the macro pins, 2,965 that need a known SRAM
-  output, and 1,301 blocked by the test-mode constants (run 20). Two attempts
-  were made: the bypass itself, and a tap ECO that moves the taps onto the
-  buffered macro pin nets (97.75%, a trial that does not feed the release). A
-  third, observing the constant pins, was not tried.
+  output, and 1,289 blocked by the test-mode constants (run 24). Three attempts
+  were made: the bypass itself, a tap ECO that moves the taps onto the buffered
+  macro pin nets (97.75%, a trial that does not feed the release, run 20), and
+  reset pulses in the patterns, which reach only the synchronizer flops because
+  `test_mode` holds the reset trees inactive (12 faults more, run 24). Observing
+  the constant pins was not tried.
 - Clock network power is 9.14 mW against 8.40 mW and stands in `signoff/pending`; 3.0 is not signed off on that row. The clock ECO sized buffers down where slew and skew allowed, but most of the network's power is in the register clock pins and the leaf wires.
 - In shift the two clocks are timed together and hold between the domains is
   not checked (`scan_en` is timed against each domain's own clock), which rests
