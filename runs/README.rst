@@ -230,3 +230,12 @@ runs 13 and 23 by a ``--record`` run of the groups that give them.
      - 0
      - 0
      - 811,169 (3.0)
+   * - `25 <25-release.rst>`_
+     - all four releases from a clean checkout in one invocation: SIGNOFF PASS on
+       1.0, 1.1, 2.0 and 3.0, own checks on all four
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)

@@ -12,7 +12,7 @@ a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
 ![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/19-clock-tree.png)
 
-Release **3.0** is the current release, not yet signed off (see below): the function of 1.1 with test logic at
+Release **3.0** is the current release, signed off except for two targets of its own (see below): the function of 1.1 with test logic at
 the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
 in every SRAM wrapper that observes the nets at the macro's input pins), laid out
 with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
@@ -29,32 +29,33 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF FAIL: 31 groups passed, `record` failed (no record rows for 3.0 in `runs/signoff.csv` yet), `levels` and `faults` not applicable | 22 |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 22; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 22; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 22; first released in run 08 |
+| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable; scan coverage and clock network power missed (`signoff/pending`) | 25 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 25; first released in run 08 |
 
-Run 22 (`runs/22-release.rst`) built all four releases from a clean checkout of
-`38d3be3` with an empty build folder under `make signoff SIGNOFF_FLAGS=--release`.
-Its recipe's shell was stopped by a stray kill after the first wave had started,
-so the second wave (3.0's sign-off and own checks) and the rest of the own checks
-were run by hand in the same clone with the recipe's commands. 1.0, 1.1 and 2.0
-gave SIGNOFF PASS. 3.0 passed 31 groups and failed `record` alone, since
-`runs/signoff.csv` has no rows for it yet (a `--record` run of 3.0 is still to be
-made and committed), so **3.0 is not signed off**. The own checks passed on all
-four layouts. `make signoff` has not yet run through in one invocation with four
-releases.
-The final DEF files of 1.0, 1.1 and 2.0 are byte for byte those of run 17, and
-3.0's that of run 19. Two targets of 3.0 are missed and stand in `signoff/pending`
-beside the two of 2.0 (see below). `runs/signoff.csv` holds the record rows of 1.0
-and 1.1 from run 09 and those of 2.0 from run 13. 3.0 has no record rows, since
-sign-off refuses `--record` with `--release` and no recording run was made. The
-3.0 figures below come from runs 19 to 22 (run 19's layout is the released one),
-those of 2.0 from run 14 and those of 1.0 and 1.1 from run 10, unless a row names
-another. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
-work for 3.0, run 20 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the
-conservative coverage of all four releases, and run 21
-(`runs/21-timed-bench-3.0.rst`) the bench with delays on 2.0 and 3.0.
+Run 25 (`runs/25-release.rst`) built all four releases from a clean checkout of
+`aefb9f7` with an empty build folder and signed them off in one invocation of
+`make signoff SIGNOFF_FLAGS=--release`, which ended with exit status 0 after 2 h
+38 min. All four gave SIGNOFF PASS, and the own checks passed on all four
+layouts. The final DEF files of 1.0, 1.1 and 2.0 are byte for byte those of run
+17, and 3.0's that of run 19. The later commits change only the ATPG's reset
+pulses, the pattern testbench and the records, which `make signoff` does not run.
+
+Two targets of 3.0 are missed and stand in `signoff/pending` beside the two of
+2.0 (see below): the conservative stuck-at coverage, after three attempts (runs
+20 and 24), and the clock network power, after 2.0's tree builds of runs 11 and 13
+and 3.0's clock ECO on the routed layout (run 19). Sign-off judges neither, so its verdict is
+PASS with and without `--release`, but **3.0 is not signed off on those two
+rows**. `runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of
+2.0 from run 13 and of 3.0 from run 23. The 3.0 figures below come from runs 19
+to 25 (run 19's layout is the released one), those of 2.0 from run 14 and those
+of 1.0 and 1.1 from run 10, unless a row names another. Run 18
+(`runs/18-bench-3.0.rst`) records the bench and specification work for 3.0, run 20
+(`runs/20-scan-patterns-3.0.rst`) the scan patterns and the conservative coverage
+of all four releases, run 21 (`runs/21-timed-bench-3.0.rst`) the bench with
+delays on 2.0 and 3.0, and run 24 (`runs/24-reset-pulses-3.0.rst`) the third
+coverage attempt.
 
 ## Targets and results
 
@@ -71,7 +72,7 @@ conservative coverage of all four releases, and run 21
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (chains 0 and 5 have 405 flops, the other core chains 406) |
 | `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +19.83 ns, hold +0.220 ns at the flops; +22.16 and +0.440 ns at the 59 gates (run 19) |
 | Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,070 patterns (two of them reset pulses), conservative coverage 97.23% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 24) |
-| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (run 21) | 36 of 36 (run 21) |
+| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (runs 21 and 23) | 36 of 36 (run 21) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
@@ -89,9 +90,10 @@ conservative coverage of all four releases, and run 21
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2: 28 of 30, 20 of 20 (run 18) |
 
-`signoff/pending` holds two rows of the project's own, both for 2.0: the skew
-over all registers and the clock network power, each with its best figure and
-cause (runs 11 to 13).
+`signoff/pending` holds four rows of the project's own, each with its best figure,
+cause and attempts: 2.0's skew over all registers and clock network power (runs
+11 to 13), and 3.0's conservative scan coverage (runs 20 and 24) and clock network
+power (runs 19 and 22).
 
 ## Not run, open or weak
 
@@ -268,8 +270,8 @@ Other targets:
   configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
   checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
   `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof, in
-  about two hours when it runs alone (the first wave took about 90 minutes in
-  run 22 beside other work, 3.0's sign-off about 40 minutes). `SIGNOFF_FLAGS=--record` renews
+  2 h 38 min in run 25 with other work beside it in its first hour (the builds
+  27 minutes, the first wave 89, 3.0's sign-off and own checks 42). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars.
 - `make handoff`, after sign-off, adds the reports to the views in
   `build/handoff` (1.0), `build/handoff_eco1` (1.1), `build/handoff_r2` (2.0) and
