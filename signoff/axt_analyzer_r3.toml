@@ -22,10 +22,25 @@ def = "build/r3/axt_analyzer_final.def"
 gds = "build/r3/axt_analyzer_final.gds"
 
 # TARGETS
-# 2.0's goal carries over: workload power 5% under the 95.3 mW of 1.1
+# 2.0's goals carry over unchanged. Workload power 5% under the 95.3 mW of 1.1
 [[goal]]
 figure = "power_mw"
 max = 90.5
+
+# Clock network power 60% of 1.1's 14.0 mW
+[[goal]]
+figure = "clock_power_mw"
+max = 8.40
+
+# Skew over all registers at slow, the budget of 1.1's tree
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.216
+
+# Setup slack of the functional mode at slow
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.5
 
 # FROZEN
 # The chip sees the outline, ports, pins and pin order of 1.0. Cells,
