@@ -393,7 +393,9 @@ release 3.0", by a reviewer who had no part in it, before the RTL was written.
      - minor
      - 2.0's goals carry over unchanged, and a miss stays pending with its figure
        and cause.
-     - 3.0's configuration and its pending rows.
+     - 3.0's configuration, whose goals give workload power, clock network
+       power, skew over all registers and func setup at slow to sign-off (run 27:
+       the clock network power open alone), and its pending rows.
    * - R28
      - The ATPG requires every gate to pass the clock with ``test_mode`` high, and
        captures every flop as if its gate were open. With the test enable on

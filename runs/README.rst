@@ -239,3 +239,22 @@ runs 13 and 23 by a ``--record`` run of the groups that give them.
      - 0
      - 0
      - 811,169 (3.0)
+   * - `26 <26-clock-tree-trials.rst>`_
+     - six clock tree trials on 3.0 with fuller leaves, third clock power attempt
+       (best 8.57 mW with every clock check passing, target missed; trials do not
+       feed the release)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+   * - `27 <27-goals-3.0.rst>`_
+     - 2.0's goals in 3.0's configuration; 3.0 without ``--release``: SIGNOFF OPEN,
+       the goal ``clock_power_mw`` open alone
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)

@@ -12,7 +12,7 @@ a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
 ![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/19-clock-tree.png)
 
-Release **3.0** is the current release, signed off except for two targets of its own (see below): the function of 1.1 with test logic at
+Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage (see below). It has the function of 1.1 with test logic at
 the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
 in every SRAM wrapper that observes the nets at the macro's input pins), laid out
 with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
@@ -29,7 +29,7 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable; scan coverage and clock network power missed (`signoff/pending`) | 25 |
+| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF OPEN without `--release`: 31 groups passed, the goal `clock_power_mw` open alone, `levels` and `faults` not applicable (run 27); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 27; layout of run 19 |
 | 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 14 |
 | 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 10 |
 | 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 25; first released in run 08 |
@@ -37,19 +37,23 @@ Test).
 Run 25 (`runs/25-release.rst`) built all four releases from a clean checkout of
 `aefb9f7` with an empty build folder and signed them off in one invocation of
 `make signoff SIGNOFF_FLAGS=--release`, which ended with exit status 0 after 2 h
-38 min. All four gave SIGNOFF PASS, and the own checks passed on all four
+38 min. All four gave SIGNOFF PASS then, and the own checks passed on all four
 layouts. The final DEF files of 1.0, 1.1 and 2.0 are byte for byte those of run
-17, and 3.0's that of run 19. The later commits change only the ATPG's reset
-pulses, the pattern testbench and the records, which `make signoff` does not run.
+17, and 3.0's that of run 19.
 
-Two targets of 3.0 are missed and stand in `signoff/pending` beside the two of
-2.0 (see below): the conservative stuck-at coverage, after three attempts (runs
-20 and 24), and the clock network power, after 2.0's tree builds of runs 11 and 13
-and 3.0's clock ECO on the routed layout (run 19). Sign-off judges neither, so its verdict is
-PASS with and without `--release`, but **3.0 is not signed off on those two
-rows**. `runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of
+3.0's configuration has since taken over 2.0's goals that sign-off measures
+(run 27): workload power, clock network power, skew over all registers and func
+setup at slow. The clock network power is missed at 9.14 mW against 8.40 mW
+after three attempts (runs 11 and 13, run 19, and the tree trials of run 26,
+whose best reached 8.57 mW). It stands in `signoff/pending` as sign-off's own
+row, so a run without `--release` gives **SIGNOFF OPEN with that goal alone**,
+and a release run cannot pass 3.0 until it is met. The conservative scan
+coverage is missed at 97.23% against 98.5% after three attempts (runs 20 and
+24). Sign-off has no figure for it, so its row in `signoff/pending` is the
+project's own, and `make r3-patterns` fails on it. **3.0 is not signed off on
+those two rows.** `runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of
 2.0 from run 13 and of 3.0 from run 23. The 3.0 figures below come from runs 19
-to 25 (run 19's layout is the released one), those of 2.0 from run 14 and those
+to 27 (run 19's layout is the released one), those of 2.0 from run 14 and those
 of 1.0 and 1.1 from run 10, unless a row names another. Run 18
 (`runs/18-bench-3.0.rst`) records the bench and specification work for 3.0, run 20
 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the conservative coverage
@@ -64,9 +68,9 @@ coverage attempt.
 | Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) | +0.633 ns (func), +5.761 ns (shift, `scan_en` timed) |
 | Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) | +0.066 ns (func and shift, fast) |
 | Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW | 90.2 mW |
-| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.14 mW (65%), **missed**, see `signoff/pending` |
+| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.14 mW (65%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW (run 26) |
 | `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) | 2.118 ns (0.874 ns fast) |
-| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | 0.199 and 0.097 ns (run 19) |
+| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | `clk` 0.198 and 0.097 ns, `ring_clk` 0.215 and 0.084 ns; sign-off's goal `clock_skew_ns` (0.2146 ns, the larger at slow) passes (run 27) |
 | Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) | 0.066 ns (0.045 ns fast) |
 | SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.367 and 0.492 ns, mean 1.441 ns slow |
 | Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (chains 0 and 5 have 405 flops, the other core chains 406) |
@@ -90,10 +94,10 @@ coverage attempt.
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2: 28 of 30, 20 of 20 (run 18) |
 
-`signoff/pending` holds four rows of the project's own, each with its best figure,
-cause and attempts: 2.0's skew over all registers and clock network power (runs
-11 to 13), and 3.0's conservative scan coverage (runs 20 and 24) and clock network
-power (runs 19 and 22).
+`signoff/pending` holds four rows, each with its best figure, cause and
+attempts: three of the project's own, for 2.0's skew over all registers and clock
+network power (runs 11 to 13) and 3.0's conservative scan coverage (runs 20 and
+24), and sign-off's goal `clock_power_mw` of 3.0 (runs 19, 26 and 27).
 
 ## Not run, open or weak
 
@@ -109,7 +113,17 @@ Release 3.0:
   reset pulses in the patterns, which reach only the synchronizer flops because
   `test_mode` holds the reset trees inactive (12 faults more, run 24). Observing
   the constant pins was not tried.
-- Clock network power is 9.14 mW against 8.40 mW and stands in `signoff/pending`; 3.0 is not signed off on that row. The clock ECO sized buffers down where slew and skew allowed, but most of the network's power is in the register clock pins and the leaf wires.
+- Clock network power is 9.14 mW against 8.40 mW. It is sign-off's goal
+  `clock_power_mw`, open in `signoff/pending`, and 3.0 is not signed off on that
+  row. Three attempts were made: 2.0's tree sized for power (runs 11 and 13), the
+  clock ECO on the routed layout (run 19), and fuller leaves with fewer buffers
+  above them in six trials that do not feed the release (run 26). The best trial
+  that passes every clock check reached 8.57 mW, and its `ring_clk` skew rose to
+  0.228 ns, over the skew goal. About 5.5 mW of the network is in the leaf nets,
+  the register clock pins and their wires, which the tree's shape barely moves.
+- Skew over all registers passes its goal by 1.4 ps: `ring_clk` reaches
+  0.2146 ns at slow against 0.216 ns, set by the two flops of the ring reset
+  synchronizer, and the clock ECO tunes `clk` alone.
 - In shift the two clocks are timed together and hold between the domains is
   not checked (`scan_en` is timed against each domain's own clock), which rests
   on the tester driving both from one clock in phase and on a capture pulsing
