@@ -153,6 +153,11 @@ Findings
   release and in the trials whose timing was read for it (1, 5 and 6). The ECO
   tunes ``clk`` alone, and the cause was not looked into further.
 
+* A synthesis probe of 3.0's RTL with the synthesizer's own clock gating turned
+  on, outside the flow and with the registers kept as the flow keeps them, added
+  7 gates for 32 register bits to the 59 gates of the RTL. It was not carried
+  into a layout.
+
 Not run
 -------
 
