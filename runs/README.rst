@@ -258,3 +258,13 @@ runs 13 and 23 by a ``--record`` run of the groups that give them.
      - 0
      - 0
      - 811,169 (3.0)
+   * - `28 <28-release.rst>`_
+     - all four releases from a clean checkout in one invocation, with 3.0's
+       goals: SIGNOFF PASS on 1.0, 1.1 and 2.0; FAIL on 3.0 on its open clock
+       power goal alone; own checks on all four
+     - +0.633 (3.0)
+     - 0
+     - +0.066 (3.0)
+     - 0
+     - 0
+     - 811,169 (3.0)

@@ -29,20 +29,21 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF OPEN without `--release`: 31 groups passed, the goal `clock_power_mw` open alone, `levels` and `faults` not applicable (run 27); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 27; layout of run 19 |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 25; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 25; first released in run 08 |
+| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF OPEN without `--release`: 31 groups passed, the goal `clock_power_mw` open alone, `levels` and `faults` not applicable (run 27); with `--release` FAIL on that goal alone (run 28); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 27 and 28; layout of run 19 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 28; first released in run 08 |
 
-Run 25 (`runs/25-release.rst`) built all four releases from a clean checkout of
-`aefb9f7` with an empty build folder and signed them off in one invocation of
-`make signoff SIGNOFF_FLAGS=--release`, which ended with exit status 0 after 2 h
-38 min. All four gave SIGNOFF PASS then, and the own checks passed on all four
-layouts. The final DEF files of 1.0, 1.1 and 2.0 are byte for byte those of run
-17, and 3.0's that of run 19.
+Run 28 (`runs/28-release.rst`) built all four releases from a clean checkout of
+`1a5d4de` with an empty build folder and signed them off in one invocation of
+`make -j2 signoff SIGNOFF_FLAGS=--release` in 2 h 32 min: SIGNOFF PASS on 1.0,
+1.1 and 2.0, and SIGNOFF FAIL on 3.0 with the open clock power goal as its only
+failure, since a release takes no open row. The own checks passed on all four
+layouts. Every final DEF file is byte for byte that of run 25, which had signed
+off all four before 3.0's configuration took over 2.0's goals: 1.0, 1.1 and 2.0
+as released in run 17, and 3.0 as laid out in run 19.
 
-3.0's configuration has since taken over 2.0's goals that sign-off measures
-(run 27): workload power, clock network power, skew over all registers and func
+3.0's configuration carries 2.0's goals that sign-off measures (run 27): workload power, clock network power, skew over all registers and func
 setup at slow. The clock network power is missed at 9.14 mW against 8.40 mW
 after three attempts (runs 11 and 13, run 19, and the tree trials of run 26,
 whose best reached 8.57 mW). It stands in `signoff/pending` as sign-off's own
@@ -284,9 +285,11 @@ Other targets:
   configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
   checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
   `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof, in
-  2 h 38 min in run 25 with other work beside it in its first hour (the builds
-  27 minutes, the first wave 89, 3.0's sign-off and own checks 42). `SIGNOFF_FLAGS=--record` renews
-  `runs/signoff.csv`, and `--release` applies the release bars.
+  2 h 32 min in run 28 (the builds about half an hour, the first wave until about
+  110 minutes in, 3.0's sign-off and own checks 42 minutes). `SIGNOFF_FLAGS=--record` renews
+  `runs/signoff.csv`, and `--release` applies the release bars. With 3.0's clock
+  power goal open, `--release` fails 3.0 on that goal and the recipe exits with an
+  error after all four sign-offs and every own check have run (run 28).
 - `make handoff`, after sign-off, adds the reports to the views in
   `build/handoff` (1.0), `build/handoff_eco1` (1.1), `build/handoff_r2` (2.0) and
   `build/handoff_r3` (3.0): GDS, abstract, Liberty, SPEF and standalone SDCs per
