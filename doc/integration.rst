@@ -470,4 +470,5 @@ All four releases are built and judged by ``make signoff`` from the same
 checkout. 1.0, 1.1 and 2.0 are signed off. 3.0 is not signed off on two of its
 targets: its clock network power (9.14 mW against 8.40 mW) is an open goal of its
 sign-off, and its conservative scan coverage (97.23% against 98.5%) a row of the
-project's own. Both are listed with their causes in the README.
+project's own. Both are listed with their causes in the overview, section
+"Not run, open or weak".
