@@ -461,11 +461,13 @@ Frames and combinations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A START command arms a measurement with ``F`` frames per combination and ``C``
-combinations (register ``CONFIG``). The measurement is armed 32 cycles after START
-is taken. Beats taken in these 32 cycles are ignored like any beat taken while no
-measurement runs, and each tag-consistent one loads the tracked tag. The measurement
-*begins* at the first tag-consistent beat after arming whose frame tag is 1 to 127
-ahead of the tracked tag, whatever its bin. That beat is frame 0 of combination 0,
+combinations (register ``CONFIG``). With START taken at edge ``T``, beats taken at
+``T + 1`` to ``T + 32`` are ignored, and the first beat that can begin the
+measurement is taken at ``T + 33`` or later. Beats taken in these 32 cycles are
+ignored like any beat taken while no measurement runs, and each tag-consistent one
+loads the tracked tag. The measurement *begins* at the first tag-consistent beat
+after arming whose frame tag is 1 to 127 ahead of the tracked tag, whatever its
+bin. That beat is frame 0 of combination 0,
 its tag becomes the current frame tag, and it goes through rules 3 to 5 as frame 0.
 The tracked tag must have been loaded by an earlier consistent beat; a beat that
 finds it unloaded only loads it.
@@ -540,11 +542,15 @@ bin in that combination:
 
 * Cross-spectrum ``S_pr = sum X_p * conj(R)``. The real part is
   ``xr*rr + xi*ri`` and the imaginary part ``xi*rr - xr*ri``, with 12-bit signed
-  samples. Both parts are exact 32-bit signed sums (at most 128 frames).
+  samples. Both parts are exact 32-bit signed sums (at most 128 frames). A bin
+  accepted more than 128 times in one combination can exceed these widths. The
+  sums then wrap (``S_rr`` is taken modulo 2^31), the margin follows the margin
+  arithmetic on the wrapped sums, and the 3 LSB bound does not apply.
 * Reference auto-spectrum ``S_rr = sum (rr*rr + ri*ri)``, exact, unsigned.
 * Coupled power ``P = |S_pr|^2 / S_rr^2``. ``P`` is 0 when ``S_pr`` = 0 or when
-  ``S_rr`` = 0. Each last-frame bin with ``S_rr`` = 0 counts once in
-  ``ZERO_REF_COUNT``.
+  ``S_rr`` = 0. Each accepted last-frame beat with ``S_rr`` = 0 counts once in
+  ``ZERO_REF_COUNT`` (not once per pair), so a bin counts once in each combination
+  in which it has a result.
 * Power sum ``PS`` = the sum of ``P`` over the combinations of the measurement up to
   and including ``c`` in which the bin has a result.
 * Level ``L_dB = 10 * log10(PS)``.
@@ -563,10 +569,10 @@ Margin arithmetic
 -----------------
 
 The design computes the margins in integer arithmetic. The rules below fix every
-bit of ``res_margin`` from the exact sums ``S_pr`` and ``S_rr`` of each combination
-(see "Numbers"), the order of the combinations and the bin's limit word. The
-real-number margin and its 3 LSB tolerance remain the accuracy bound that these
-rules meet.
+bit of ``res_margin`` from the sums ``S_pr`` and ``S_rr`` of each combination
+(see "Numbers"), the order of the combinations and the bin's limit word. For sums
+within their widths, the real-number margin and its 3 LSB tolerance remain the
+accuracy bound that these rules meet.
 
 All values are integers. ``floor`` rounds toward minus infinity, ``x[m:n]`` is bits
 ``m`` down to ``n`` of the binary value of ``x``, and "leading zeros" counts the zero
@@ -826,7 +832,7 @@ when the core refuses it (a configuration write while busy, a limit write or rea
 while BIST runs). A limit access refused because BIST runs sets ``limit_refused``.
 One refused because the core is in reset or a request is pending sets nothing in
 the core. Reads of unmapped addresses give zero and writes to them are ignored, both
-with ``done``.
+with ``done``. A write to a read-only register is ignored and answered ``done`` too.
 
 The core takes a request at the third ``clk`` edge after the ``ring_clk`` edge that
 issues it, through a two-flop synchronizer (the fourth, in silicon, when the request
@@ -837,14 +843,14 @@ access was carried out or refused. A frame whose byte 2 arrives while a request 
 pending is refused whole, with its data bytes passed unchanged. At the rated clocks
 and any phase, the frame is never refused for this when its byte 2 comes 6 or more
 ``ring_clk`` cycles after the issuing byte of a register access, or 7 or more after
-that of a limit access. One cycle earlier it is always refused. The bound follows
-from the synchronizers, because the core raises its acknowledge 2 to 4 ``clk``
-cycles (at most 35 ns) after the request rises and drops it as fast after the
-request falls, so each change arrives within the ``ring_clk`` cycle that caused it
-and the node needs two edges to see it and a third to act (3 + 3 cycles), and a
-limit access adds one cycle because its acknowledge rises 52 to 79 ns after the
-request, after up to one ``clk`` cycle for its ring slot and three for the macro
-read.
+that of a limit access. A limit access that the core refuses counts as a register
+access here. One cycle earlier it is always refused. The bound follows from the
+synchronizers, because the core raises its acknowledge 2 to 4 ``clk`` cycles (at
+most 35 ns) after the request rises and drops it as fast after the request falls,
+so each change arrives within the ``ring_clk`` cycle that caused it and the node
+needs two edges to see it and a third to act (3 + 3 cycles), and a limit access
+adds one cycle because its acknowledge rises 52 to 79 ns after the request, after
+up to one ``clk`` cycle for its ring slot and three for the macro read.
 
 Registers
 ~~~~~~~~~
@@ -906,7 +912,7 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
    * - ``0x0008``
      - ``ZERO_REF_COUNT``
      - R
-     - Last-frame bins with ``S_rr`` = 0, 16 bits, saturating.
+     - Accepted last-frame beats with ``S_rr`` = 0, 16 bits, saturating.
    * - ``0x0010`` to ``0x0013``
      - ``WORST[p]``
      - R
@@ -916,7 +922,10 @@ Addresses are word addresses. All registers are 32 bits; unused bits read zero.
    * - ``0x0020`` to ``0x0037``
      - ``LAST_MISSES[c]``
      - R
-     - Bits 9:0 last-frame misses of combination ``c`` (0 to 512).
+     - Bits 9:0, 512 minus the last-frame beats of combination ``c`` accepted so
+       far, so 512 after a core reset, after an accepted START and for a
+       combination not reached. A beat taken at edge ``K`` counts in a read taken
+       at ``K + 4`` or later.
    * - ``0x0200`` to ``0x03FF``
      - ``LIMIT[b]``
      - RW
@@ -930,9 +939,10 @@ counters, a read returns the value held at the edge where the core takes it. The
 sequencer can thus tell from its one STATUS poll whether any beat of the
 measurement was rejected.
 
-The counters, ``WORST``, ``LAST_MISSES``, ``done`` and ``start_refused`` are cleared
-by an accepted START. ``limit_refused``, ``cfg_refused`` and ``bist_refused`` are
-sticky and are cleared by a write to ``COMMAND`` with all bits 3:0 zero.
+The counters, ``WORST``, ``done`` and ``start_refused`` are cleared by an accepted
+START, which also returns every ``LAST_MISSES`` to 512. ``limit_refused``,
+``cfg_refused`` and ``bist_refused`` are sticky and are cleared by a write to
+``COMMAND`` with all bits 3:0 zero.
 
 Commands
 ~~~~~~~~
@@ -1055,9 +1065,9 @@ value of bits 3:0 is given below. Armed and measuring behave alike, and
      - START and LIMIT_LOADED refused
 
 "Refused flags cleared" clears ``limit_refused``, ``cfg_refused`` and
-``bist_refused`` and keeps ``start_refused``. An accepted START arms a measurement
-and clears the counters, ``WORST``, ``LAST_MISSES``, ``done`` and
-``start_refused``. "BIST started" clears ``bist_done`` and the fail flags and
+``bist_refused`` and keeps ``start_refused``. An accepted START arms a measurement,
+clears the counters, ``WORST``, ``done`` and ``start_refused``, and returns every
+``LAST_MISSES`` to 512. "BIST started" clears ``bist_done`` and the fail flags and
 leaves ``limit_loaded`` clear. "Stopped" ends the measurement without ``done``.
 
 Memory BIST
@@ -1066,8 +1076,9 @@ Memory BIST
 BIST runs a March C- test on all twelve macros at once, at core speed:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid data
 backgrounds. Two-port macros write through port B and read through port A of their
-BIST pins. It takes about 5,200 cycles. While it runs ``sp_ready`` is low and limit
-accesses from the ring are refused. An accepted BIST_START that starts the march
+BIST pins. It takes about 5,200 cycles. ``sp_ready`` is low from the second edge
+after the edge that takes BIST_START until the march ends, and limit accesses from
+the ring are refused while it runs. An accepted BIST_START that starts the march
 clears ``bist_done`` and all twelve fail flags, so ``BIST_FAIL`` and
 ``STATUS.bist_fail`` read zero while BIST runs until a read differs. At the end
 ``bist_done`` is set and each macro's sticky fail flag tells whether any read
@@ -1117,16 +1128,18 @@ last column names the bench runs that exercise it (``rejected`` runs from releas
      - Refused, sets ``start_refused``. The measurement or march goes on.
      - ring, bist, command
    * - START against the beat that ends a measurement
-     - Judged on ``busy`` at the edge that takes the START. It is refused up to
-       the last edge at which the core is busy and accepted from the first idle
-       edge on.
+     - Judged on ``busy`` at the edge that takes the START. A beat taken at edge
+       ``K`` changes ``busy``, ``done``, ``armed`` and the combination field at
+       edge ``K + 1``. A START, ``CONFIG`` write or BIST_START taken at ``K + 1``
+       still finds the core busy and is refused, and a ``STATUS`` read taken there
+       reads ``busy`` without ``done``. From ``K + 2`` on the core is idle.
      - rejected
    * - STOP against the last beat of a measurement
      - A STOP taken before the edge at which the beat is taken ends the
        measurement, and the beat is ignored. Taken at that edge, the beat is
-       accepted and gives its result, and ``done`` stays clear. Taken later, it
-       finds the core idle and ``done`` is set. A beat that ends the measurement
-       by starting a frame past the last follows the same rule for ``done``.
+       accepted and gives its result, and ``done`` stays clear. Taken later,
+       ``done`` is set. A beat that ends the measurement by starting a frame past
+       the last follows the same rule for ``done``.
      - points
    * - BIST_START during a measurement
      - Refused, sets ``bist_refused``. The measurement goes on.
@@ -1160,8 +1173,9 @@ last column names the bench runs that exercise it (``rejected`` runs from releas
        is a consistent snapshot of that cycle.
      - ring, bist, points
    * - Ring read of a counter that counts
-     - Order is free within the frame: the value lies between the counts before
-       and after the frame and never falls from one read to the next.
+     - Order is free within the ring frame of the read: the value lies between
+       the counts before and after that ring frame and never falls from one read
+       to the next.
      - points
    * - Ring frame while a request is pending
      - Refused whole (see Frames for the bounds of 6 and 7 ``ring_clk`` cycles).
