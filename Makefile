@@ -1296,6 +1296,31 @@ r3-proofs: r3-src
 r3-proofs-bad: r3-src
 	$(MAKE) --no-print-directory proofs-bad PROOF_RTL_DIR=$(R3_SRC)/rtl PROOF_TEST_PORT=scan_en PROOF_DIR=$(R3_DIR)/proofs-bad
 
+# END OF A MEASUREMENT ON BAD INPUTS
+# Each fault of releases 1.0 to 2.0 at the end of a measurement is put back
+# into a copy of 3.0's RTL, and the bench's test of it must fail there. The
+# rejected run carries the three tests on the RTL itself.
+R3_END_FAULTS := single restart config
+R3_END_BAD_DIR := $(R3_DIR)/end_bad
+
+.PHONY: r3-end-tests-bad
+
+r3-end-tests-bad: $(R3_SRC)/patched scripts/bench_variant.py
+	rm -rf $(R3_END_BAD_DIR)
+	for fault in $(R3_END_FAULTS); do \
+		dir=$(abspath $(R3_END_BAD_DIR))/$$fault; \
+		mkdir -p $$dir && cp -r $(R3_SRC)/rtl $(R3_SRC)/tb $$dir/ || exit 1; \
+		sed -i -f tests/cases/end_$${fault}_fault.sed $$dir/rtl/*.sv; \
+		if diff -rq $(R3_SRC)/rtl $$dir/rtl > /dev/null; then echo "end_$$fault: the fault was not put back"; exit 1; fi; \
+		python3 scripts/bench_variant.py --design $(R3)/design.json --config $(R3_CONFIG) --source $(R3_SRC) \
+			--copy $$dir --name $(DESIGN)_$(R3)_end_$$fault --plusargs +test=end_$$fault || exit 1; \
+		if signoff run $$dir/config.toml --only bench --out $$dir/out > $$dir/signoff.log 2>&1; then \
+			echo "end_$$fault: the bench passed on the faulty RTL"; exit 1; fi; \
+		grep -q "^end_$$fault: FAIL" $$dir/out/bench/run.test=end_$$fault.log \
+			|| { echo "end_$$fault: no failure of its test"; tail -5 $$dir/signoff.log; exit 1; }; \
+		echo "end_$$fault fails on its fault, as it must: $$(grep -m 1 'ERROR' $$dir/out/bench/run.test=end_$$fault.log)"; \
+	done
+
 # SCAN ENABLE REPORT
 # The paths from scan_en of each release under 3.0's shift constraints, with
 # sign-off's parasitics at the slow and fast corners. In 1.0 to 2.0 the clock

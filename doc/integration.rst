@@ -3,10 +3,12 @@ Integration notes
 
 These notes are for the chip integrator who places ``axt_analyzer`` in the
 certifier die. They describe release 3.0, which is the function of release 1.1
-with test logic at the SRAMs and clock gates, laid out with 2.0's flow in the
-footprint of 1.0 (see Revisions). Release 2.0 stays available with its own views. The ports and registers are specified in the
-interface specification (*Interface of the alien-crosstalk power-sum analyzer*),
-and the plan gives the structure and floorplan. Figures name the run in ``runs/``
+without its faults at the end of a measurement (see Known faults) and with test
+logic at the SRAMs and clock gates, laid out with 2.0's flow in the footprint of
+1.0 (see Revisions). Release 2.0 stays available with its own views. The ports and
+registers are specified in the interface specification (*Interface of the
+alien-crosstalk power-sum analyzer*), and the plan gives the structure and
+floorplan. Figures name the run in ``runs/``
 that gave them.
 
 Views
@@ -399,9 +401,10 @@ lays out the function of 1.1 again from its RTL, with a clock tree built from th
 floorplan and the limit checker against the east edge, in the outline and with the
 ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives a
 new GDS and new views, and must re-balance its clocks for 2.0. Release 3.0 adds the
-test logic to 1.1's RTL and is laid out with 2.0's flow and a clock ECO in the same
-footprint (run 19). Its functional ports behave as 2.0's, but its views and test
-setup are new.
+test logic to 1.1's RTL, mends the three faults at the end of a measurement (see
+Known faults) and is laid out with 2.0's flow and a clock ECO in the same footprint
+(run 19). Apart from those faults its functional ports behave as 2.0's, but its
+views and test setup are new.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +475,32 @@ targets: its clock network power (9.14 mW against 8.40 mW) is an open goal of it
 sign-off, and its conservative scan coverage (97.23% against 98.5%) a row of the
 project's own. Both are listed with their causes in the overview, section
 "Not run, open or weak".
+
+Known faults of releases 1.0, 1.1 and 2.0
+-----------------------------------------
+
+Releases 1.0, 1.1 and 2.0 have three faults at the end of a measurement. Release
+3.0 does not have them. Below, the beat that ends a measurement is taken at edge
+``K``, and ``done`` is set at ``K + 1``.
+
+* A measurement with ``F`` = ``C`` = 1 that begins on bin 511 does not end. The
+  result of bin 511 comes out, but ``done`` stays 0 and ``busy`` 1, and later
+  beats of that frame are accepted and give results with ``res_final`` = 1. The
+  measurement ends only when a beat of a later frame arrives. The specification
+  ends it with ``done`` at bin 511 and ignores the later beats. Software avoids
+  the fault by not using ``F`` = ``C`` = 1, or by sending STOP after the result of
+  bin 511.
+* A START taken within 12 cycles after that beat (edges ``K + 2`` to ``K + 13``)
+  lets the last results of the previous measurement into ``WORST`` and
+  ``ZERO_REF_COUNT`` of the new one, so a worse old margin and its bin can stand as
+  the new worst. The specification counts only the new measurement's own results.
+  Software must wait at least 14 ``clk`` cycles after ``done`` before START.
+* A ``CONFIG`` write taken within 8 cycles after that beat (edges ``K + 2`` to
+  ``K + 10``) changes ``CONFIG.type`` for the results still in flight, which then
+  take the other half of the limit word. The specification checks every result
+  against the half that its measurement's START took. Software must wait at least
+  14 ``clk`` cycles after ``done`` before writing ``CONFIG``.
+
+A sequencer that writes only after a ``STATUS`` poll has returned ``done`` meets
+both waits, since the next ring write reaches the core far more than 14 ``clk``
+cycles later.

@@ -1267,5 +1267,6 @@ budgets.
      - ``STATUS`` bit 11 ``rejected``. Bit 11 read 0 in release 1.0.
    * - 3.0
      - ``0x41585403``
-     - Test logic at the SRAMs and clock gates; no change seen at the functional
-       ports.
+     - Test logic at the SRAMs and clock gates. The end of a measurement follows
+       this specification, without the known faults of releases 1.0 to 2.0 that
+       the integration notes list.
