@@ -1321,6 +1321,27 @@ r3-end-tests-bad: $(R3_SRC)/patched scripts/bench_variant.py
 		echo "end_$$fault fails on its fault, as it must: $$(grep -m 1 'ERROR' $$dir/out/bench/run.test=end_$$fault.log)"; \
 	done
 
+# GLOBAL ROUTE GATE ON A BAD INPUT
+# 3.0's global route timed with its shift constraints changed so that scan_en
+# arrives 39.9 ns into the 40 ns cycle, a setup miss in shift at every scan flop
+# and clock gate. The gate must refuse it.
+R3_GATE_BAD_DIR := $(R3_DIR)/gate_bad
+
+.PHONY: global-route-gate-bad
+
+global-route-gate-bad: $(R3_GRT_DB)
+	rm -rf $(R3_GATE_BAD_DIR)
+	@mkdir -p $(R3_GATE_BAD_DIR)/sdc
+	cp $(R3_SDC_DIR)/func.sdc $(R3_GATE_BAD_DIR)/sdc/func.sdc
+	sed -f tests/cases/shift_scan_en_late.sed $(R3_SDC_DIR)/shift.sdc > $(R3_GATE_BAD_DIR)/sdc/shift.sdc
+	! cmp -s $(R3_SDC_DIR)/shift.sdc $(R3_GATE_BAD_DIR)/sdc/shift.sdc
+	$(call run-mode-slack,$(R3_GRT_DB),$(R3_GATE_BAD_DIR)/sdc,$(R3_GATE_BAD_DIR)/modes.log)
+	! python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(R3)/5_1_grt.json \
+		$(R3_GATE_BAD_DIR)/modes.log $(GRT_SLACK_FLOOR) "$(GATE_MODES)" > $(R3_GATE_BAD_DIR)/verdict.txt
+	cat $(R3_GATE_BAD_DIR)/verdict.txt
+	grep -q '^FAIL: shift setup misses' $(R3_GATE_BAD_DIR)/verdict.txt
+	! grep -q '^FAIL: func' $(R3_GATE_BAD_DIR)/verdict.txt
+
 # SCAN ENABLE REPORT
 # The paths from scan_en of each release under 3.0's shift constraints, with
 # sign-off's parasitics at the slow and fast corners. In 1.0 to 2.0 the clock

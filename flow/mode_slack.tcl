@@ -1,5 +1,6 @@
-# Worst setup and hold of a saved stage in each sign-off mode, with both
-# corners loaded and wires estimated from placement
+# Worst setup and hold of a saved stage in one sign-off mode, with both
+# corners loaded and wires estimated from placement. Each mode needs a
+# session of its own, since read_sdc adds to the constraints already loaded.
 define_corners slow fast
 foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
     read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cells.lib
@@ -15,8 +16,7 @@ set sdc_dir constraints
 if {[info exists ::env(MODE_SDC_DIR)]} {
     set sdc_dir $::env(MODE_SDC_DIR)
 }
-foreach mode $::env(MODES) {
-    read_sdc $sdc_dir/$mode.sdc
-    estimate_parasitics -placement
-    puts [format "mode %s: setup %.3f ns, hold %.3f ns" $mode [worst_slack -max] [worst_slack -min]]
-}
+set mode $::env(MODE)
+read_sdc $sdc_dir/$mode.sdc
+estimate_parasitics -placement
+puts [format "mode %s: setup %.3f ns, hold %.3f ns" $mode [worst_slack -max] [worst_slack -min]]
