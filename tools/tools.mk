@@ -104,11 +104,22 @@ GRT_SLACK_FLOOR ?= -0.1
 define run-global-route
 	@mkdir -p $(LOG_DIR)
 	$(ORFS) $(LAYPNR_SETTINGS) do-5_1_grt > $(LOG_DIR)/global_route.log 2>&1 || { grep -E 'GRT-0|overflow' $(LOG_DIR)/global_route.log | tail -20; exit 1; }
-	STAGE_DB=$(abspath $(GRT_DB)) MODES="func shift" MODE_SDC_DIR=$(MODE_SDC_DIR) PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_slack.tcl > $(LOG_DIR)/global_route_modes.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/global_route_modes.log; exit 1; }
+	$(call run-mode-slack,$(GRT_DB),$(MODE_SDC_DIR),$(LOG_DIR)/global_route_modes.log)
 	python3 scripts/judge_global_route.py $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)/5_1_grt.json \
-		$(LOG_DIR)/global_route_modes.log $(GRT_SLACK_FLOOR)
+		$(LOG_DIR)/global_route_modes.log $(GRT_SLACK_FLOOR) "$(GATE_MODES)"
+endef
+
+# Each mode is timed in a session of its own, in the log $(3), on the
+# database $(1) with the mode constraints of the folder $(2)
+GATE_MODES := func shift
+
+define run-mode-slack
+	rm -f $(3)
+	for mode in $(GATE_MODES); do \
+		STAGE_DB=$(abspath $(1)) MODE=$$mode MODE_SDC_DIR=$(2) PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/mode_slack.tcl >> $(3) 2>&1 \
+			|| { tail -20 $(3); exit 1; }; \
+	done
 endef
 
 define run-detailed-route
