@@ -953,8 +953,11 @@ $(R3_RESULTS)/%: private TREE_SETUP_MARGIN = $(R3_SETUP_MARGIN)
 $(R3_RESULTS)/%: private TREE_RECOVER_MARGIN = $(R3_RECOVER_MARGIN)
 
 # The variant starts once 2.0 has its final database, so that the flow's
-# runs never overlap under make -j
-$(R3_STAMPS)/floorplan.sum: $(R3_SYNTH) FORCE | $(R2_FINAL_DB)
+# runs never overlap under make -j. The landing checks run one step at a time
+# and build 3.0 alone, with R3_AFTER empty.
+R3_AFTER ?= $(R2_FINAL_DB)
+
+$(R3_STAMPS)/floorplan.sum: $(R3_SYNTH) FORCE | $(R3_AFTER)
 	$(call content-stamp,$(R3_SYNTH) $(R3_FLOW_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
 		flow/scan_replace.tcl flow/pdn.tcl flow/supply_taps.tcl flow/core_straps.tcl flow/make_tracks.tcl flow/fastroute.tcl)
 
@@ -1413,7 +1416,59 @@ equivalence: $(PLACED_NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
 
-ci-flow: synth place check-floorplan check-floorplan-bad equivalence early
+# RELEASE 3.0 THROUGH PLACEMENT
+# The flow's checks, the floorplan check, equivalence and early sign-off on
+# the release that ships
+R3_PLACED_DEF := $(R3_DIR)/$(DESIGN)_placed.def
+R3_PLACED_NETLIST := $(R3_DIR)/$(DESIGN)_placed.v
+R3_REPORT_DIR := $(R3_DIR)/reports
+
+.PHONY: r3-place-checks r3-check-floorplan r3-check-floorplan-bad r3-equivalence r3-early ci-flow
+
+$(R3_PLACED_DEF) $(R3_PLACED_NETLIST) &: $(R3_PLACED_DB)
+	cp $(R3_RESULTS)/3_place.def $(R3_PLACED_DEF)
+	cp $(R3_RESULTS)/3_place.v $(R3_PLACED_NETLIST)
+
+$(R3_STAMPS)/place-checks.sum: $(R3_PLACED_DB) FORCE
+	$(call content-stamp,$(R3_PLACED_DB) $(R3_MODE_SDCS) $(R3_FLOW_SDC) flow/check_place.tcl flow/check_routes.tcl flow/fastroute.tcl)
+
+r3-place-checks: $(R3_REPORT_DIR)/place-checks.done
+
+$(R3_REPORT_DIR)/place-checks.done: private MODE_SDC_DIR = $(R3_SDC_DIR)
+$(R3_REPORT_DIR)/place-checks.done: private RESULTS_DIR = $(R3_RESULTS)
+$(R3_REPORT_DIR)/place-checks.done: private REPORT_DIR = $(R3_REPORT_DIR)
+$(R3_REPORT_DIR)/place-checks.done: $(R3_STAMPS)/place-checks.sum
+	$(call run-place-checks,func)
+	$(call run-place-checks,shift)
+	$(run-route-check)
+	touch $@
+
+r3-check-floorplan: $(R3_PLACED_DEF)
+	@mkdir -p $(R3_REPORT_DIR)
+	PLACED_DEF=$(R3_PLACED_DEF) SYNTH_NETLIST=$(R3_SYNTH) openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(R3_REPORT_DIR)/check_floorplan.log 2>&1 || { cat $(R3_REPORT_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^(ok|FAIL)' $(R3_REPORT_DIR)/check_floorplan.log
+
+r3-check-floorplan-bad: $(R3_PLACED_DEF)
+	@mkdir -p $(R3_REPORT_DIR)
+	sed -f tests/cases/check_floorplan_bad.sed $(R3_PLACED_DEF) > $(R3_DIR)/check_floorplan_bad.def
+	! PLACED_DEF=$(R3_DIR)/check_floorplan_bad.def SYNTH_NETLIST=$(R3_SYNTH) openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(R3_REPORT_DIR)/check_floorplan_bad.log 2>&1
+	grep -E '^FAIL' $(R3_REPORT_DIR)/check_floorplan_bad.log
+
+r3-equivalence: private RTL_FILES = $(R3_RTL)
+r3-equivalence: private PLACED_NETLIST = $(R3_PLACED_NETLIST)
+r3-equivalence: private SYNTH_DIR = $(R3_SYNTH_DIR)
+r3-equivalence: private EQCHECK_DIR = $(realpath $(R3_DIR))/eqcheck
+r3-equivalence: $(R3_PLACED_NETLIST)
+	$(run-equivalence)
+
+r3-early: $(R3_PLACED_DEF)
+	signoff run $(R3_CONFIG) --early $(R3_PLACED_DEF) --out $(R3_DIR)/early
+
+ci-flow:
+	$(MAKE) --no-print-directory R3_AFTER= r3-synth r3-place r3-place-checks r3-check-floorplan r3-check-floorplan-bad \
+		r3-equivalence r3-early
 
 # FUNCTION
 # Sign-off's lock, design, bench, coverage and mutants checks on the RTL alone

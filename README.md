@@ -267,15 +267,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL,
-its lock, design and bench checks on the patched RTL and bench of releases 1.1
-and 3.0,
-the proof of the new status flag,
-the flow through global placement with its checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies), equivalence
-of the placed netlist with the RTL, early sign-off on the placed DEF and the
-floorplan check, and ends with a count of passed and failed steps (about five
-minutes).
+It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL
+of 1.0, its lock, design and bench checks on the patched RTL and bench of
+releases 1.1 and 3.0, and the proof of the new status flag. On release 3.0, the
+release that ships, it then runs the flow from 3.0's RTL and constraints through
+global placement with its checks (unconstrained endpoints, constraints that match
+nothing, illegal macros, unconnected supplies, in both modes), the floorplan
+check and its bad input, equivalence of the placed netlist with 3.0's RTL, and
+early sign-off on the placed DEF with 3.0's configuration. It ends with a count
+of passed and failed steps (about seven minutes). 3.0's coverage and mutants
+checks run in its full sign-off, not in CI.
 
 Other targets:
 
