@@ -909,6 +909,8 @@ R3_FINAL_NETLIST := $(R3_DIR)/$(DESIGN)_final.v
 
 R3_SETUP_MARGIN := 0.6
 R3_RECOVER_MARGIN := 0.4
+# Core clock registers more than this many um apart go under separate leaves
+R3_LEAF_GAP := 300
 
 .PHONY: r3-src r3-synth r3-floorplan r3-place r3-cts r3-global-route r3-route r3-finish r3-final
 
@@ -951,6 +953,7 @@ $(R3_RESULTS)/%: private FLOW_SDC = $(R3_FLOW_SDC)
 $(R3_RESULTS)/%: private MODE_SDC_DIR = $(R3_SDC_DIR)
 $(R3_RESULTS)/%: private TREE_SETUP_MARGIN = $(R3_SETUP_MARGIN)
 $(R3_RESULTS)/%: private TREE_RECOVER_MARGIN = $(R3_RECOVER_MARGIN)
+$(R3_RESULTS)/%: private TREE_LEAF_GAP = $(R3_LEAF_GAP)
 
 # The variant starts once 2.0 has its final database, so that the flow's
 # runs never overlap under make -j. The landing checks run one step at a time
@@ -977,7 +980,7 @@ $(R3_PLACED_DB): $(R3_STAMPS)/place.sum
 
 $(R3_STAMPS)/cts.sum: $(R3_PLACED_DB) FORCE
 	$(call content-stamp,$(R3_PLACED_DB) $(R3_RESULTS)/3_place.sdc $(R3_FLOW_SDC) flow/config.mk flow/pre_cts.tcl \
-		flow/r2_clock_tree.tcl tools/tools.mk,setup margins $(R3_SETUP_MARGIN) $(R3_RECOVER_MARGIN))
+		flow/r2_clock_tree.tcl tools/tools.mk,setup margins $(R3_SETUP_MARGIN) $(R3_RECOVER_MARGIN) leaf gap $(R3_LEAF_GAP))
 
 r3-cts: $(R3_CTS_DB)
 

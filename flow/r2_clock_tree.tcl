@@ -16,6 +16,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
 
+# Core clock registers further apart than this along a leaf's sort axis go
+# under separate leaves, even if that costs a leaf. Zero keeps 2.0's grouping.
+set leaf_gap 0
+if {[info exists ::env(TREE_LEAF_GAP_UM)]} { set leaf_gap [expr {round($::env(TREE_LEAF_GAP_UM) * $dbu)}] }
+
 # EAST STRIP
 # The limit checker is placed in its strip by now. The region goes, since
 # legalization would push the spare cells and the tree's buffers out of it and
@@ -74,25 +79,38 @@ proc centroid {nodes} {
 # Groups of at most $size by cutting along the longer side, each part taking
 # a whole number of groups. The cut goes where the nodes lie furthest apart,
 # so that a few distant registers don't pull a buffer away from the rest.
-proc split_groups {nodes size} {
+# With $gap above zero, a space wider than $gap is cut wherever it lies.
+proc split_groups {nodes size {gap 0}} {
     set count [llength $nodes]
-    if {$count <= $size} { return [list $nodes] }
-    set groups [expr {($count + $size - 1) / $size}]
+    if {$count <= 1 || ($count <= $size && $gap <= 0)} { return [list $nodes] }
     set xs [lmap node $nodes { lindex $node 0 }]
     set ys [lmap node $nodes { lindex $node 1 }]
     set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
     set sorted [lsort -integer -index $axis $nodes]
+    if {$gap > 0} {
+        set widest -1
+        for {set position 1} {$position < $count} {incr position} {
+            set space [expr {[lindex $sorted $position $axis] - [lindex $sorted [expr {$position - 1}] $axis]}]
+            if {$space > $widest} { set widest $space; set cut $position }
+        }
+        if {$widest > $gap} {
+            return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $gap] \
+                [split_groups [lrange $sorted $cut end] $size $gap]]
+        }
+    }
+    if {$count <= $size} { return [list $nodes] }
+    set groups [expr {($count + $size - 1) / $size}]
     set cut [expr {($groups / 2) * $size}]
     set widest -1
     for {set groups_left 1} {$groups_left < $groups} {incr groups_left} {
         set position [expr {$groups_left * $size}]
         if {$position >= $count} break
-        set gap [expr {[lindex $sorted $position $axis] - [lindex $sorted [expr {$position - 1}] $axis]}]
-        if {$gap > $widest} { set widest $gap; set cut $position }
+        set space [expr {[lindex $sorted $position $axis] - [lindex $sorted [expr {$position - 1}] $axis]}]
+        if {$space > $widest} { set widest $space; set cut $position }
     }
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-        [split_groups [lrange $sorted $cut end] $size]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $gap] \
+        [split_groups [lrange $sorted $cut end] $size $gap]]
 }
 
 proc place_at {inst x y} {
@@ -151,7 +169,7 @@ proc build_levels {prefix pending top_count} {
         set higher [llength [lmap key [dict keys $pending] { if {$key > $height} { set key } else continue }]]
         if {!$higher && [llength $nodes] <= $top_count} { return [list $height $nodes] }
         set index 0
-        foreach group [split_groups $nodes $::max_fanout] {
+        foreach group [split_groups $nodes $::max_fanout [expr {$height == 0 ? $::leaf_gap : 0}]] {
             set next [expr {$height + 1}]
             dict lappend pending $next [add_cluster_buffer ${prefix}_l${next}_$index [master_for $next] $group [expr {$height == 0}]]
             incr index
@@ -165,7 +183,7 @@ proc build_to_height {prefix pending top_height} {
     for {set height 0} {$height < $top_height} {incr height} {
         if {![dict exists $pending $height]} continue
         set index 0
-        foreach group [split_groups [dict get $pending $height] $::max_fanout] {
+        foreach group [split_groups [dict get $pending $height] $::max_fanout [expr {$height == 0 ? $::leaf_gap : 0}]] {
             set next [expr {$height + 1}]
             dict lappend pending $next [add_cluster_buffer ${prefix}_l${next}_$index [master_for $next] $group [expr {$height == 0}]]
             incr index
@@ -443,7 +461,9 @@ foreach trial {1 2 3 4} {
 dict for {name extra} $gate_extra { utl::info FLW 994 "tree: clock gate $name raised by $extra" }
 
 # RING CLOCK
-# A small tree by location from the port, with the same clock gates
+# A small tree by location from the port, with the same clock gates. Its
+# leaves keep 2.0's grouping, since no ECO tunes this tree afterwards.
+set leaf_gap 0
 set ring_port [$block findBTerm ring_clk]
 set ring_net [$ring_port getNet]
 set ring_pending {}
