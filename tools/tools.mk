@@ -64,12 +64,14 @@ endef
 # CLOCK TREE OF RELEASE 2.0
 # The tree is built by our own script from the placed database, in place of
 # the tree builder, then repaired with 2.0's margins and power recovery.
+TREE_LEAF_GAP ?= 0
+
 define run-clock-tree
 	@mkdir -p $(LOG_DIR)
 	TREE_START_DB=$(abspath $(RESULTS_DIR)/3_place.odb) TREE_START_SDC=$(abspath $(RESULTS_DIR)/3_place.sdc) \
 	TREE_OUT_DB=$(abspath $(RESULTS_DIR)/4_cts.odb) TREE_OUT_SDC=$(abspath $(RESULTS_DIR)/4_cts.sdc) \
 	PRE_CTS_TCL=flow/pre_cts.tcl CONSTRAINTS_SDC=$(FLOW_SDC) SRAM_CLOCK_LEAD=$(call flow_setting,SRAM_CLOCK_LEAD) \
-	SETUP_SLACK_MARGIN=$(TREE_SETUP_MARGIN) RECOVER_SETUP_MARGIN=$(TREE_RECOVER_MARGIN) \
+	SETUP_SLACK_MARGIN=$(TREE_SETUP_MARGIN) RECOVER_SETUP_MARGIN=$(TREE_RECOVER_MARGIN) TREE_LEAF_GAP_UM=$(TREE_LEAF_GAP) \
 	HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
 	DONT_USE_CELLS="$(KIT_DONT_USE)" $(LAYPNR_SETTINGS) $(KIT_ENV) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/r2_clock_tree.tcl > $(LOG_DIR)/clock_tree.log 2>&1 \
