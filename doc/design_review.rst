@@ -332,6 +332,8 @@ The plan of release 3.0 (test logic at the SRAMs and clock gates, ``scan_en``
 timed, and the open interface points) was reviewed twice. R22 to R27 were found in
 the draft of the release, and R28 to R32 in the plan's section "Test logic of
 release 3.0", by a reviewer who had no part in it, before the RTL was written.
+R33 to R35 were found in 1.1's RTL and in the flow's checks after 3.0 was laid
+out, and were mended in 3.0 (run 29).
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +439,31 @@ release 3.0", by a reviewer who had no part in it, before the RTL was written.
      - minor
      - Both documents give the 3.0 test setup.
      - Interface specification, Test; integration notes, Test.
+   * - R33
+     - Three cases at the end of a measurement in the RTL of 1.0 to 2.0: F = C = 1
+       begun on bin 511 never ends, a START at K + 2 to K + 13 lets the results
+       still in flight into ``WORST`` and ``ZERO_REF_COUNT``, and a CONFIG write
+       at K + 2 to K + 10 changes the limit half of those results.
+     - serious
+     - In 3.0 the beginning beat can end the measurement, results that arrive
+       while a new measurement is armed are left out of ``WORST`` and
+       ``ZERO_REF_COUNT``, and each beat carries its measurement's type to the
+       limit capture. 1.0 to 2.0 are frozen, and the integration notes list the
+       faults with their workarounds.
+     - ``end_single``, ``end_restart`` and ``end_config`` in the ``rejected`` run,
+       and ``make r3-end-tests-bad`` (run 29).
+   * - R34
+     - The global-route gate timed every mode in one session, so func's case
+       analysis of ``scan_en`` stayed in force in shift and no path through
+       ``scan_en`` was timed there.
+     - moderate
+     - Each mode is timed in a session of its own, and the judge requires each
+       mode exactly once.
+     - ``make global-route-gate-bad`` (run 29).
+   * - R35
+     - CI's flow checks, equivalence and early sign-off read the frozen inputs of
+       1.0, so a fault in 3.0's RTL patch, constraints or configuration showed only
+       in a full sign-off run.
+     - moderate
+     - CI runs them on 3.0.
+     - CI (run 29).
