@@ -54,16 +54,16 @@ axt_analyzer_r3,bench_frame_cycles,1024
 axt_analyzer_r3,bench_power_window_end_ns,526653
 axt_analyzer_r3,bench_power_window_start_ns,517634
 axt_analyzer_r3,bench_result_latency_cycles,15
-axt_analyzer_r3,cell_area_um2,811169
+axt_analyzer_r3,cell_area_um2,809266
 axt_analyzer_r3,core_area_um2,4.43651e+06
 axt_analyzer_r3,die_area_um2,4.7104e+06
-axt_analyzer_r3,excepted_endpoints,6918
+axt_analyzer_r3,excepted_endpoints,6924
 axt_analyzer_r3,exceptions,13
-axt_analyzer_r3,hold_slack_ns,0.06634
+axt_analyzer_r3,hold_slack_ns,0.079069
 axt_analyzer_r3,max_delays_ns,13.045
 axt_analyzer_r3,period_ns,8.695
-axt_analyzer_r3,power_mw,90.2047
-axt_analyzer_r3,setup_slack_ns,0.63336
-axt_analyzer_r3,synth_cells,40282
-axt_analyzer_r3,timed_endpoints,34739
-axt_analyzer_r3,wire_length_um,2.64323e+06
+axt_analyzer_r3,power_mw,90.4035
+axt_analyzer_r3,setup_slack_ns,0.674145
+axt_analyzer_r3,synth_cells,40210
+axt_analyzer_r3,timed_endpoints,34769
+axt_analyzer_r3,wire_length_um,2.6793e+06
