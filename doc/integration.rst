@@ -128,11 +128,11 @@ Clocks and resets
   against the earliest register that drives it (clock tree report, run 13). It is
   built into the block and needs nothing at the top.
 * Release 3.0 builds 2.0's tree and tunes it on the routed layout, which adds
-  0.28 ns of ``clk`` insertion at the slow corner and 0.08 ns at the fast one. A
+  0.29 ns of ``clk`` insertion at the slow corner and 0.08 ns at the fast one. A
   chip balanced for 2.0 must re-balance ``clk`` for 3.0: against 2.0's views the
-  port arcs of 3.0 move by up to 0.36 ns at the fast corner, 0.52 ns at the
-  typical and 0.95 ns at the slow one (``make r3-liberty-compare``, run 19). The
-  SRAM lead of 3.0 is at least 1.37 and 0.49 ns per macro (mean 1.44 and 0.57 ns).
+  port arcs of 3.0 move by up to 0.39 ns at the fast corner, 0.70 ns at the
+  typical and 1.28 ns at the slow one (``make r3-liberty-compare``, run 30). The
+  SRAM lead of 3.0 is at least 1.38 and 0.53 ns per macro (mean 1.44 and 0.57 ns).
 * Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
   chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
   balanced for 1.1, the outputs of 2.0 change 0.25 to 0.63 ns earlier at the fast
@@ -232,7 +232,7 @@ Not run
   10,000 cells, and they were not run on their own.
 * Timing with fill is checked separately (``make fill-timing``, fill as grounded
   metal), since sign-off extracts the layout before fill is drawn.
-* The bench with delays (``make r2-sdf-bench``, ``make r3-sdf-bench``, run 21)
+* The bench with delays (``make r2-sdf-bench``, ``make r3-sdf-bench``, runs 21 and 30)
   runs one seed, with the inputs driven at the latest time of each corner's
   budget. Hold at the ports rests on sign-off's checks.
 * Transition-fault patterns were not generated for any release.
@@ -366,11 +366,11 @@ Results of run 15:
      - 94.39%
      - 99.28%
      - 97.36%
-   * - 3.0 (run 24)
-     - 3,070
-     - 94.02%
-     - 99.01%
-     - 97.23%
+   * - 3.0 (run 30)
+     - 3,118
+     - 94.01%
+     - 99.00%
+     - 97.24%
 
 The conservative count leaves only tied, unused and redundant faults out of the
 denominator, and keeps those that need a known SRAM output or that the test-mode
@@ -382,13 +382,13 @@ Scan patterns of 3.0
 ``make r3-patterns`` generates 3.0's patterns (``build/handoff_r3/test``) in the
 same format. The ATPG models each clock gate in capture, so a gated register
 holds unless its enable is true, and the bypass flops select the taps into the
-read capture registers. Two reset pulses follow the 3,068 capture patterns. All
-3,070 patterns pass on the final netlist (19.6 million bits compared, run 24).
-The conservative coverage of 97.23% misses the target of 98.5%: the faults left
-are on tie cells at constant SRAM pins (2,105), on repair and hold buffers between
-the pin flops and the macro pins (1,872), on the macro side of the read muxes
-(2,965, which need a known SRAM output) and behind the test-mode constants
-(1,289). In test mode the reset synchronizers' outputs are held inactive by
+read capture registers. Two reset pulses follow the 3,116 capture patterns. All
+3,118 patterns pass on the final netlist (19.9 million bits compared, run 30).
+The conservative coverage of 97.24% misses the target of 98.5%: the faults left
+reach only SRAM inputs (4,047, on tie cells at constant SRAM pins and on repair
+and hold buffers between the pin flops and the macro pins), sit on the macro side
+of the read muxes (2,973, which need a known SRAM output) or behind the test-mode
+constants (1,388). In test mode the reset synchronizers' outputs are held inactive by
 ``test_mode``, so the pulses clear only the four synchronizer flops and the reset
 trees behind them stay untested. Patterns of 1.x or 2.0 must not be applied to
 3.0.
@@ -403,7 +403,7 @@ ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives
 new GDS and new views, and must re-balance its clocks for 2.0. Release 3.0 adds the
 test logic to 1.1's RTL, mends the three faults at the end of a measurement (see
 Known faults) and is laid out with 2.0's flow and a clock ECO in the same footprint
-(run 19). Apart from those faults its functional ports behave as 2.0's, but its
+(run 30). Apart from those faults its functional ports behave as 2.0's, but its
 views and test setup are new.
 
 .. list-table::
@@ -452,7 +452,7 @@ views and test setup are new.
        0.71 ns and 0.88 to 2.14 ns larger, and hold 0.26 to 0.74 ns and 0.87 to
        2.12 ns smaller (run 13)
      - ``views/r3/axt_analyzer_*.lib``: against 2.0, port arcs move by up to
-       0.36 ns at fast, 0.52 ns at typical and 0.95 ns at slow (run 19)
+       0.39 ns at fast, 0.70 ns at typical and 1.28 ns at slow (run 30)
    * - Clock insertion, ``clk``, slow and fast
      - 3.40 and 1.32 ns
      - 3.40 and 1.32 ns
@@ -471,8 +471,8 @@ views and test setup are new.
 
 All four releases are built and judged by ``make signoff`` from the same
 checkout. 1.0, 1.1 and 2.0 are signed off. 3.0 is not signed off on two of its
-targets: its clock network power (9.14 mW against 8.40 mW) is an open goal of its
-sign-off, and its conservative scan coverage (97.23% against 98.5%) a row of the
+targets: its clock network power (9.18 mW against 8.40 mW) is an open goal of its
+sign-off, and its conservative scan coverage (97.24% against 98.5%) a row of the
 project's own. Both are listed with their causes in the overview, section
 "Not run, open or weak".
 

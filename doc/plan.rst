@@ -357,8 +357,8 @@ Releases 1.0 to 2.0 hold every clock gate open and every macro disabled with
 ``test_mode``, and nothing observes the macro pins. Their stuck-at patterns miss
 the clock-gate enables, the nets into the macros and the logic that reads the
 read capture registers. Release 3.0 is 1.1's RTL with a patch of its own
-(``r3/rtl.patch``) that adds the test logic below. Functional mode and memory
-BIST do not change.
+(``r3/rtl.patch``) that adds the test logic below and mends 1.1's three faults at
+the end of a measurement (design review, R33). Memory BIST does not change.
 
 * **Clock gates.** The test enable of every ``clock_gate`` is ``scan_en``. Shift
   clocks every register, as before. In capture (``test_mode`` high, ``scan_en``
@@ -468,8 +468,8 @@ constant blocks stay in it.
 Clock tree of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 builds 2.0's tree from the floorplan and then tunes it on the
-routed layout (``flow/clock_eco.tcl``, ``make r3-clock-eco``). Runs 11 and 13 tuned
+Release 3.0 builds 2.0's tree from the floorplan, with one change, and then
+tunes it on the routed layout (``flow/clock_eco.tcl``, ``make r3-clock-eco``). Runs 11 and 13 tuned
 2.0's tree on placement estimates, which misplace whole branches by about 0.04 ns
 against sign-off's SPEF, and left skew at 0.379 and 0.214 ns. The ECO reads the
 SPEF of the routed layout instead:
@@ -491,3 +491,10 @@ SPEF of the routed layout instead:
 The stage runs twice, the second time on the first one's layout extracted again,
 and its result is finished as a flow variant of its own (``r3_clock``), as the
 1.1 ECO is.
+
+The change in the tree stage is the leaf gap. 2.0's tree cuts a set of
+registers only between whole groups of eight, so a group can straddle two
+clusters far apart, and one leaf of the input gate spanned 2,185 um with a clock
+slew of 232 ps at typical. For 3.0 the ``clk`` registers are first cut wherever
+two neighbours lie more than 300 um apart (``R3_LEAF_GAP``). The ring tree keeps
+2.0's grouping, since no ECO tunes it (run 30).

@@ -6,7 +6,8 @@ Each row is a run that decided something. Slacks are at the slow corner in the
 figures of four configurations: release 1.0 (``axt_analyzer``) and release 1.1
 (``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
 and releases 2.0 (``axt_analyzer_r2``) and 3.0 (``axt_analyzer_r3``), written in
-runs 13 and 23 by a ``--record`` run of the groups that give them.
+run 13 by a ``--record`` run of the groups that give them and in run 30 by a
+whole ``--record`` run.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +269,23 @@ runs 13 and 23 by a ``--record`` run of the groups that give them.
      - 0
      - 0
      - 811,169 (3.0)
+   * - `29 <29-end-faults-3.0.rst>`_
+     - three faults at the end of a measurement mended in 3.0's RTL, with bench
+       tests that fail on each fault; global-route gate with a session per mode;
+       CI's flow checks on 3.0
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+   * - `30 <30-layout-3.0.rst>`_
+     - 3.0 laid out again from the mended RTL with a leaf gap in the ``clk`` tree;
+       sign-off with ``--record``: SIGNOFF OPEN, the goal ``clock_power_mw`` open
+       alone
+     - +0.674 (3.0)
+     - 0
+     - +0.079 (3.0)
+     - 0
+     - 0
+     - 809,266 (3.0)

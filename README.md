@@ -8,12 +8,13 @@ pair's power sum on the combination's last frame, and sends per-bin margins
 against the limit line out of its east edge. Two MAC lanes, two normalizer slices,
 a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
-![routed layout of release 3.0](runs/19-layout.png)
+![routed layout of release 3.0](runs/30-layout.png)
 
-![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/19-clock-tree.png)
+![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/30-clock-tree.png)
 
-Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage (see below). It has the function of 1.1 with test logic at
-the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
+Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage (see below). It has the function of 1.1 without 1.1's three
+faults at the end of a measurement (integration notes, Known faults of releases
+1.0, 1.1 and 2.0), with test logic at the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
 in every SRAM wrapper that observes the nets at the macro's input pins), laid out
 with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
 database (`flow/clock_eco.tcl`). `scan_en` is timed in shift. Releases 2.0, 1.1
@@ -29,71 +30,72 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function with test logic, 2.0's flow and a clock ECO | SIGNOFF OPEN without `--release`: 31 groups passed, the goal `clock_power_mw` open alone, `levels` and `faults` not applicable (run 27); with `--release` FAIL on that goal alone (run 28); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 27 and 28; layout of run 19 |
+| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 30, with `--record`); with `--release` a release run fails on that goal alone; scan coverage missed, which sign-off does not measure (`signoff/pending`) | 30 |
 | 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 14 |
 | 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 10 |
 | 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 28; first released in run 08 |
 
-Run 28 (`runs/28-release.rst`) built all four releases from a clean checkout of
-`1a5d4de` with an empty build folder and signed them off in one invocation of
-`make -j2 signoff SIGNOFF_FLAGS=--release` in 2 h 32 min: SIGNOFF PASS on 1.0,
-1.1 and 2.0, and SIGNOFF FAIL on 3.0 with the open clock power goal as its only
-failure, since a release takes no open row. The own checks passed on all four
-layouts. Every final DEF file is byte for byte that of run 25, which had signed
-off all four before 3.0's configuration took over 2.0's goals: 1.0, 1.1 and 2.0
-as released in run 17, and 3.0 as laid out in run 19.
+Release 3.0 was laid out again in run 30 (`runs/30-layout-3.0.rst`) from its
+mended RTL (run 29, `runs/29-end-faults-3.0.rst`), with the clock tree's leaves
+of `clk` cut at gaps of more than 300 um. Run 28 (`runs/28-release.rst`) built
+all four releases from a clean checkout of `1a5d4de` and signed off 1.0, 1.1 and
+2.0 with `--release` in one invocation of `make -j2 signoff
+SIGNOFF_FLAGS=--release`. Their layouts are frozen: on the development build of
+run 30 the stages of 1.0 and 2.0 ran again up to global route after the flow's
+changes and gave the same databases, and their final DEF files did not change.
 
-3.0's configuration carries 2.0's goals that sign-off measures (run 27): workload power, clock network power, skew over all registers and func
-setup at slow. The clock network power is missed at 9.14 mW against 8.40 mW
-after three attempts (runs 11 and 13, run 19, and the tree trials of run 26,
-whose best reached 8.57 mW). It stands in `signoff/pending` as sign-off's own
-row, so a run without `--release` gives **SIGNOFF OPEN with that goal alone**,
-and a release run cannot pass 3.0 until it is met. The conservative scan
-coverage is missed at 97.23% against 98.5% after three attempts (runs 20 and
-24). Sign-off has no figure for it, so its row in `signoff/pending` is the
-project's own, and `make r3-patterns` fails on it. **3.0 is not signed off on
-those two rows.** `runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of
-2.0 from run 13 and of 3.0 from run 23. The 3.0 figures below come from runs 19
-to 27 (run 19's layout is the released one), those of 2.0 from run 14 and those
-of 1.0 and 1.1 from run 10, unless a row names another. Run 18
-(`runs/18-bench-3.0.rst`) records the bench and specification work for 3.0, run 20
-(`runs/20-scan-patterns-3.0.rst`) the scan patterns and the conservative coverage
-of all four releases, run 21 (`runs/21-timed-bench-3.0.rst`) the bench with
-delays on 2.0 and 3.0, and run 24 (`runs/24-reset-pulses-3.0.rst`) the third
-coverage attempt.
+3.0's configuration carries 2.0's goals that sign-off measures (run 27):
+workload power, clock network power, skew over all registers and func setup at
+slow. The clock network power is missed at 9.18 mW against 8.40 mW after three
+attempts (runs 11 and 13, run 19, and the tree trials of run 26, whose best
+reached 8.57 mW on run 19's layout). It stands in `signoff/pending` as sign-off's
+own row, so a run without `--release` gives **SIGNOFF OPEN with that goal
+alone**, and a release run cannot pass 3.0 until it is met. The conservative
+scan coverage is missed at 97.24% against 98.5% after three attempts (runs 20
+and 24, on run 19's layout; 97.24% on the layout of run 30). Sign-off has no
+figure for it, so its row in `signoff/pending` is the project's own, and `make
+r3-patterns` fails on it. **3.0 is not signed off on those two rows.**
+`runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of 2.0 from
+run 13 and of 3.0 from run 30. The 3.0 figures below come from run 30, those of
+2.0 from run 14 and those of 1.0 and 1.1 from run 10, unless a row names
+another. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
+work for 3.0, run 20 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the
+conservative coverage of all four releases, run 21
+(`runs/21-timed-bench-3.0.rst`) the bench with delays on 2.0 and 3.0, and run 24
+(`runs/24-reset-pulses-3.0.rst`) the third coverage attempt.
 
 ## Targets and results
 
 | Target | Requirement | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) | +0.633 ns (func), +5.761 ns (shift, `scan_en` timed) |
-| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) | +0.066 ns (func and shift, fast) |
-| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW | 90.2 mW |
-| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.14 mW (65%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW (run 26) |
-| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) | 2.118 ns (0.874 ns fast) |
-| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | `clk` 0.198 and 0.097 ns, `ring_clk` 0.215 and 0.084 ns; sign-off's goal `clock_skew_ns` (0.2146 ns, the larger at slow) passes (run 27) |
-| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) | 0.066 ns (0.045 ns fast) |
-| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.367 and 0.492 ns, mean 1.441 ns slow |
-| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (chains 0 and 5 have 405 flops, the other core chains 406) |
-| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +19.83 ns, hold +0.220 ns at the flops; +22.16 and +0.440 ns at the 59 gates (run 19) |
-| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,070 patterns (two of them reset pulses), conservative coverage 97.23% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 24) |
-| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (runs 21 and 23) | 36 of 36 (run 21) |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) | +0.674 ns (func), +5.303 ns (shift, `scan_en` timed) |
+| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) | +0.079 ns (func and shift, fast) |
+| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW | 90.4 mW |
+| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.18 mW (66%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW on run 19's layout (run 26) |
+| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) | 2.134 ns (0.874 ns fast) |
+| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | `clk` 0.187 and 0.100 ns, `ring_clk` 0.162 and 0.056 ns; sign-off's goal `clock_skew_ns` (0.186 ns, the larger at slow) passes |
+| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) | 0.078 ns (0.032 ns fast) |
+| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.379 and 0.530 ns, mean 1.441 ns slow |
+| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (core chains of 406 or 407 flops) |
+| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +21.08 ns, hold +0.203 ns at the flops; +21.32 and +0.507 ns at the 59 gates |
+| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,118 patterns (two of them reset pulses), conservative coverage 97.24% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.01%, test coverage 99.00%; no mismatch |
+| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (runs 21 and 23) | 36 of 36, the end tests among them |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
-| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.30% by the synthesized netlist |
-| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized | 38,016 logic cells, 40,282 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW | 1.12% at 90.2 mW |
+| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.29% by the synthesized netlist |
+| Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized | 37,997 logic cells, 40,210 synthesized |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW | 1.15% at 90.4 mW |
 | Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% | 96.7% |
-| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups | farthest flop 108.7 um, 227 groups |
+| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups | farthest flop 112.2 um, 226 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) | every mask (a new layout) |
 | DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers (main rules and density), LVS clean |
 | Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) | sign-off's check passed; the strict deck found 0 markers (run 19) |
-| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) | func slow setup +0.633 to +0.552 ns with fill (run 19) |
+| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) | func slow setup +0.674 to +0.599 ns with fill |
 | Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | | |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2: 28 of 30, 20 of 20 (run 18) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2 on run 18's RTL: 28 of 30, 20 of 20 (run 18) |
 
 `signoff/pending` holds four rows, each with its best figure, cause and
 attempts: three of the project's own, for 2.0's skew over all registers and clock
@@ -104,43 +106,62 @@ network power (runs 11 to 13) and 3.0's conservative scan coverage (runs 20 and
 
 Release 3.0:
 
-- Conservative stuck-at coverage is 97.23% against the target of 98.5%, and
+- Conservative stuck-at coverage is 97.24% against the target of 98.5%, and
   stands in `signoff/pending`. 3.0 is not signed off on that row. The faults
-  left are 2,105 on tie cells at constant SRAM pins, 1,872 on repair and hold
-  buffers between the pin flops and the macro pins, 2,965 that need a known SRAM
-  output, and 1,289 blocked by the test-mode constants (run 24). Three attempts
-  were made: the bypass itself, a tap ECO that moves the taps onto the buffered
-  macro pin nets (97.75%, a trial that does not feed the release, run 20), and
-  reset pulses in the patterns, which reach only the synchronizer flops because
-  `test_mode` holds the reset trees inactive (12 faults more, run 24). Observing
-  the constant pins was not tried.
-- Clock network power is 9.14 mW against 8.40 mW. It is sign-off's goal
-  `clock_power_mw`, open in `signoff/pending`, and 3.0 is not signed off on that
-  row. Three attempts were made: 2.0's tree sized for power (runs 11 and 13), the
-  clock ECO on the routed layout (run 19), and fuller leaves with fewer buffers
-  above them in six trials that do not feed the release (run 26). The best trial
-  that passes every clock check reached 8.57 mW, and its `ring_clk` skew rose to
-  0.228 ns, over the skew goal. About 5.5 mW of the network is in the leaf nets,
-  the register clock pins and their wires, which the tree's shape barely moves.
-- Skew over all registers passes its goal by 1.4 ps: `ring_clk` reaches
-  0.2146 ns at slow against 0.216 ns, set by the two flops of the ring reset
-  synchronizer, and the clock ECO tunes `clk` alone.
+  left are 4,047 that reach only SRAM inputs (on tie cells at constant SRAM pins
+  and on repair and hold buffers between the pin flops and the macro pins),
+  2,973 that need a known SRAM output, and 1,388 blocked by the test-mode
+  constants (run 30). Three attempts were made on run 19's layout: the bypass
+  itself, a tap ECO that moves the taps onto the buffered macro pin nets
+  (97.75%, a trial that does not feed the release, run 20), and reset pulses in
+  the patterns, which reach only the synchronizer flops because `test_mode`
+  holds the reset trees inactive (12 faults more, run 24). Observing the
+  constant pins was not tried.
+- Clock network power is 9.18 mW against 8.40 mW (9.14 mW on run 19's layout).
+  It is sign-off's goal `clock_power_mw`, open in `signoff/pending`, and 3.0 is
+  not signed off on that row. Three attempts were made: 2.0's tree sized for
+  power (runs 11 and 13), the clock ECO on the routed layout (run 19), and fuller
+  leaves with fewer buffers above them in six trials on run 19's placement that
+  do not feed the release (run 26). The best trial that passes every clock check
+  reached 8.57 mW, and its `ring_clk` skew rose to 0.228 ns, over the skew goal.
+  About 5.5 mW of the network is in the leaf nets, the register clock pins and
+  their wires, which the tree's shape barely moves.
+- Workload power is 90.40 mW against 90.5 mW. The first layout of the mended RTL
+  took 91.01 mW, and the leaf gap that mended its clock slew brought it under
+  the goal (run 30). The margin is 0.1 mW.
+- The leaf gap of 300 um for `clk` was chosen from four trials on one placement
+  (run 30). The ring tree keeps 2.0's grouping and no ECO tunes it.
 - In shift the two clocks are timed together and hold between the domains is
   not checked (`scan_en` is timed against each domain's own clock), which rests
   on the tester driving both from one clock in phase and on a capture pulsing
   only one of them (run 19). The chip's test program must do so.
-- The ECO raised the clock slew at the typical corner from 116 to 140.5 ps
-  against sign-off's limit of 150 ps, and the mean SRAM lead to 1.441 ns, above
-  the aim of about 1.0 ns.
+- The clock slew at the typical corner is 129.0 ps against sign-off's limit of
+  150 ps, and the mean SRAM lead is 1.441 ns, above the aim of about 1.0 ns,
+  since the ECO delays the registers and leaves the taps alone.
 - About 2,500 cells were added against the plan's 1,700, since synthesis builds
   each read mux bit as an AOI gate and an inverter and buffers the bypass nets.
 - Of the 3.0 mutant survivors (run 18), two are proved equal at the ports on
-  3.0's own RTL (`make r3-proofs`, run 23). The power-sum constant bit rests on
-  a measurement, with no proof or better test.
+  3.0's own RTL (`make r3-proofs`, run 23, again on the mended RTL in run 30).
+  The power-sum constant bit rests on a measurement, with no proof or better
+  test.
+- The mend that keeps results of the measurement before out of `WORST` and
+  `ZERO_REF_COUNT` rests on the 32 arming cycles being longer than the 15-cycle
+  result latency. The bench covers every START edge from K + 2 to K + 13
+  (`end_restart`), and no proof covers it.
+- Sign-off's `rtl` check compares 436 of its 22,655 points (the aligner's beat
+  register bits among them) by 20,000 random cycles, not by proof (run 30). The
+  `equiv` group proves the final netlist equal to the RTL with `scan_en` at 0.
 - Not run on 3.0: the kit's extra DRC rules, and any transition-fault patterns.
 
 Release 2.0:
 
+- 2.0 keeps 1.1's three faults at the end of a measurement, since its RTL is
+  1.1's: a measurement with F = C = 1 that begins on bin 511 does not end, a
+  START taken 2 to 13 cycles after the ending beat lets the previous
+  measurement's last results into `WORST` and `ZERO_REF_COUNT`, and a CONFIG
+  write taken 2 to 10 cycles after it changes the limit half of the results
+  still in flight. The integration notes give the workarounds. 3.0 mends them
+  (run 29).
 - Skew over all registers is 0.379 and 0.214 ns against 1.1's 0.216 and 0.108 ns,
   and the clock network takes 9.54 mW against the aim of 8.40 mW (60% of 1.1's).
   Both stand in `signoff/pending` with their causes. The tree is tuned on
@@ -180,6 +201,8 @@ Release 2.0:
 
 Release 1.1:
 
+- 1.1 has the three faults at the end of a measurement listed under 2.0, as
+  1.0 does.
 - A reject counted in the cycle of an accepted START cannot be made from the
   ports, since START is taken only while no measurement runs. The bench checks
   the nearest case that can be made (run 09).
@@ -203,7 +226,7 @@ Release 1.1:
 
 Release 1.0:
 
-
+- 1.0 has the three faults at the end of a measurement listed under 2.0.
 - The kit's extra DRC rules were not run. The release bars leave them out for a
   block of over 10,000 cells.
 - Sign-off extracts the layout before metal fill is drawn on the GDS. Timing with
@@ -317,7 +340,17 @@ Other targets:
   fill), `make r3-views`, `make r3-patterns` (with the coverage check at 98.5%),
   `make r3-clock-tree-report`, `make r3-liberty-compare` (against 2.0's views),
   `make r3-fill-timing`, `make r3-antenna-strict` and the tap ECO trial
-  (`make r3-tap-eco`, `make r3-tap-eco-timing`).
+  (`make r3-tap-eco`, `make r3-tap-eco-timing`), which runs on the current
+  layout's clock ECO database. CI's flow steps are `make r3-place-checks`,
+  `r3-check-floorplan`, `r3-check-floorplan-bad`, `r3-equivalence` and
+  `r3-early` (`make ci-flow` runs them after `r3-synth` and `r3-place`). The
+  clock tree trials of run 26 are a patch with commands
+  (`runs/26-clock-tree-trials.patch`), which applies at `ee02cd3` and is
+  not part of the build or CI.
+- `make r3-end-tests-bad` puts each of the three faults at the end of a
+  measurement back into a copy of 3.0's RTL and shows its bench test failing
+  there, and `make global-route-gate-bad` shows the global-route gate refusing
+  3.0's global route with `scan_en` late in shift.
 - `make scan-en-report`, `eco-scan-en-report`, `r2-scan-en-report` and
   `r3-scan-en-report` time `scan_en` with 3.0's shift constraints on each
   release's final layout, and `make scan-en-report-bad` shows the report failing
