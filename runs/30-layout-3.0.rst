@@ -210,8 +210,11 @@ Own reports on the final layout
   slow, typical and fast, the ``rejected`` run with the three end tests among
   them (``end_single: PASS``, ``end_restart: PASS``, ``end_config: PASS`` at each
   corner). One seed, inputs driven at the latest time of each corner's budget.
+* The strict antenna deck (``make r3-antenna-strict``) found 0 markers in 31
+  rules on the final GDS.
 * The three proofs of 3.0's RTL (``make r3-proofs``) pass on the mended RTL:
-  ``aligner:end_select``, ``aligner:last_frame`` and ``normalizer:stage2_gate``.
+  ``aligner:end_select``, ``aligner:last_frame`` and ``normalizer:stage2_gate``,
+  and ``make r3-proofs-bad`` sees each fail on its bad input.
 * The project's own checks on 3.0 (``make own-checks-r3``): 6 passed. Scan shift
   over 16 chains of 249 to 407 flops, reset without unknowns, no TopMetal2,
   decap 96.7% of the free row area, 226 spare groups with the farthest flop at

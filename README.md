@@ -90,7 +90,7 @@ conservative coverage of all four releases, run 21
 | Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups | farthest flop 112.2 um, 226 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) | every mask (a new layout) |
 | DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers (main rules and density), LVS clean |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) | sign-off's check passed; the strict deck found 0 markers (run 19) |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) | sign-off's check passed; the strict deck found 0 markers in 31 rules |
 | Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) | func slow setup +0.674 to +0.599 ns with fill |
 | Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | | |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
