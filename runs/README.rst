@@ -289,3 +289,13 @@ whole ``--record`` run.
      - 0
      - 0
      - 809,266 (3.0)
+   * - `31 <31-release.rst>`_
+     - all four releases from a clean checkout in one invocation, with 3.0's new
+       layout: SIGNOFF PASS on 1.0, 1.1 and 2.0; FAIL on 3.0 on its open clock
+       power goal alone; own checks on all four
+     - +0.674 (3.0)
+     - 0
+     - +0.079 (3.0)
+     - 0
+     - 0
+     - 809,266 (3.0)

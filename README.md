@@ -30,19 +30,23 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 30, with `--record`); with `--release` a release run fails on that goal alone; scan coverage missed, which sign-off does not measure (`signoff/pending`) | 30 |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 32 groups passed, `levels` and `faults` not applicable | 28; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 31 groups passed, `frozen`, `levels` and `faults` not applicable | 28; first released in run 08 |
+| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 30, with `--record`); with `--release` FAIL on that goal alone (run 31); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 30 and 31 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 31 groups passed, `lock`, `levels` and `faults` not applicable (run 31; 32 with the lock in run 28) | 31; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 31 groups passed, `lock`, `levels` and `faults` not applicable (run 31; 32 with the lock in run 28) | 31; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 30 groups passed, `lock`, `frozen`, `levels` and `faults` not applicable (run 31; 31 with the lock in run 28) | 31; first released in run 08 |
 
 Release 3.0 was laid out again in run 30 (`runs/30-layout-3.0.rst`) from its
 mended RTL (run 29, `runs/29-end-faults-3.0.rst`), with the clock tree's leaves
-of `clk` cut at gaps of more than 300 um. Run 28 (`runs/28-release.rst`) built
-all four releases from a clean checkout of `1a5d4de` and signed off 1.0, 1.1 and
-2.0 with `--release` in one invocation of `make -j2 signoff
-SIGNOFF_FLAGS=--release`. Their layouts are frozen: on the development build of
-run 30 the stages of 1.0 and 2.0 ran again up to global route after the flow's
-changes and gave the same databases, and their final DEF files did not change.
+of `clk` cut at gaps of more than 300 um. Run 31 (`runs/31-release.rst`) built
+all four releases from a clean checkout of `21884e0` with an empty build folder
+and signed them off in one invocation of `make -j2 signoff
+SIGNOFF_FLAGS=--release` in 2 h 30 min: SIGNOFF PASS on 1.0, 1.1 and 2.0, and
+SIGNOFF FAIL on 3.0 with the open clock power goal as its only failure, since a
+release takes no open row. The own checks passed on all four layouts. The clone
+lay outside the project's own folder, so sign-off found no lock to compare
+there; the lock passes in run 30's sign-off and in CI. The final DEF files of
+1.0, 1.1 and 2.0 are byte for byte those that the checkout before run 29's
+changes built on the same machine, and 3.0's is run 30's.
 
 3.0's configuration carries 2.0's goals that sign-off measures (run 27):
 workload power, clock network power, skew over all registers and func setup at
@@ -309,11 +313,11 @@ Other targets:
   configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
   checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
   `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof, in
-  2 h 32 min in run 28 (the builds about half an hour, the first wave until about
-  110 minutes in, 3.0's sign-off and own checks 42 minutes). `SIGNOFF_FLAGS=--record` renews
+  2 h 30 min in run 31 (the builds about half an hour, the first wave until about
+  105 minutes in, 3.0's sign-off and own checks 43 minutes). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars. With 3.0's clock
   power goal open, `--release` fails 3.0 on that goal and the recipe exits with an
-  error after all four sign-offs and every own check have run (run 28).
+  error after all four sign-offs and every own check have run (run 31).
 - `make handoff`, after sign-off, adds the reports to the views in
   `build/handoff` (1.0), `build/handoff_eco1` (1.1), `build/handoff_r2` (2.0) and
   `build/handoff_r3` (3.0): GDS, abstract, Liberty, SPEF and standalone SDCs per
