@@ -55,8 +55,8 @@ attempts (runs 11 and 13, run 19, and the tree trials of run 26, whose best
 reached 8.57 mW on run 19's layout). It stands in `signoff/pending` as sign-off's
 own row, so a run without `--release` gives **SIGNOFF OPEN with that goal
 alone**, and a release run cannot pass 3.0 until it is met. The conservative
-scan coverage is missed at 97.24% against 98.5% after three attempts (runs 20
-and 24, on run 19's layout; 97.24% on the layout of run 30). Sign-off has no
+scan coverage is missed at 97.24% against 98.5% (run 30) after three attempts
+on run 19's layout, which reached 97.23% (runs 20 and 24). Sign-off has no
 figure for it, so its row in `signoff/pending` is the project's own, and `make
 r3-patterns` fails on it. **3.0 is not signed off on those two rows.**
 `runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of 2.0 from
