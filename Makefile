@@ -1410,6 +1410,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	! PLACED_DEF=$(BUILD)/check_floorplan_bad.def SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -exit -no_splash scripts/check_floorplan.tcl \
 		> $(REPORT_DIR)/check_floorplan_bad.log 2>&1
 	grep -E '^FAIL' $(REPORT_DIR)/check_floorplan_bad.log
+	grep -E '^FAIL: macros at least 7.56 um apart' $(REPORT_DIR)/check_floorplan_bad.log
 
 # EQUIVALENCE
 equivalence: $(PLACED_NETLIST)
@@ -1458,6 +1459,7 @@ r3-check-floorplan-bad: $(R3_PLACED_DEF)
 	! PLACED_DEF=$(R3_DIR)/check_floorplan_bad.def SYNTH_NETLIST=$(R3_SYNTH) openroad -exit -no_splash scripts/check_floorplan.tcl \
 		> $(R3_REPORT_DIR)/check_floorplan_bad.log 2>&1
 	grep -E '^FAIL' $(R3_REPORT_DIR)/check_floorplan_bad.log
+	grep -E '^FAIL: macros at least 7.56 um apart' $(R3_REPORT_DIR)/check_floorplan_bad.log
 
 r3-equivalence: private RTL_FILES = $(R3_RTL)
 r3-equivalence: private PLACED_NETLIST = $(R3_PLACED_NETLIST)

@@ -49,8 +49,11 @@ proc place_at {inst x y orientation} {
 # ACCUMULATOR COLUMNS
 # Each column holds Im and Re of one pair of each lane. Lane 0 (pairs 0 and
 # 1) uses the north channel and lane 1 (pairs 2 and 3) the south one. The
-# outer macros face into their channel, and the middle ones meet back to back
-# on the middle line.
+# outer macros face into their channel, and the middle ones stand back to
+# back about the middle line, the south one two rows lower. Abutted, the two
+# macros' NWells and Metal2 come closer than the kit's NW.b and M2.b allow
+# across the shared edge.
+set macro_gap 7.56
 set strip_width 100.0
 set column_gap 40.0
 set window_width 150.0
@@ -64,7 +67,7 @@ foreach {north_pair south_pair} {0 2 1 3} {
     set height [height_of $im_north]
     place_at $im_north $column_left [expr {$core_top - $height}] R0
     place_at $re_north $column_left $middle MX
-    place_at $im_south $column_left [expr {$middle - $height}] R0
+    place_at $im_south $column_left [expr {$middle - $height - $macro_gap}] R0
     place_at $re_south $column_left $core_bottom MX
     set column_width [width_of $im_north]
     lappend column_spans [list $column_left [expr {$column_left + $column_width}]]
@@ -76,7 +79,7 @@ set columns_right [lindex $column_spans end 1]
 # EAST PART
 # The power sums sit on the north and south edges facing in. The reference
 # accumulator faces the north channel and the limit line the south one, back
-# to back on the middle line.
+# to back about the middle line.
 set window_left $columns_right
 set window_right [expr {$window_left + $window_width}]
 set power_sum_north [find_macro $power_sum "u_ps_mem_0"]
@@ -86,9 +89,9 @@ set limit [find_macro $limit_line "u_limit_mem"]
 place_at $power_sum_north $window_right [expr {$core_top - [height_of $power_sum_north]}] R0
 place_at $power_sum_south $window_right $core_bottom MX
 place_at $reference $window_right $middle MX
-# Abutted, the two macros' Metal4 supply pins touch and short VDD to VSS, and
-# their wells break NW.b1, so the limit line sits two rows lower.
-set macro_gap 7.56
+# Abutted, the two macros' Metal4 supply pins would touch and short VDD to
+# VSS, and their wells would break NW.b1, so the limit line too sits two rows
+# lower.
 place_at $limit $window_right [expr {$middle - [height_of $limit] - $macro_gap}] R0
 
 # HALOS
@@ -107,7 +110,7 @@ set gap_left [lindex $column_spans 0 1]
 set gap_right [lindex $column_spans 1 0]
 foreach {bottom top} [list \
         $core_bottom [expr {$core_bottom + $accumulator_height}] \
-        [expr {$middle - $accumulator_height}] [expr {$middle + $accumulator_height}] \
+        [expr {$middle - $accumulator_height - $macro_gap}] [expr {$middle + $accumulator_height}] \
         [expr {$core_top - $accumulator_height}] $core_top] {
     create_blockage -region [list $gap_left $bottom $gap_right $top]
 }
@@ -140,7 +143,7 @@ proc place_edge_pins {names edge from to} {
 
 set north_channel [list [expr {$middle + $accumulator_height}] [expr {$core_top - $accumulator_height}]]
 set south_channel [list [expr {$core_bottom + $accumulator_height}] [expr {$middle - $accumulator_height}]]
-set middle_band [list [expr {$middle - $accumulator_height}] [expr {$middle + $accumulator_height}]]
+set middle_band [list [expr {$middle - $accumulator_height - $macro_gap}] [expr {$middle + $accumulator_height}]]
 
 # West: pair p of the disturbed link is bits 12p+11:12p, listed top down
 proc pair_inputs {pairs} {

@@ -122,6 +122,28 @@ foreach {south_side north_side} {u_acc_re_0 u_acc_im_0 u_acc_re_1 u_acc_im_1 u_a
     verdict [expr {$channel >= 200.0}] [format "%s faces %s across a %.0f um channel" $south_side $north_side $channel]
 }
 
+# MACRO SPACING
+# The kit's macros draw NWell and Metal2 up to their edges, so two macros
+# closer than two rows (7.56 um) can break NW.b, NW.b1 and M2.b between them,
+# which sign-off's decks, reading each macro as a black box, do not see.
+set closest ""
+set closest_space 1e9
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], 0)}]
+        set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax], 0)}]
+        set space [microns [expr {max($dx, $dy)}]]
+        if {$space < $closest_space} {
+            set closest_space $space
+            set closest "[$first getName] and [$second getName]"
+        }
+    }
+}
+verdict [expr {$closest_space >= 7.56 - 1e-6}] [format "macros at least 7.56 um apart (closest %.2f um: %s)" $closest_space $closest]
+
 # KEEP-OUTS
 foreach inst $macros {
     set halo [$inst getHalo]
