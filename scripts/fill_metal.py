@@ -128,21 +128,20 @@ for name, number in METALS.items():
     report(name, area_um2(drawn) + macro_area(number), filled)
 
 # TOPMETAL1 AND TOPMETAL2
-# TopMetal2 fill is drawn 4.9 um wide so that no piece counts as a wide line.
-# Given tm2_cell, it goes into a cell of that name, so that the chip can drop
-# it in one step.
+# Each fill piece is 5 x 10 um, the kit's smallest filler width (TM1Fil.a,
+# TM2Fil.a) by its largest (TM1Fil.a1, TM2Fil.a1). Given tm2_cell, TopMetal2
+# fill goes into a cell of that name, so that the chip can drop it in one
+# step.
 tm2_cell = globals().get("tm2_cell", "")
 for name, number in TOP_METALS.items():
     drawn = shapes(number)
     keepout = drawn.sized(um(3.0))
-    width = 5.0
     holder = None
     if name == "TopMetal2":
         keepout += top_metal2_corridors
-        width = 4.9
         if tm2_cell:
             holder = layout.create_cell(tm2_cell)
-    filled = fill(name, number, inside_die - keepout, [(width, 10.0, 3.0)], holder)
+    filled = fill(name, number, inside_die - keepout, [(5.0, 10.0, 3.0)], holder)
     report(name, area_um2(drawn) + macro_area(number), filled)
 
 # PINS
