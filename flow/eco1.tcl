@@ -95,8 +95,9 @@ proc register_net {name} {
 
 # The copy of a signal nearest to a place, in the polarity asked for: its own
 # net or one behind buffers and inverters, with room for one more load and no
-# wire on the kept layers
-proc nearest_copy {net inverted place} {
+# wire on the kept layers. Where no copy of that polarity qualifies, the
+# nearest spare inverter makes one from the nearest copy of the other.
+proc nearest_copy {net inverted place {invert_spare 1}} {
     set best ""
     set copies [list [list $net 0]]
     for {set i 0} {$i < [llength $copies]} {incr i} {
@@ -119,6 +120,14 @@ proc nearest_copy {net inverted place} {
                 set best_distance $here
             }
         }
+    }
+    if {$best eq "" && $invert_spare} {
+        set other [nearest_copy $net [expr {!$inverted}] $place 0]
+        set inverter [take_spare inv [list $place]]
+        set best [new_net "eco1_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_[expr {$inverted ? "n" : "p"}]"]
+        connect $inverter A $other
+        connect $inverter Y $best
+        utl::info FLW 998 "[$inverter getName] inverts [$other getName] for [$net getName]"
     }
     if {$best eq ""} { utl::error FLW 972 "no copy of [$net getName] with room for a load" }
     return $best
@@ -283,11 +292,11 @@ connect $flop RESET_B $reset_net
 utl::info FLW 976 "reset of [$flop getName]: [$reset_net getName], [micron $reset_distance] um away"
 
 # READ MULTIPLEXER
-# STATUS reads the flag on bit 11. net6258 is (ring_addr == 3), the STATUS
-# select. u_regs._2207_ is the NAND4 that forms read_value[11] from inverted
+# STATUS reads the flag on bit 11. u_regs._0092_ is (ring_addr == 3), the
+# STATUS select, of which the nearest copy is taken. u_regs._2207_ is the NAND4 that forms read_value[11] from inverted
 # terms, so the term enters as one of its inputs ANDed with the term's
 # complement. The mux's A0 stays on its tie.
-set status_select [find_net net6258]
+set status_select [nearest_copy [find_net {u_regs._0092_}] 0 [centre $flop]]
 set status_gate [take_spare nand [places_of $status_select $flop]]
 set status_low [new_net eco1_status_rejected_n]
 connect $status_gate A $status_select
@@ -304,12 +313,13 @@ connect $bit11_gate S $status_low
 connect $bit11_gate X $bit11_net
 connect $bit11_nand $bit11_pin $bit11_net
 
-# ID revision 01 to 02. u_regs._0167_ is (ring_addr == 0), the ID select.
+# ID revision 01 to 02. u_regs._0167_ is (ring_addr == 0), the ID select,
+# of which the nearest copy is taken.
 # Bit 0 loses it: u_regs._1856_ is the NOR4 of read_value[0]'s terms, whose
 # input A takes its neighbour's net instead. Bit 1 gains it through a mux
 # on an input of u_regs._1924_, the NAND4 that forms read_value[1]; the
 # mux's A1 stays on its tie.
-set id_select [find_net {u_regs._0167_}]
+set id_select [nearest_copy [find_net {u_regs._0167_}] 0 [centre [find_inst {u_regs._1924_}]]]
 set bit0_nor [find_inst {u_regs._1856_}]
 connect $bit0_nor A [[$bit0_nor findITerm B] getNet]
 
