@@ -74,6 +74,11 @@ set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
 set_output_delay {*}$ring_edge -max 20.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
+# scan_en reaches the ring node's flops and its reset synchronizer as well.
+# Only its hold against ring_clk is checked here, so that repair mends it
+# where those flops are clocked late; shift mode times its setup.
+set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
+
 set_input_delay {*}$ring_edge -max 4.3 $ring_scan_inputs
 set_input_delay {*}$ring_edge -min 0.0 $ring_scan_inputs
 set_output_delay {*}$ring_edge -max 4.3 $ring_scan_outputs
