@@ -5,6 +5,7 @@ CHECK_THREADS ?= 4
 .PHONY: own-checks own-checks-bad check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
 .PHONY: check-scan-patterns check-scan-patterns-shift check-scan-patterns-bad check-atpg-coverage check-atpg-coverage-bad
 .PHONY: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-decap-bad check-spares-bad check-outline-bad
+.PHONY: check-kit-drc check-kit-drc-bad
 
 # INPUTS
 # The final views are those of the sign-off configuration SIGNOFF_CONFIG. Give
@@ -121,9 +122,21 @@ check-spares:
 check-outline:
 	@python3 -B scripts/check_outline.py $(CHECK_DEF) $(CHECK_SYNTH) --lef $(CHECK_LEFS)
 
+# KIT DECKS WITH THE MACROS
+# The kit's main and maximal decks over the whole GDS, in tiles, with the
+# SRAM macros' own shapes: sign-off reads the macros as black boxes and, over
+# 10,000 cells, leaves the maximal deck out of a release. About 30 minutes
+# at eight jobs for one release.
+KIT_DRC_JOBS ?= 8
+
+check-kit-drc:
+	@mkdir -p $(CHECK_DIR)
+	@$(KLAYOUT_PYTHON) -B scripts/kit_drc_tiles.py $(CHECK_GDS) --top $(GDS_TOP) --out $(CHECK_DIR)/kit_drc \
+		--jobs $(KIT_DRC_JOBS) > $(CHECK_DIR)/kit_drc.log 2>&1; status=$$?; cat $(CHECK_DIR)/kit_drc.log; exit $$status
+
 # ALL CHECKS
 # Every check runs even when an earlier one fails, and the last line counts them.
-OWN_CHECKS := check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline
+OWN_CHECKS := check-scan-shift check-reset-x check-tm2-spacing check-decap check-spares check-outline check-kit-drc
 
 own-checks:
 	@passed=0; failed=0; \
@@ -170,6 +183,13 @@ check-tm2-spacing-bad:
 	@mkdir -p $(BAD_DIR)
 	$(KLAYOUT_PYTHON) -B tests/cases/tm2_spacing_bad.py $(BAD_DIR)/tm2_spacing_bad.gds
 	$(call expect-failure,check-tm2-spacing,CHECK_GDS=$(BAD_DIR)/tm2_spacing_bad.gds GDS_TOP=tm2_spacing_bad)
+
+# Both decks must find their rule in the case: M2.b (main) and TM2Fil.a (maximal)
+check-kit-drc-bad:
+	@mkdir -p $(BAD_DIR)
+	$(KLAYOUT_PYTHON) -B tests/cases/kit_drc_bad.py $(BAD_DIR)/kit_drc_bad.gds
+	$(call expect-failure,check-kit-drc,CHECK_GDS=$(BAD_DIR)/kit_drc_bad.gds GDS_TOP=kit_drc_bad CHECK_DIR=$(BAD_DIR))
+	@grep -E '^main +M2\.b ' $(BAD_DIR)/check-kit-drc.log && grep -E '^maximal +TM2Fil\.a ' $(BAD_DIR)/check-kit-drc.log
 
 check-decap-bad:
 	@mkdir -p $(BAD_DIR)
