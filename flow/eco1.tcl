@@ -179,7 +179,65 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 974 "spare cells: [llength [dict get $spares flop]] groups"
 
-# The free cell of a kind nearest to the pins that it will join
+# SPARE COVER
+# Every flop keeps a whole unused group within 150 um: each kind of the group
+# within that reach, centre to centre along the axes, as the spare check
+# counts it. A flop taken from a group becomes a flop that needs one too.
+set spare_reach [expr {round(150.0 * $dbu)}]
+set group_places {}
+dict for {kind insts} $spares {
+    foreach inst $insts {
+        regexp {^spare_(\d+)_} [$inst getName] -> group
+        dict lappend group_places $group [centre $inst]
+    }
+}
+
+proc covering_groups {place} {
+    set found {}
+    dict for {group places} $::group_places {
+        set near 1
+        foreach spot $places {
+            if {[distance $spot $place] > $::spare_reach} {
+                set near 0
+                break
+            }
+        }
+        if {$near} { lappend found $group }
+    }
+    return $found
+}
+
+set flop_cover {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lappend flop_cover [covering_groups [centre $inst]]
+}
+
+# Groups that the ECO has taken a cell from
+set taken_groups {}
+
+# Whether taking a cell of the group leaves some flop that has a whole group
+# now without one
+proc keeps_cover {group} {
+    if {[lsearch -exact $::taken_groups $group] >= 0} { return 1 }
+    foreach groups $::flop_cover {
+        set left 0
+        set had 0
+        foreach other $groups {
+            if {[lsearch -exact $::taken_groups $other] >= 0} continue
+            set had 1
+            if {$other ne $group} {
+                set left 1
+                break
+            }
+        }
+        if {$had && !$left} { return 0 }
+    }
+    return 1
+}
+
+# The free cell of a kind nearest to the pins that it will join, from a group
+# already taken or one whose loss keeps every flop covered
 set taken {}
 proc take_spare {kind places} {
     set x 0
@@ -189,15 +247,32 @@ proc take_spare {kind places} {
         set y [expr {$y + [lindex $place 1]}]
     }
     set anchor [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
-    set best ""
+    set candidates {}
     foreach inst [dict get $::spares $kind] {
         if {[lsearch -exact $::taken $inst] >= 0} continue
-        set here [distance [centre $inst] $anchor]
-        if {$best eq "" || $here < $best_distance} {
+        lappend candidates [list [distance [centre $inst] $anchor] $inst]
+    }
+    set best ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate here inst
+        regexp {^spare_(\d+)_} [$inst getName] -> group
+        if {$kind eq "flop"} {
+            set own_cover 0
+            foreach other [covering_groups [centre $inst]] {
+                if {$other ne $group && [lsearch -exact $::taken_groups $other] < 0} { set own_cover 1 }
+            }
+            if {!$own_cover} continue
+        }
+        if {[keeps_cover $group]} {
             set best $inst
             set best_distance $here
+            break
         }
     }
+    if {$best eq ""} { utl::error FLW 999 "no spare $kind whose group can be taken without leaving a flop uncovered" }
+    regexp {^spare_(\d+)_} [$best getName] -> group
+    if {[lsearch -exact $::taken_groups $group] < 0} { lappend ::taken_groups $group }
+    if {$kind eq "flop"} { lappend ::flop_cover [covering_groups [centre $best]] }
     lappend ::taken $best
     $best setDoNotTouch 0
     utl::info FLW 975 "[$best getName] for $kind at ([micron [lindex [centre $best] 0]], [micron [lindex [centre $best] 1]]) um,\
