@@ -125,9 +125,10 @@ check-outline:
 # KIT DECKS WITH THE MACROS
 # The kit's main and maximal decks over the whole GDS, in tiles, with the
 # SRAM macros' own shapes: sign-off reads the macros as black boxes and, over
-# 10,000 cells, leaves the maximal deck out of a release. About 30 minutes
-# at eight jobs for one release.
-KIT_DRC_JOBS ?= 8
+# 10,000 cells, leaves the maximal deck out of a release. Each job holds up
+# to 2 GB, and the own checks of 1.0, 1.1 and 2.0 run beside their three
+# sign-off runs, so four jobs by default (about 400 core-minutes a release).
+KIT_DRC_JOBS ?= 4
 
 check-kit-drc:
 	@mkdir -p $(CHECK_DIR)
