@@ -333,7 +333,9 @@ timed, and the open interface points) was reviewed twice. R22 to R27 were found 
 the draft of the release, and R28 to R32 in the plan's section "Test logic of
 release 3.0", by a reviewer who had no part in it, before the RTL was written.
 R33 to R35 were found in 1.1's RTL and in the flow's checks after 3.0 was laid
-out, and were mended in 3.0 (run 29).
+out, and were mended in 3.0 (run 29). R36 was found in the merged GDS of all
+four releases by the kit's decks run with the macros' shapes, and was mended in
+all four (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,15 @@ out, and were mended in 3.0 (run 29).
      - moderate
      - CI runs them on 3.0.
      - CI (run 29).
+   * - R36
+     - The middle accumulator macros of each column abutted, and their NWell and
+       Metal2 broke the kit's NW.b and M2.b at the shared edge; TopMetal2 fill
+       4.9 um wide broke TM2Fil.a. Sign-off reads the kit's macros as black boxes
+       and leaves the maximal deck out, so all four releases passed it with the
+       faults.
+     - serious
+     - The south macro of each pair stands two rows lower, fill is 5 um wide, and
+       the own check ``check-kit-drc`` runs the kit's main and maximal decks over
+       each whole GDS with the macros. All four releases are laid out again.
+     - The floorplan check's macro spacing and its bad input, and
+       ``check-kit-drc`` on run 31's GDS and on its bad input (run 32).

@@ -97,7 +97,7 @@ Supply
   power (the workload's last frame). The chip's own grid drop adds to this and
   must be budgeted at the top.
 * TopMetal2 is left free in the abstract. In the GDS it holds only metal fill, on
-  the fill datatype (134/22), in pieces 4.9 um wide, and none in the two 30.24 um
+  the fill datatype (134/22), in pieces of 5 x 10 um, and none in the two 30.24 um
   bands along the north and south edges where the chip's straps come down to the
   taps. The fill is drawn so that the block passes the kit's density rule TM2.c on
   its own. Where the chip routes TopMetal2 over the block, its fill step must
@@ -123,24 +123,24 @@ Clocks and resets
   applied.
 * Inside the block the tree delivers the SRAM clock pins ahead of the registers
   (the SRAM lead), since the macros' read paths bind and their input setup is
-  negative. In 2.0 the lead is 1.19 ns at the slow corner and 0.50 ns at the fast
-  one on the mean of the macros, and at least 1.06 and 0.42 ns for each macro
-  against the earliest register that drives it (clock tree report, run 13). It is
+  negative. In 2.0 the lead is 1.14 ns at the slow corner and 0.48 ns at the fast
+  one on the mean of the macros, and at least 1.04 and 0.41 ns for each macro
+  against the earliest register that drives it (clock tree report, run 32). It is
   built into the block and needs nothing at the top.
 * Release 3.0 builds 2.0's tree and tunes it on the routed layout, which adds
-  0.29 ns of ``clk`` insertion at the slow corner and 0.08 ns at the fast one. A
+  0.41 ns of ``clk`` insertion at the slow corner and 0.15 ns at the fast one. A
   chip balanced for 2.0 must re-balance ``clk`` for 3.0: against 2.0's views the
-  port arcs of 3.0 move by up to 0.39 ns at the fast corner, 0.70 ns at the
-  typical and 1.28 ns at the slow one (``make r3-liberty-compare``, run 30). The
-  SRAM lead of 3.0 is at least 1.38 and 0.53 ns per macro (mean 1.44 and 0.57 ns).
+  port arcs of 3.0 move by up to 0.65 ns at the fast corner, 1.08 ns at the
+  typical and 1.96 ns at the slow one (``make r3-liberty-compare``, run 32). The
+  SRAM lead of 3.0 is at least 1.44 and 0.52 ns per macro (mean 1.51 and 0.58 ns).
 * Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
   chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
   balanced for 1.1, the outputs of 2.0 change 0.25 to 0.63 ns earlier at the fast
   corner (``sp_ready`` 0.41 ns, the ``res_`` outputs 0.43 to 0.58 ns), and the
-  inputs need their data 0.24 to 0.71 ns earlier (run 13, Liberty comparison). The
-  insertion is the mean clock arrival at the block's registers, from sign-off's
-  extracted timing (run 13), and the Liberty views carry it as their clock tree
-  path arcs.
+  inputs need their data 0.24 to 0.71 ns earlier (run 13, Liberty comparison on
+  the layouts before run 32, not compared again). The insertion is the mean clock
+  arrival at the block's registers, from sign-off's extracted timing (run 32),
+  and the Liberty views carry it as their clock tree path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -152,34 +152,34 @@ Clocks and resets
      - 3.0 (ns)
    * - ``clk``
      - slow
-     - 3.400
-     - 1.843
-     - 2.118
+     - 2.749
+     - 1.798
+     - 2.211
    * - ``clk``
      - typical
-     - 2.055
-     - 1.173
-     - 1.328
+     - 1.722
+     - 1.145
+     - 1.393
    * - ``clk``
      - fast
-     - 1.315
-     - 0.791
-     - 0.874
+     - 1.155
+     - 0.772
+     - 0.917
    * - ``ring_clk``
      - slow
-     - 2.433
-     - 0.863
-     - 0.850
+     - 0.977
+     - 0.871
+     - 0.869
    * - ``ring_clk``
      - typical
-     - 1.438
-     - 0.552
-     - 0.544
+     - 0.640
+     - 0.560
+     - 0.562
    * - ``ring_clk``
      - fast
-     - 0.890
-     - 0.374
-     - 0.369
+     - 0.451
+     - 0.381
+     - 0.389
 
 Timing at the boundary
 ----------------------
@@ -215,8 +215,8 @@ Power and antennas
 ------------------
 
 * In the workload's last frame release 2.0 takes 90.4 mW, of which the macros take
-  37.0 mW and the clock network 9.5 mW (run 13; 1.1 took 95.3 mW with 14.0 mW in
-  the clock network). ``reports/power_ir.txt`` has the breakdown and the static
+  37.0 mW and the clock network 9.6 mW, and 3.0 takes 90.2 mW with 9.0 mW in the
+  clock network (run 32; 1.1 takes 96.2 mW with 14.9 mW in the clock network). ``reports/power_ir.txt`` has the breakdown and the static
   drop with the ten taps as sources.
 * Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
   block, so the chip's wire onto a pin is protected whatever its length. The
@@ -228,8 +228,6 @@ Power and antennas
 Not run
 -------
 
-* The kit's extra DRC rules. The release bars leave them out for a block of over
-  10,000 cells, and they were not run on their own.
 * Timing with fill is checked separately (``make fill-timing``, fill as grounded
   metal), since sign-off extracts the layout before fill is drawn.
 * The bench with delays (``make r2-sdf-bench``, ``make r3-sdf-bench``, runs 21 and 30)
@@ -366,11 +364,11 @@ Results of run 15:
      - 94.39%
      - 99.28%
      - 97.36%
-   * - 3.0 (run 30)
-     - 3,118
-     - 94.01%
-     - 99.00%
-     - 97.24%
+   * - 3.0 (run 32)
+     - 3,021
+     - 94.02%
+     - 99.01%
+     - 97.29%
 
 The conservative count leaves only tied, unused and redundant faults out of the
 denominator, and keeps those that need a known SRAM output or that the test-mode
@@ -382,13 +380,13 @@ Scan patterns of 3.0
 ``make r3-patterns`` generates 3.0's patterns (``build/handoff_r3/test``) in the
 same format. The ATPG models each clock gate in capture, so a gated register
 holds unless its enable is true, and the bypass flops select the taps into the
-read capture registers. Two reset pulses follow the 3,116 capture patterns. All
-3,118 patterns pass on the final netlist (19.9 million bits compared, run 30).
-The conservative coverage of 97.24% misses the target of 98.5%: the faults left
-reach only SRAM inputs (4,047, on tie cells at constant SRAM pins and on repair
+read capture registers. Two reset pulses follow the 3,019 capture patterns. All
+3,021 patterns pass on the final netlist (19.3 million bits compared, run 32).
+The conservative coverage of 97.29% misses the target of 98.5%: the faults left
+reach only SRAM inputs (4,159, on tie cells at constant SRAM pins and on repair
 and hold buffers between the pin flops and the macro pins), sit on the macro side
-of the read muxes (2,973, which need a known SRAM output) or behind the test-mode
-constants (1,388). In test mode the reset synchronizers' outputs are held inactive by
+of the read muxes (2,946, which need a known SRAM output) or behind the test-mode
+constants (1,156). In test mode the reset synchronizers' outputs are held inactive by
 ``test_mode``, so the pulses clear only the four synchronizer flops and the reset
 trees behind them stay untested. Patterns of 1.x or 2.0 must not be applied to
 3.0.
@@ -403,7 +401,9 @@ ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives
 new GDS and new views, and must re-balance its clocks for 2.0. Release 3.0 adds the
 test logic to 1.1's RTL, mends the three faults at the end of a measurement (see
 Known faults) and is laid out with 2.0's flow and a clock ECO in the same footprint
-(run 30). Apart from those faults its functional ports behave as 2.0's, but its
+(run 30). Run 32 laid all four releases out again with the middle accumulator
+macros two rows apart, so every release has a new GDS and new views from run 32
+on. Apart from those faults its functional ports behave as 2.0's, but its
 views and test setup are new.
 
 .. list-table::
@@ -426,9 +426,9 @@ views and test setup are new.
      - as 1.1
    * - Cells
      - as placed
-     - the same cells in the same places, fill and decap included; eight spare
+     - the same cells in the same places, fill and decap included; nine spare
        cells of four groups are wired
-     - placed and routed anew, with a new clock tree (1,002 buffers on 11 levels)
+     - placed and routed anew, with a new clock tree
      - placed and routed anew with 2.0's flow, the tree tuned after routing
    * - Masks
      - as released
@@ -450,14 +450,14 @@ views and test setup are new.
      - ``views/r2/axt_analyzer_*.lib``: clock to output 0.25 to 0.63 ns earlier at
        the fast corner and 0.71 to 1.88 ns at the slow one, input setup 0.24 to
        0.71 ns and 0.88 to 2.14 ns larger, and hold 0.26 to 0.74 ns and 0.87 to
-       2.12 ns smaller (run 13)
+       2.12 ns smaller (run 13, on the layouts before run 32)
      - ``views/r3/axt_analyzer_*.lib``: against 2.0, port arcs move by up to
-       0.39 ns at fast, 0.70 ns at typical and 1.28 ns at slow (run 30)
+       0.65 ns at fast, 1.08 ns at typical and 1.96 ns at slow (run 32)
    * - Clock insertion, ``clk``, slow and fast
-     - 3.40 and 1.32 ns
-     - 3.40 and 1.32 ns
-     - 1.84 and 0.79 ns
-     - 2.12 and 0.87 ns
+     - 2.75 and 1.16 ns
+     - 2.75 and 1.16 ns
+     - 1.80 and 0.77 ns
+     - 2.21 and 0.92 ns
    * - Scan
      - chain 8 of 405 flops
      - chain 8 of 406 flops
@@ -471,8 +471,8 @@ views and test setup are new.
 
 All four releases are built and judged by ``make signoff`` from the same
 checkout. 1.0, 1.1 and 2.0 are signed off. 3.0 is not signed off on two of its
-targets: its clock network power (9.18 mW against 8.40 mW) is an open goal of its
-sign-off, and its conservative scan coverage (97.24% against 98.5%) a row of the
+targets: its clock network power (8.96 mW against 8.40 mW) is an open goal of its
+sign-off, and its conservative scan coverage (97.29% against 98.5%) a row of the
 project's own. Both are listed with their causes in the overview, section
 "Not run, open or weak".
 

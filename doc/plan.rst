@@ -188,7 +188,8 @@ floorplan is built around two west-to-east channels, one per lane.
   ordered by lane: pairs 0 and 1 at the north channel's height, pairs 2 and 3 at the
   south channel's, and the reference, tags and handshake between them.
 * Two columns of accumulator macros, four high. The two middle macros sit back to
-  back and the outer ones face the middle, so each lane's four macros face its
+  back, two rows (7.56 um) apart, since abutted macros break the kit's NW.b and
+  M2.b across the shared edge, and the outer ones face the middle, so each lane's four macros face its
   channel with their pin edges. Lane 0 (pairs 0 and 1) is the north channel and
   lane 1 (pairs 2 and 3) the south.
 * A macro-free window, full height, between the second column and the east part
@@ -196,7 +197,7 @@ floorplan is built around two west-to-east channels, one per lane.
   trunk. No north pin lies above a macro.
 * In the east part the power-sum macros sit on the north and south edges facing
   in. The reference accumulator and the limit macro lie back to back in the middle
-  band, the first facing the north channel and the second the south. The limit
+  band, two rows apart, the first facing the north channel and the second the south. The limit
   checker and the ``res_`` register stand against the east edge, and east pins are
   ordered by pair.
 

@@ -3,11 +3,10 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
-figures of four configurations: release 1.0 (``axt_analyzer``) and release 1.1
-(``axt_analyzer_eco1``), written by ``make signoff`` with ``--record`` in run 09,
-and releases 2.0 (``axt_analyzer_r2``) and 3.0 (``axt_analyzer_r3``), written in
-run 13 by a ``--record`` run of the groups that give them and in run 30 by a
-whole ``--record`` run.
+figures of four configurations: release 1.0 (``axt_analyzer``), release 1.1
+(``axt_analyzer_eco1``), release 2.0 (``axt_analyzer_r2``) and release 3.0
+(``axt_analyzer_r3``), each written by a whole sign-off run with ``--record`` in
+run 32.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +298,14 @@ whole ``--record`` run.
      - 0
      - 0
      - 809,266 (3.0)
+   * - `32 <32-macro-gap.rst>`_
+     - all four releases laid out again with the middle accumulator macros two
+       rows apart and 5 um TopMetal2 fill; the kit's main and maximal decks with
+       the macros (``check-kit-drc``); sign-off with ``--record``: SIGNOFF PASS on
+       1.0, 1.1 and 2.0, OPEN on 3.0 with the goal ``clock_power_mw`` alone
+     - +0.662 (3.0)
+     - 0
+     - +0.068 (3.0)
+     - 0
+     - 0
+     - 813,951 (3.0)

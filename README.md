@@ -8,18 +8,19 @@ pair's power sum on the combination's last frame, and sends per-bin margins
 against the limit line out of its east edge. Two MAC lanes, two normalizer slices,
 a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
-![routed layout of release 3.0](runs/30-layout.png)
+![routed layout of release 3.0](runs/32-layout.png)
 
-![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/30-clock-tree.png)
+![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/32-clock-tree.png)
 
-Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage (see below). It has the function of 1.1 without 1.1's three
+Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage, and its `clk` insertion is 11 ps over its target (see below). It has the function of 1.1 without 1.1's three
 faults at the end of a measurement (integration notes, Known faults of releases
 1.0, 1.1 and 2.0), with test logic at the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
 in every SRAM wrapper that observes the nets at the macro's input pins), laid out
 with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
 database (`flow/clock_eco.tcl`). `scan_en` is timed in shift. Releases 2.0, 1.1
-and 1.0 are still built and signed off from this checkout with their final DEF
-files unchanged. `make signoff` builds 1.0 from the RTL, runs the metal-only ECO
+and 1.0 are still built and signed off from this checkout, and all four were laid
+out again in run 32 with the middle accumulator macros two rows apart (below).
+`make signoff` builds 1.0 from the RTL, runs the metal-only ECO
 of 1.1 on its routed database, lays out 2.0 and 3.0 from their patched RTL, and
 signs off all four, each with its own configuration (`signoff/axt_analyzer.toml`,
 `signoff/axt_analyzer_eco1.toml`, `signoff/axt_analyzer_r2.toml` and
@@ -30,39 +31,41 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 30, with `--record`); with `--release` FAIL on that goal alone (run 31); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 30 and 31 |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 31 groups passed, `lock`, `levels` and `faults` not applicable (run 31; 32 with the lock in run 28) | 31; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 31 groups passed, `lock`, `levels` and `faults` not applicable (run 31; 32 with the lock in run 28) | 31; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 30 groups passed, `lock`, `frozen`, `levels` and `faults` not applicable (run 31; 31 with the lock in run 28) | 31; first released in run 08 |
+| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 32, with `--record`); a release run fails on that goal (run 31); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 32 |
+| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 31 groups passed, `levels`, `faults` and `record` not applicable (run 32, with `--record`); its setup target of +0.5 ns is missed (+0.382 ns), which sign-off does not judge for 2.0 | 32; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 31 groups passed, `levels`, `faults` and `record` not applicable (run 32, with `--record`) | 32; first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 30 groups passed, `frozen`, `levels`, `faults` and `record` not applicable (run 32, with `--record`) | 32; first released in run 08 |
 
-Release 3.0 was laid out again in run 30 (`runs/30-layout-3.0.rst`) from its
-mended RTL (run 29, `runs/29-end-faults-3.0.rst`), with the clock tree's leaves
-of `clk` cut at gaps of more than 300 um. Run 31 (`runs/31-release.rst`) built
-all four releases from a clean checkout of `21884e0` with an empty build folder
-and signed them off in one invocation of `make -j2 signoff
-SIGNOFF_FLAGS=--release` in 2 h 30 min: SIGNOFF PASS on 1.0, 1.1 and 2.0, and
-SIGNOFF FAIL on 3.0 with the open clock power goal as its only failure, since a
-release takes no open row. The own checks passed on all four layouts. The clone
-lay outside the project's own folder, so sign-off found no lock to compare
-there; the lock passes in run 30's sign-off and in CI. The final DEF files of
-1.0, 1.1 and 2.0 are byte for byte those that the checkout before run 29's
-changes built on the same machine, and 3.0's is run 30's.
+Run 32 (`runs/32-macro-gap.rst`) laid all four releases out again. On run 31's
+layouts the kit's main deck finds NW.b and M2.b where the two middle macros of
+each accumulator column abutted, and its maximal deck finds TM2Fil.a on every
+4.9 um TopMetal2 fill piece. Sign-off did not show them, since its `drc` reads
+the kit's macros as black boxes and the configurations leave the maximal deck
+out, as a release does over 10,000 cells. The south macro of each pair now
+stands two rows (7.56 um) lower, TopMetal2 fill is drawn 5 um wide, and the own
+check `check-kit-drc` runs both of the kit's decks, unchanged, over each whole
+GDS with the macros' own shapes (`signoff/pending`, row `axt_analyzer-kit-decks`).
+On run 32's layouts it finds no marker but the 2,560 that the kit's single-port
+macros show alone. Each release was signed off on its new layout with
+`--record`, one configuration at a time, with the own checks beside; `make
+signoff` as one invocation from a clean clone was last run in run 31 (2 h 30
+min), before the new layouts and `check-kit-drc`.
 
 3.0's configuration carries 2.0's goals that sign-off measures (run 27):
 workload power, clock network power, skew over all registers and func setup at
-slow. The clock network power is missed at 9.18 mW against 8.40 mW after three
+slow. The clock network power is missed at 8.96 mW against 8.40 mW (run 32) after three
 attempts (runs 11 and 13, run 19, and the tree trials of run 26, whose best
 reached 8.57 mW on run 19's layout). It stands in `signoff/pending` as sign-off's
 own row, so a run without `--release` gives **SIGNOFF OPEN with that goal
 alone**, and a release run cannot pass 3.0 until it is met. The conservative
-scan coverage is missed at 97.24% against 98.5% (run 30) after three attempts
+scan coverage is missed at 97.29% against 98.5% (run 32) after three attempts
 on run 19's layout, which reached 97.23% (runs 20 and 24). Sign-off has no
 figure for it, so its row in `signoff/pending` is the project's own, and `make
 r3-patterns` fails on it. **3.0 is not signed off on those two rows.**
-`runs/signoff.csv` holds the record rows of 1.0 and 1.1 from run 09, of 2.0 from
-run 13 and of 3.0 from run 30. The 3.0 figures below come from run 30, those of
-2.0 from run 14 and those of 1.0 and 1.1 from run 10, unless a row names
-another. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
+`runs/signoff.csv` holds the record rows of all four releases from run 32. The
+figures below come from run 32, unless a row names another run; a figure from
+run 31 or earlier was measured on the layouts before run 32 and was not measured
+again. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
 work for 3.0, run 20 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the
 conservative coverage of all four releases, run 21
 (`runs/21-timed-bench-3.0.rst`) the bench with delays on 2.0 and 3.0, and run 24
@@ -72,56 +75,59 @@ conservative coverage of all four releases, run 21
 
 | Target | Requirement | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.914 ns (func), +2.469 ns (shift) | +0.914 ns (func), +2.467 ns (shift) | +0.607 ns (func), +2.363 ns (shift) | +0.674 ns (func), +5.303 ns (shift, `scan_en` timed) |
-| Hold | slow and fast corners, both modes | +0.073 ns (func and shift, fast) | +0.073 ns (func and shift, fast) | +0.105 ns (func and shift, fast) | +0.079 ns (func and shift, fast) |
-| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 95.3 mW | 95.3 mW | 90.4 mW | 90.4 mW |
-| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | about 14 mW | 14.0 mW | 9.54 mW (68%), **missed**, see `signoff/pending` | 9.18 mW (66%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW on run 19's layout (run 26) |
-| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 3.40 ns | 3.40 ns | 1.843 ns (0.792 ns fast) | 2.134 ns (0.874 ns fast) |
-| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's | | 0.216 and 0.108 ns | 0.379 and 0.214 ns, **missed**, see `signoff/pending` | `clk` 0.187 and 0.100 ns, `ring_clk` 0.162 and 0.056 ns; sign-off's goal `clock_skew_ns` (0.186 ns, the larger at slow) passes |
-| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns | | 0.119 ns | 0.147 ns (0.085 ns fast) | 0.078 ns (0.032 ns fast) |
-| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.95 ns slow, 0.39 ns fast (old report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns | at least 1.064 and 0.416 ns, mean 1.186 ns slow | at least 1.379 and 0.530 ns, mean 1.441 ns slow |
-| Scan shift | 25 MHz | met at every corner | met at every corner, 16 chains flushed (chain 8 has 406 flops) | met at every corner, 16 chains flushed (chain 14 has 406 flops) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (core chains of 406 or 407 flops) |
-| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.30 ns, hold +0.074 ns; no gate sees it | worst setup +26.77 ns, hold +0.197 ns; no gate sees it | worst setup +21.08 ns, hold +0.203 ns at the flops; +21.32 and +0.507 ns at the 59 gates |
-| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,975 patterns, test coverage 99.34%, conservative 97.26% (run 20), fault coverage 94.32%, no mismatch (run 15) | 2,963 patterns, test coverage 99.28%, conservative 97.36% (run 20), fault coverage 94.39%; no mismatch (run 15) | 3,118 patterns (two of them reset pulses), conservative coverage 97.24% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.01%, test coverage 99.00%; no mismatch |
-| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast | | | 36 of 36 (runs 21 and 23) | 36 of 36, the end tests among them |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.670 ns (func), +2.592 ns (shift) | +0.670 ns (func), +2.260 ns (shift) | +0.382 ns (func), **missed** against +0.5 ns; +2.526 ns (shift) | +0.662 ns (func), +5.329 ns (shift, `scan_en` timed) |
+| Hold | slow and fast corners, both modes | +0.057 ns (func and shift, fast) | +0.057 ns (func and shift, fast) | +0.087 ns (func and shift, fast) | +0.068 ns (func and shift, fast) |
+| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 96.2 mW | 96.2 mW | 90.4 mW | 90.2 mW |
+| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | 14.9 mW | 14.9 mW | 9.63 mW (69%), **missed**, see `signoff/pending` | 8.96 mW (64%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW on run 19's layout (run 26) |
+| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 2.74 ns (1.23 ns fast, clock report) | as 1.0 | 1.798 ns (0.772 ns fast) | 2.211 ns (0.917 ns fast), **missed** by 11 ps |
+| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's at its release (0.216 and 0.108 ns) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.400 and 0.173 ns, **missed**, see `signoff/pending` | `clk` 0.211 and 0.093 ns, `ring_clk` 0.143 and 0.060 ns; sign-off's goal `clock_skew_ns` (0.211 ns) passes |
+| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns |  |  | 0.093 ns (0.058 ns fast) | 0.088 ns (0.042 ns fast) |
+| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.934 ns slow, 0.407 ns fast (clock report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns (run 10), not measured again on run 32's layout | at least 1.038 and 0.414 ns, mean 1.143 ns slow | at least 1.439 and 0.523 ns, mean 1.513 ns slow |
+| Scan shift | 25 MHz | met at every corner, 16 chains flushed (6,324 flops, at most 405 a chain) | met at every corner, 16 chains flushed (at most 406 flops a chain) | met at every corner, 16 chains flushed (at most 406 flops a chain) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (at most 407 flops a chain) |
+| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.77 ns, hold +0.197 ns (run 29), not measured again on run 32's layout | worst setup +20.41 ns, hold +0.163 ns at the flops; +23.24 and +0.460 ns at the 59 gates |
+| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, conservative 97.26% (runs 15 and 20), not measured again on run 32's layout | 2,975 patterns, conservative 97.26% (runs 15 and 20), not measured again on run 32's layout | 2,963 patterns, conservative 97.36% (runs 15 and 20), not measured again on run 32's layout | 3,021 patterns (two of them reset pulses), conservative coverage 97.29% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch |
+| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast |  |  | 36 of 36 (runs 21 and 23), not measured again on run 32's layout | 36 of 36, the end tests among them (run 30), not measured again on run 32's layout |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
-| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.4% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.29% by the synthesized netlist |
+| Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.6% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.29% by the synthesized netlist |
 | Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized | 37,997 logic cells, 40,210 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.21% at 95.3 mW | 1.21% at 95.3 mW | 1.20% at 90.4 mW | 1.15% at 90.4 mW |
-| Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% | 96.7% |
-| Spare groups | every flop within 150 um of an unused one | farthest flop 116.8 um, 219 groups | farthest flop 137.5 um, 215 unused groups (4 taken) | farthest flop 108.3 um, 237 groups | farthest flop 112.2 um, 226 groups |
-| Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most | | Metal1 to Metal4, Via1 to Via3; 25 nets routed again | every mask (a new layout) | every mask (a new layout) |
-| DRC, LVS on the merged GDS | clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules and density), LVS clean | 0 DRC markers (main rules and density), LVS clean |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers | sign-off's check passed; the strict deck found 0 markers (run 13) | sign-off's check passed; the strict deck found 0 markers in 31 rules |
-| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08) | func slow setup +0.913 to +0.814 ns with fill (run 09) | func slow setup +0.607 to +0.516 ns with fill (run 13) | func slow setup +0.674 to +0.599 ns with fill |
-| Paths through the ECO's cells | no negative slack | | worst setup +3.609 ns, worst hold +0.223 ns (run 09) | | |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.19% at 96.2 mW | 1.19% at 96.2 mW | 1.14% at 90.4 mW | 1.13% at 90.2 mW |
+| Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% | 96.6% |
+| Spare groups | every flop within 150 um of an unused one | farthest flop 109.6 um, 220 groups | farthest flop 145.6 um, 216 unused groups (4 taken) | farthest flop 111.2 um, 228 groups | farthest flop 119.1 um, 222 groups |
+| Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most |  | Metal1 to Metal4, Via1 to Via3; 26 nets routed again by the ECO (27 by sign-off's count) | every mask (a new layout) | every mask (a new layout) |
+| DRC, LVS on the merged GDS | clean | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers, LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 13) | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 30) |
+| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08), not measured again on run 32's layout | func slow setup +0.913 to +0.814 ns with fill (run 09), not measured again on run 32's layout | func slow setup +0.607 to +0.516 ns with fill (run 13), not measured again on run 32's layout | func slow setup +0.661 to +0.569 ns with fill |
+| Paths through the ECO's cells | no negative slack |  | worst setup +3.609 ns, worst hold +0.223 ns (run 09), not measured again on run 32's layout |  |  |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2 on run 18's RTL: 28 of 30, 20 of 20 (run 18) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2 on run 18's RTL: 28 of 30, 20 of 20 (run 18) |
 
-`signoff/pending` holds four rows, each with its best figure, cause and
-attempts: three of the project's own, for 2.0's skew over all registers and clock
-network power (runs 11 to 13) and 3.0's conservative scan coverage (runs 20 and
-24), and sign-off's goal `clock_power_mw` of 3.0 (runs 19, 26 and 27).
+`signoff/pending` holds five rows, each with its figure, cause and
+attempts: four of the project's own, for 2.0's skew over all registers and clock
+network power (runs 11 to 13), 3.0's conservative scan coverage (runs 20 and
+24), and the kit's decks that sign-off cannot run on the macros or at a release
+(`axt_analyzer-kit-decks`, a `tool:` row with `check-kit-drc` standing in, run
+32), and sign-off's goal `clock_power_mw` of 3.0 (runs 19, 26 and 27).
 
 ## Not run, open or weak
 
 Release 3.0:
 
-- Conservative stuck-at coverage is 97.24% against the target of 98.5%, and
+- Conservative stuck-at coverage is 97.29% against the target of 98.5%, and
   stands in `signoff/pending`. 3.0 is not signed off on that row. The faults
-  left are 4,047 that reach only SRAM inputs (on tie cells at constant SRAM pins
+  left are 4,159 that reach only SRAM inputs (on tie cells at constant SRAM pins
   and on repair and hold buffers between the pin flops and the macro pins),
-  2,973 that need a known SRAM output, and 1,388 blocked by the test-mode
-  constants (run 30). Three attempts were made on run 19's layout: the bypass
+  2,946 that need a known SRAM output, and 1,156 blocked by the test-mode
+  constants (run 32). Three attempts were made on run 19's layout: the bypass
   itself, a tap ECO that moves the taps onto the buffered macro pin nets
   (97.75%, a trial that does not feed the release, run 20), and reset pulses in
   the patterns, which reach only the synchronizer flops because `test_mode`
   holds the reset trees inactive (12 faults more, run 24). Observing the
   constant pins was not tried.
-- Clock network power is 9.18 mW against 8.40 mW (9.14 mW on run 19's layout).
+- Clock network power is 8.96 mW against 8.40 mW (run 32; 9.18 mW on run 30's
+  layout and 9.14 mW on run 19's).
   It is sign-off's goal `clock_power_mw`, open in `signoff/pending`, and 3.0 is
   not signed off on that row. Three attempts were made: 2.0's tree sized for
   power (runs 11 and 13), the clock ECO on the routed layout (run 19), and fuller
@@ -130,17 +136,22 @@ Release 3.0:
   reached 8.57 mW, and its `ring_clk` skew rose to 0.228 ns, over the skew goal.
   About 5.5 mW of the network is in the leaf nets, the register clock pins and
   their wires, which the tree's shape barely moves.
-- Workload power is 90.40 mW against 90.5 mW. The first layout of the mended RTL
-  took 91.01 mW, and the leaf gap that mended its clock slew brought it under
-  the goal (run 30). The margin is 0.1 mW.
-- The leaf gap of 300 um for `clk` was chosen from four trials on one placement
-  (run 30). The ring tree keeps 2.0's grouping and no ECO tunes it.
+- Workload power is 90.22 mW against 90.5 mW (run 32). The first layout of the
+  mended RTL took 91.01 mW, and the leaf gap that mended its clock slew brought it
+  under the goal (run 30). The margin is 0.28 mW.
+- `clk` insertion at the slow corner is 2.211 ns on the register mean against
+  the target of at most 2.2 ns (run 32; 2.134 ns on run 30's layout). The clock
+  ECO pads early branches to hold the skew goal (0.211 ns against 0.216 ns) and
+  has no bound on the mean. The chip re-balances `clk` to the views' insertion
+  in any case.
+- The leaf gap of 300 um for `clk` was chosen from four trials on run 30's
+  placement and not tried again on run 32's. The ring tree keeps 2.0's grouping and no ECO tunes it.
 - In shift the two clocks are timed together and hold between the domains is
   not checked (`scan_en` is timed against each domain's own clock), which rests
   on the tester driving both from one clock in phase and on a capture pulsing
   only one of them (run 19). The chip's test program must do so.
-- The clock slew at the typical corner is 129.0 ps against sign-off's limit of
-  150 ps, and the mean SRAM lead is 1.441 ns, above the aim of about 1.0 ns,
+- The clock slew at the typical corner is 126.4 ps against sign-off's limit of
+  150 ps, and the mean SRAM lead is 1.513 ns, above the aim of about 1.0 ns,
   since the ECO delays the registers and leaves the taps alone.
 - About 2,500 cells were added against the plan's 1,700, since synthesis builds
   each read mux bit as an AOI gate and an inverter and buffers the bypass nets.
@@ -152,10 +163,19 @@ Release 3.0:
   `ZERO_REF_COUNT` rests on the 32 arming cycles being longer than the 15-cycle
   result latency. The bench covers every START edge from K + 2 to K + 13
   (`end_restart`), and no proof covers it.
-- Sign-off's `rtl` check compares 436 of its 22,655 points (the aligner's beat
-  register bits among them) by 20,000 random cycles, not by proof (run 30). The
+- Sign-off's `rtl` check compares 317 of its 22,655 points (the MAC lanes'
+  product bits among them) by 20,000 random cycles, not by proof (run 32). The
   `equiv` group proves the final netlist equal to the RTL with `scan_en` at 0.
-- Not run on 3.0: the kit's extra DRC rules, and any transition-fault patterns.
+- The kit's decks with the macros: sign-off's `drc` reads the kit's macros as
+  black boxes, and its release leaves the maximal deck out over 10,000 cells.
+  `check-kit-drc` stands in (row `axt_analyzer-kit-decks` in
+  `signoff/pending`). It judges the 2,560 `metal1_pin_Offgrid` markers on the
+  single-port macros' pins as the kit's own, since each macro alone shows them;
+  they are not the project's to mend.
+- Not run on run 32's layout of 3.0: the strict antenna deck, the timed bench
+  with SDF (36 of 36 on run 30's layout) and `make handoff`. Not run at all:
+  transition-fault patterns, and `make signoff` in one invocation with
+  `check-kit-drc` in the own checks, whose time is not measured.
 
 Release 2.0:
 
@@ -166,31 +186,36 @@ Release 2.0:
   write taken 2 to 10 cycles after it changes the limit half of the results
   still in flight. The integration notes give the workarounds. 3.0 mends them
   (run 29).
-- Skew over all registers is 0.379 and 0.214 ns against 1.1's 0.216 and 0.108 ns,
-  and the clock network takes 9.54 mW against the aim of 8.40 mW (60% of 1.1's).
+- Func setup at the slow corner is +0.382 ns against 2.0's target of +0.5 ns
+  (run 32; +0.607 ns on the layout before). The worst path, into the lane 1
+  normalizer, runs through two long nets that repair left on small drivers (an
+  `inv_1` into 154 fF with 0.96 ns of slew, and a `buf_2` into 212 fF). No ECO
+  was run for it; 3.0, laid out from the same floorplan, meets its +0.5 ns.
+- Skew over all registers is 0.400 and 0.173 ns against 1.1's 0.216 and 0.108 ns
+  at its release, and the clock network takes 9.63 mW against the aim of
+  8.40 mW (60% of 1.1's 14.0 mW) (run 32).
   Both stand in `signoff/pending` with their causes. The tree is tuned on
   placement estimates, which place whole branches a little early or late
   against sign-off's SPEF (0.04 ns per register, one standard deviation), and
   no early branch is padded with delay cells. Cloning the wide gates by location
   was not tried.
-- The latest gated register comes 0.147 ns after the free mean at the slow
-  corner, within the 0.15 ns target by 3 ps.
-- The mean SRAM lead is 1.186 ns at the slow corner, above the aim of about
+- The latest gated register comes 0.093 ns after the free mean at the slow
+  corner (0.15 ns target).
+- The mean SRAM lead is 1.143 ns at the slow corner, above the aim of about
   1.0 ns. Every macro clears its lower bound, and feeding the taps one stage
   later would cost hold buffers on the macro inputs.
 - The tree script decides on placement estimates, and legalization moves its
   cells after a trial build is timed (review R18). The final figures come from
   sign-off's SPEF.
 - `make signoff SIGNOFF_FLAGS=--release` cannot write record rows (sign-off
-  refuses `--release` with `--record`). 2.0's rows were recorded in run 13 by a
-  run of the groups that give them
-  (`--record --only design,bench,size,placement,routing,exceptions,constrained,corners,parasitics,slack,power`)
-  on the same layout, before the release run.
+  refuses `--release` with `--record`). The rows of all four releases were
+  written by runs with `--record` in run 32.
 - The three sign-off runs of 1.0, 1.1 and 2.0 need about 40 GB together. In run
   13, with the strict antenna deck running beside them, the machine's 47 GB ran
   out and the kernel stopped 1.1's run. `make signoff` gives each of them four
   jobs, runs 3.0 alone after them with eight, and nothing else may run beside it.
-- The scan patterns (run 15) leave 4,385 faults that reach only SRAM inputs and
+- The scan patterns were not generated again on run 32's layouts of 1.0, 1.1
+  and 2.0. On the layouts before, they (run 15) leave 4,385 faults that reach only SRAM inputs and
   152 on clock-gate enables, since test mode has no observation point in front
   of the SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults
   that need a known SRAM output: 97.36% on the conservative count (run 20).
@@ -200,8 +225,10 @@ Release 2.0:
 - The functional bench with delays on 2.0 failed 6 of 24 runs in run 16, on the
   bench's own port timing and SRAM models. With the reset windows, the crossing
   windows and SRAM models timed at their own clock pins it passes 36 of 36 at
-  slow, typical and fast (run 21).
-- The 2.0 layout was not checked with the kit's extra DRC rules.
+  slow, typical and fast (run 21), on the layout before run 32. It was not run
+  on run 32's layout.
+- Not run on run 32's layout: the strict antenna deck, fill timing, the
+  `scan_en` report and the Liberty comparison with 1.1.
 
 Release 1.1:
 
@@ -217,12 +244,17 @@ Release 1.1:
 - The bench's reference model takes one COMMAND write with both STOP and START
   while busy as a stop followed by an accepted START, where the RTL refuses the
   START. No run sends that command.
-- The ECO script finds the ID and STATUS selects and the three read-multiplexer
-  gates by their names in the 1.0 netlist (`u_regs._0167_`, `net6258`,
-  `u_regs._1856_`, `u_regs._1924_`, `u_regs._2207_`), and registers by their own
-  names. It checks the gates' cell types and stops on any missing name; sign-off's
-  equivalence check proves the result against the patched RTL. It serves this
-  database only.
+- The ECO script finds the three read-multiplexer gates by their names in the
+  synthesized netlist (`u_regs._1856_`, `u_regs._1924_`, `u_regs._2207_`), the
+  ID and STATUS selects as the nearest copy of their synthesized nets
+  (`u_regs._0167_`, `u_regs._0092_`), and registers by their own names. The
+  STATUS select's net was found by evaluating the synthesized netlist over all
+  addresses, once, outside the build. The script checks the gates' cell types
+  and stops on any missing name; sign-off's equivalence check proves the result
+  against the patched RTL. It serves this synthesized netlist only.
+- The ECO takes spares only from groups whose loss leaves every flop with a
+  whole group within 150 um. On run 32's layout the farthest flop is 145.6 um
+  from one, 4.4 um inside the reach.
 - `logic_cells` and `synth_cells` in the 1.1 sign-off count the resynthesized
   patched RTL (35,809 and 37,776), which the equivalence check compares with. The
   layout's cells are those of 1.0.
@@ -231,8 +263,9 @@ Release 1.1:
 Release 1.0:
 
 - 1.0 has the three faults at the end of a measurement listed under 2.0.
-- The kit's extra DRC rules were not run. The release bars leave them out for a
-  block of over 10,000 cells.
+- The kit's maximal deck, which a release leaves out over 10,000 cells, and the
+  kit's main deck inside and between the macros run in `check-kit-drc` (run 32),
+  not in sign-off.
 - Sign-off extracts the layout before metal fill is drawn on the GDS. Timing with
   fill is checked by `make fill-timing`, with the fill brought into a copy of the
   layout as grounded metal, which is the worse case.
@@ -312,9 +345,13 @@ Other targets:
   writes the hand-off views of all four, and runs the whole sign-off of each
   configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
   checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
-  `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof, in
-  2 h 30 min in run 31 (the builds about half an hour, the first wave until about
-  105 minutes in, 3.0's sign-off and own checks 43 minutes). `SIGNOFF_FLAGS=--record` renews
+  `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof. It
+  took 2 h 30 min in run 31 (the builds about half an hour, the first wave until
+  about 105 minutes in, 3.0's sign-off and own checks 43 minutes), before the own
+  checks held `check-kit-drc`, which runs both of the kit's decks over each GDS
+  in tiles (`KIT_DRC_JOBS`, four by default, since the own checks of 1.0, 1.1
+  and 2.0 run beside their sign-off runs; about 400 core-minutes a release in
+  run 32) and runs in the own checks of every release. `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars. With 3.0's clock
   power goal open, `--release` fails 3.0 on that goal and the recipe exits with an
   error after all four sign-offs and every own check have run (run 31).
