@@ -202,14 +202,19 @@ Metal3 Metal4 Via1 Via2 Via3), all allowed``.
   scan flops and +0.460 ns at the 59 clock gates.
 - Liberty against 2.0's new views: port arcs move by up to 0.65 ns at fast,
   1.08 ns at typical and 1.96 ns at slow (``runs/32-liberty-ports.csv``).
+- Strict antenna deck (``make r3-antenna-strict``): ``antenna-strict: 0 markers
+  in 31 rules``.
 - Layout and clock tree pictures: ``runs/32-layout.png``,
   ``runs/32-clock-tree.png``.
 
 Not run on this run's layouts
 -----------------------------
 
-The strict antenna deck (all four), the timed bench with SDF (2.0 and 3.0), the
+The strict antenna deck on 1.0, 1.1 and 2.0, the timed bench with SDF (2.0 and 3.0), the
 scan patterns, fill timing, ``scan_en`` reports and Liberty comparison of 1.0,
 1.1 and 2.0, the report of paths through the ECO's cells, ``make handoff``, and
 ``make signoff`` in one invocation from a clean clone. Their figures in the
 overview name the earlier run on the layouts before this one.
+
+CI (``.ci/run``) on a clean clone of ``491346c`` with an empty build
+folder and no home: ``ci: 6 passed, 0 failed``.

@@ -97,7 +97,7 @@ conservative coverage of all four releases, run 21
 | Spare groups | every flop within 150 um of an unused one | farthest flop 109.6 um, 220 groups | farthest flop 145.6 um, 216 unused groups (4 taken) | farthest flop 111.2 um, 228 groups | farthest flop 119.1 um, 222 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most |  | Metal1 to Metal4, Via1 to Via3; 26 nets routed again by the ECO (27 by sign-off's count) | every mask (a new layout) | every mask (a new layout) |
 | DRC, LVS on the merged GDS | clean | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers, LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 13) | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 30) |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 13) | sign-off's check passed; the strict deck found 0 markers in 31 rules |
 | Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08), not measured again on run 32's layout | func slow setup +0.913 to +0.814 ns with fill (run 09), not measured again on run 32's layout | func slow setup +0.607 to +0.516 ns with fill (run 13), not measured again on run 32's layout | func slow setup +0.661 to +0.569 ns with fill |
 | Paths through the ECO's cells | no negative slack |  | worst setup +3.609 ns, worst hold +0.223 ns (run 09), not measured again on run 32's layout |  |  |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
@@ -172,8 +172,8 @@ Release 3.0:
   `signoff/pending`). It judges the 2,560 `metal1_pin_Offgrid` markers on the
   single-port macros' pins as the kit's own, since each macro alone shows them;
   they are not the project's to mend.
-- Not run on run 32's layout of 3.0: the strict antenna deck, the timed bench
-  with SDF (36 of 36 on run 30's layout) and `make handoff`. Not run at all:
+- Not run on run 32's layout of 3.0: the timed bench with SDF (36 of 36 on run
+  30's layout) and `make handoff`. Not run at all:
   transition-fault patterns, and `make signoff` in one invocation with
   `check-kit-drc` in the own checks, whose time is not measured.
 
