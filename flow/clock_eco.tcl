@@ -25,6 +25,10 @@ set max_moves 120
 set slow_skew_aim 0.19
 set fast_skew_aim 0.10
 
+# The register mean at slow stays 0.03 ns under the 2.2 ns insertion target,
+# since sign-off's parasitics put it up to 0.013 ns later than this session
+set mean_limit 2.17
+
 # CLOCK TREE
 # Walk from the clock port through buffers, inverters and clock gates. The
 # SRAM clock pins and every cell above them are left alone, so the SRAM lead
@@ -140,20 +144,24 @@ proc score {slow} {
         }
     }
     return [dict create total $total \
+        slow_mean [mean $slow] \
         slow_range [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
         fast_range [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}] \
         gated [expr {$latest_gated - [mean $free]}]]
 }
 
 proc describe {result} {
-    format "score %.2f, skew %.3f slow and %.3f fast, gated lateness %.3f" [dict get $result total] \
-        [dict get $result slow_range] [dict get $result fast_range] [dict get $result gated]
+    format "score %.2f, skew %.3f slow and %.3f fast, gated lateness %.3f, mean %.3f" [dict get $result total] \
+        [dict get $result slow_range] [dict get $result fast_range] [dict get $result gated] \
+        [dict get $result slow_mean]
 }
 
-# A change may not raise the gated lateness over its limit, nor the skew of
-# either corner over its aim, unless it was over already
+# A change may not raise the gated lateness over its limit, the register
+# mean over its limit, nor the skew of either corner over its aim, unless it
+# was over already
 proc acceptable {before after} {
     if {[dict get $after gated] > max($::gated_limit, [dict get $before gated]) + 1e-4} { return 0 }
+    if {[dict get $after slow_mean] > max($::mean_limit, [dict get $before slow_mean]) + 1e-4} { return 0 }
     foreach key {slow_range fast_range} aim [list $::slow_skew_aim $::fast_skew_aim] {
         if {[dict get $after $key] > max($aim, [dict get $before $key]) + 1e-4} { return 0 }
     }
@@ -296,11 +304,11 @@ proc candidates {slow count} {
         set direction [expr {$offset < 0 ? -1 : 1}]
         for {set up $::register_parent($register)} {$up ne ""} {set up $::parent($up)} {
             if {$::feeds_macro($up)} break
-            if {[sizable $up]} {
+            if {[sizable $up] && ![info exists ::slew_held($up)]} {
                 set master [step $up $direction]
                 if {$master ne ""} { dict set found [list size $up $master] 1 }
             }
-            if {$direction < 0} {
+            if {$direction < 0 && ![info exists ::slew_held($up)]} {
                 set latest [tcl::mathfunc::max {*}[lmap r $::under($up) { lindex $slow $::register_index($r) }]]
                 if {$latest < $slow_mean} { dict set found [list pad $up] 1 }
             }
@@ -362,7 +370,7 @@ proc save_power {} {
     global slow current
     set order {}
     foreach name $::tree_cells {
-        if {![sizable $name]} continue
+        if {![sizable $name] || [info exists ::slew_held($name)]} continue
         set index [lsearch -exact $::sizes [get_property $::cell($name) ref_name]]
         if {$index > 0} { lappend order [list $index [llength $::under($name)] $name] }
     }
@@ -381,6 +389,115 @@ proc save_power {} {
         incr saved
     }
     return $saved
+}
+
+# SETUP REPAIR
+# While the worst path is under the aim, the cell on it whose next one or two
+# sizes up gain most is sized, so that the skew moves below have the floor in
+# hand. Registers, clock gates and tree cells keep their size. The cells are
+# legalized and routed with the clock edits.
+set setup_aim 0.6
+set max_sizings 40
+
+proc larger_sizes {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} { return {} }
+    set found {}
+    foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive && [$::db findMaster $name] ne "NULL"} {
+            lappend found [list $other $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+set data_start {}
+set data_final {}
+set sizings 0
+utl::info FLW 1073 [format "clock eco setup: worst slack %.4f" [worst_slack -max]]
+while {[worst_slack -max] < $setup_aim && $sizings < $max_sizings} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    set best ""
+    set best_slack [worst_slack -max]
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set data_cell [get_cells -of_objects $pin]
+        if {[info exists cell([get_full_name $data_cell])]} continue
+        set inst [sta::sta_to_db_inst $data_cell]
+        if {[[$inst getMaster] isSequential]} continue
+        set start [[$inst getMaster] getName]
+        foreach master [lrange [larger_sizes $start] 0 1] {
+            $inst swapMaster [$db findMaster $master]
+            set trial [worst_slack -max]
+            $inst swapMaster [$db findMaster $start]
+            if {$trial > $best_slack + 1e-4} {
+                set best [list $inst $start $master]
+                set best_slack $trial
+            }
+        }
+    }
+    if {$best eq ""} break
+    lassign $best inst start master
+    $inst swapMaster [$db findMaster $master]
+    if {![dict exists $data_start $inst]} { dict set data_start $inst $start }
+    dict set data_final $inst $master
+    incr sizings
+    utl::info FLW 1073 [format "clock eco setup: %s %s to %s, worst slack %.4f" [$inst getName] $start $master $best_slack]
+}
+set sized_data {}
+dict for {inst start} $data_start { lappend sized_data $inst $start [dict get $data_final $inst] }
+
+# SLEW REPAIR
+# Buffers whose register clock pins come within 0.01 ns of sign-off's limit
+# (150 ps at typical, about 0.224 ns at slow) are sized up before any other
+# move. Where the registers spread over more than the wide span, the wire
+# sets the slew: a larger cell moves, its net is routed again and the slew
+# came out higher. Such a buffer and the one that drives it are held as they
+# are, with no size step and no pad, since a smaller driver in front raised
+# the slew as well.
+set repair_slew 0.215
+set wide_span 600.0
+proc register_slew {name} {
+    set worst 0.0
+    set net [get_nets -of_objects [output_pin $::cell($name)]]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[dict exists $::register_pins [get_full_name $pin]]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc span {name} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [output_pin $::cell($name)]]]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {double($width + $height) / [$::block getDbUnitsPerMicron]}]
+}
+
+foreach name $tree_cells {
+    if {![sizable $name] || [register_slew $name] <= $repair_slew} continue
+    if {[span $name] > $wide_span} {
+        set slew_held($name) 1
+        if {$parent($name) ne ""} { set slew_held($parent($name)) 1 }
+        utl::info FLW 1075 [format "clock eco slew: %s held, %.3f ns at its registers over %.0f um" $name \
+            [register_slew $name] [span $name]]
+        continue
+    }
+    while {[register_slew $name] > $repair_slew} {
+        set master [step $name 1]
+        if {$master eq ""} break
+        resize $name $master
+        lappend changes [list size $name $master]
+        utl::info FLW 1075 [format "clock eco slew: %s to %s, %.3f ns at its registers" $name $master [register_slew $name]]
+    }
 }
 
 set slow [slow_arrivals]
@@ -413,6 +530,7 @@ foreach name $registers time $slow fast_time [fast_arrivals $slow] {
 close $listing
 
 foreach {name master} $resized { resize $name $start_master($name) }
+foreach {inst start master} $sized_data { $inst swapMaster [$db findMaster $start] }
 
 global_route -start_incremental
 set pad_index $first_pad
@@ -423,6 +541,11 @@ foreach {name master} $resized {
     set inst [sta::sta_to_db_inst $cell($name)]
     lappend changed_insts $inst
     dict set own_widths $inst [[$db findMaster $start_master($name)] getWidth]
+}
+foreach {inst start master} $sized_data {
+    $inst swapMaster [$db findMaster $master]
+    lappend changed_insts $inst
+    dict set own_widths $inst [[$db findMaster $start] getWidth]
 }
 set pad_names {}
 foreach name $pads {
@@ -575,6 +698,7 @@ check_placement
 set listing [open $::env(ECO_CHANGES) w]
 foreach {name master} $resized { puts $listing "size $name $start_master($name) $master" }
 foreach {name pad} $pad_names { puts $listing "pad $pad $name" }
+foreach {inst start master} $sized_data { puts $listing "size [$inst getName] $start $master" }
 foreach net $touched { puts $listing "net [$net getName]" }
 close $listing
 
