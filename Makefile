@@ -180,26 +180,45 @@ $(BUILD)/layout.png: $(FINAL_DEF)
 SIGNOFF_FLAGS ?=
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R3_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CORES ?= 4
-R3_SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 8
+
+# The kit's decks in check-kit-drc take most of the time, about 400
+# core-minutes a release. They run for all four releases at once, three jobs
+# each and at the lowest priority, beside the sign-off runs, which take eight
+# threads each, one release after the other. Three sign-off runs side by
+# side held about 40 GB, too much to run the decks beside them.
+# The other checks of each release and its timing with fill run one after
+# the other beside them, so that only one make at a time renews the stamps.
+LIGHT_CHECKS = $(filter-out check-kit-drc,$(OWN_CHECKS))
+KIT_DRC_SIGNOFF_JOBS ?= 3
 
 signoff: final clock-report views eco-final eco-synth eco-src eco-views r2-final r2-views r3-src r3-synth r3-final r3-views
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & full=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
-	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(R2_SIGNOFF_FLAGS) > $(R2_SIGNOFF_DIR).log 2>&1 & r2=$$!; \
+	@status=0; pids=; \
+	for release in $(DESIGN):$(CHECK_DIR) $(DESIGN)_$(ECO):$(ECO_CHECK_DIR) $(DESIGN)_$(R2):$(R2_CHECK_DIR) \
+			$(DESIGN)_$(R3):$(R3_CHECK_DIR); do \
+		nice -n 19 $(MAKE) --no-print-directory check-kit-drc SIGNOFF_CONFIG=signoff/$${release%%:*}.toml \
+			CHECK_DIR=$${release#*:} KIT_DRC_JOBS=$(KIT_DRC_SIGNOFF_JOBS) > build/kit-drc-$${release%%:*}.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
 	{ checks=0; \
-	  $(MAKE) --no-print-directory own-checks || checks=1; \
-	  $(MAKE) --no-print-directory own-checks-eco || checks=1; \
-	  $(MAKE) --no-print-directory own-checks-r2 || checks=1; \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LIGHT_CHECKS)" || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-eco OWN_CHECKS="$(LIGHT_CHECKS)" || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-r2 OWN_CHECKS="$(LIGHT_CHECKS)" || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-r3 OWN_CHECKS="$(LIGHT_CHECKS)" || checks=1; \
+	  $(MAKE) --no-print-directory fill-timing || checks=1; \
+	  $(MAKE) --no-print-directory eco-fill-timing || checks=1; \
+	  $(MAKE) --no-print-directory r2-fill-timing || checks=1; \
+	  $(MAKE) --no-print-directory r3-fill-timing || checks=1; \
 	  $(MAKE) --no-print-directory eco-mask-diff || checks=1; \
 	  $(MAKE) --no-print-directory eco-proofs || checks=1; \
-	  exit $$checks; } > build/own-checks.log 2>&1 & own=$$!; \
-	wait $$full || status=1; wait $$eco || status=1; wait $$r2 || status=1; \
-	signoff run $(R3_CONFIG) -j $(R3_SIGNOFF_CORES) --out $(R3_SIGNOFF_DIR) $(R3_SIGNOFF_FLAGS) > $(R3_SIGNOFF_DIR).log 2>&1 & r3=$$!; \
-	$(MAKE) --no-print-directory own-checks-r3 > build/own-checks-r3.log 2>&1 & own_r3=$$!; \
-	wait $$r3 || status=1; wait $$own || status=1; wait $$own_r3 || status=1; \
-	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(R2_SIGNOFF_DIR).log $(R3_SIGNOFF_DIR).log build/own-checks.log build/own-checks-r3.log; \
+	  exit $$checks; } > build/own-checks.log 2>&1 & pids="$$pids $$!"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 || status=1; \
+	signoff run $(R2_CONFIG) -j $(SIGNOFF_CORES) --out $(R2_SIGNOFF_DIR) $(R2_SIGNOFF_FLAGS) > $(R2_SIGNOFF_DIR).log 2>&1 || status=1; \
+	signoff run $(R3_CONFIG) -j $(SIGNOFF_CORES) --out $(R3_SIGNOFF_DIR) $(R3_SIGNOFF_FLAGS) > $(R3_SIGNOFF_DIR).log 2>&1 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(R2_SIGNOFF_DIR).log $(R3_SIGNOFF_DIR).log build/own-checks.log \
+		build/kit-drc-*.log; \
 	exit $$status
 
 # HAND-OFF
@@ -636,7 +655,10 @@ R2_PLACED_DB := $(R2_RESULTS)/3_place.odb
 R2_CTS_DB := $(R2_RESULTS)/4_cts.odb
 R2_GRT_DB := $(R2_RESULTS)/5_1_grt.odb
 R2_ROUTED_DB := $(R2_RESULTS)/5_route.odb
-R2_FINAL_DB := $(R2_RESULTS)/6_final.odb
+R2_ROUTED_FINAL_DB := $(R2_RESULTS)/6_final.odb
+R2_ECO := r2_clock
+R2_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R2_ECO)
+R2_FINAL_DB := $(R2_ECO_RESULTS)/6_final.odb
 R2_FINAL_DEF := $(R2_DIR)/$(DESIGN)_final.def
 R2_FINAL_GDS := $(R2_DIR)/$(DESIGN)_final.gds
 R2_FINAL_NETLIST := $(R2_DIR)/$(DESIGN)_final.v
@@ -709,13 +731,80 @@ $(R2_ROUTED_DB): $(R2_STAMPS)/route.sum
 $(R2_STAMPS)/finish.sum: $(R2_ROUTED_DB) FORCE
 	$(call content-stamp,$(R2_ROUTED_DB) $(R2_RESULTS)/5_route.sdc flow/config.mk)
 
-r2-finish: $(R2_FINAL_DB)
+r2-finish: $(R2_ROUTED_FINAL_DB)
 
-$(R2_FINAL_DB): $(R2_STAMPS)/finish.sum
+$(R2_ROUTED_FINAL_DB): $(R2_STAMPS)/finish.sum
 	$(run-finish)
 
+# CLOCK ECO OF 2.0
+# The tree of the routed layout is tuned on its own extracted parasitics.
+# Cells on paths under the setup aim are sized first, then tree buffers are
+# sized and early branches get a buffer in front, and only the changed cells
+# are legalized and their nets routed again. The second round starts from
+# the first one's layout, extracted again, and mends what the first one
+# mispredicted, mostly behind its new buffers. The result is finished as the
+# flow variant r2_clock, whose final database is 2.0's.
+R2_ECO_DIR := $(R2_DIR)/clock_eco
+R2_ECO_ROUND1 := $(R2_ECO_DIR)/round1
+R2_ECO_ROUND2 := $(R2_ECO_DIR)/round2
+R2_ECO_DB := $(R2_ECO_ROUND2)/$(DESIGN)_clock_eco.odb
+R2_ECO_SCRIPTS := flow/clock_eco.tcl flow/load_corner.tcl flow/fastroute.tcl flow/extract_corner.tcl \
+	flow/clock_tree_report.tcl scripts/clock_tree_report.py flow/config.mk $(MODE_SDCS) $(FLOW_SDC) tools/tools.mk
+
+.PHONY: r2-clock-eco
+
+# $(1) is a DEF, $(2) gets one SPEF for each corner in $(3), named as in a
+# sign-off run, so that the clock tree report reads them the same way
+CORNER_FILES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+define extract-corners
+	@mkdir -p $(2)
+	for pair in $(filter $(addsuffix :%,$(3)),$(CORNER_FILES)); do \
+		corner=$${pair%%:*}; \
+		EXTRACT_DEF=$(abspath $(1)) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(abspath $(2))/$${pair#*:}.spef $(EXTRACT) \
+			> $(2)/extract_$$corner.log 2>&1 || { tail -20 $(2)/extract_$$corner.log; exit 1; }; \
+		grep -E '^extracted' $(2)/extract_$$corner.log; \
+	done
+endef
+
+# One round on the routed database $(1) with its DEF $(2), in the folder $(3)
+define clock-eco-round
+	rm -rf $(3)
+	@mkdir -p $(3)/start
+	$(call extract-corners,$(2),$(3)/start/parasitics,slow fast)
+	$(call run-clock-tree-report,$(1),$(3)/start/clock_tree,$(abspath $(3))/start)
+	$(call run-clock-eco,$(1),$(3)/start,$(3),$(3)/$(DESIGN)_clock_eco.odb,$(3)/$(DESIGN)_clock_eco.def)
+endef
+
+$(R2_ECO_DIR)/round1.sum: $(R2_ROUTED_FINAL_DB) FORCE
+	$(call content-stamp,$(R2_ROUTED_FINAL_DB) $(R2_RESULTS)/6_final.def $(R2_ECO_SCRIPTS))
+
+$(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.odb: $(R2_ECO_DIR)/round1.sum
+	$(call clock-eco-round,$(R2_ROUTED_FINAL_DB),$(R2_RESULTS)/6_final.def,$(R2_ECO_ROUND1))
+
+$(R2_ECO_DIR)/round2.sum: $(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.odb FORCE
+	$(call content-stamp,$(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.odb $(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.def $(R2_ECO_SCRIPTS))
+
+r2-clock-eco: $(R2_ECO_DB)
+
+$(R2_ECO_DB): $(R2_ECO_DIR)/round2.sum
+	$(call clock-eco-round,$(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.odb,$(R2_ECO_ROUND1)/$(DESIGN)_clock_eco.def,$(R2_ECO_ROUND2))
+
+$(R2_ECO_DIR)/finish.sum: $(R2_ECO_DB) FORCE
+	$(call content-stamp,$(R2_ECO_DB) $(R2_RESULTS)/6_final.sdc flow/config.mk)
+
+$(R2_FINAL_DB): private ECO_RESULTS = $(R2_ECO_RESULTS)
+$(R2_FINAL_DB): private ECO = $(R2_ECO)
+$(R2_FINAL_DB): private ECO_DIR = $(R2_ECO_DIR)
+$(R2_FINAL_DB): private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(R2_FINAL_DB): $(R2_ECO_DIR)/finish.sum
+	@mkdir -p $(R2_ECO_RESULTS) $(R2_ECO_DIR)/logs
+	cp $(R2_ECO_DB) $(R2_ECO_RESULTS)/6_1_fill.odb
+	cp $(R2_RESULTS)/6_final.sdc $(R2_ECO_RESULTS)/6_1_fill.sdc
+	$(run-eco-finish)
+
 $(R2_STAMPS)/final.sum: $(R2_FINAL_DB) FORCE
-	$(call content-stamp,$(R2_RESULTS)/6_final.def $(R2_RESULTS)/6_final.gds $(R2_RESULTS)/6_final.v scripts/fill_metal.py)
+	$(call content-stamp,$(R2_ECO_RESULTS)/6_final.def $(R2_ECO_RESULTS)/6_final.gds $(R2_ECO_RESULTS)/6_final.v scripts/fill_metal.py)
 
 # The TopMetal2 fill of 2.0 stands in a cell of its own, placed once in the
 # top cell, so that the chip can drop it in one step
@@ -724,9 +813,9 @@ R2_TM2_FILL_CELL := $(DESIGN)_topmetal2_fill
 r2-final: $(R2_FINAL_DEF) $(R2_FINAL_GDS) $(R2_FINAL_NETLIST)
 
 $(R2_FINAL_DEF) $(R2_FINAL_GDS) $(R2_FINAL_NETLIST) &: $(R2_STAMPS)/final.sum
-	cp $(R2_RESULTS)/6_final.def $(R2_FINAL_DEF)
-	cp $(R2_RESULTS)/6_final.v $(R2_FINAL_NETLIST)
-	klayout -b -r scripts/fill_metal.py -rd input=$(R2_RESULTS)/6_final.gds -rd output=$(R2_FINAL_GDS) \
+	cp $(R2_ECO_RESULTS)/6_final.def $(R2_FINAL_DEF)
+	cp $(R2_ECO_RESULTS)/6_final.v $(R2_FINAL_NETLIST)
+	klayout -b -r scripts/fill_metal.py -rd input=$(R2_ECO_RESULTS)/6_final.gds -rd output=$(R2_FINAL_GDS) \
 		-rd top=$(DESIGN) -rd tm2_cell=$(R2_TM2_FILL_CELL) > $(R2_DIR)/logs/fill.log 2>&1 \
 		|| { tail -20 $(R2_DIR)/logs/fill.log; exit 1; }
 	grep -E '^fill' $(R2_DIR)/logs/fill.log
@@ -1012,12 +1101,9 @@ $(R3_ROUTED_FINAL_DB): $(R3_STAMPS)/finish.sum
 	$(run-finish)
 
 # CLOCK ECO
-# The tree of the routed layout is tuned on its own extracted parasitics:
-# buffers are sized, early branches get a buffer in front, and only the
-# changed cells are legalized and their nets routed again. The second round
-# starts from the first one's layout, extracted again, and mends what the
-# first one mispredicted, mostly behind its new buffers. The result is
-# finished as the flow variant r3_clock, whose final database is 3.0's.
+# 2.0's clock ECO in its two rounds on 3.0's routed layout, with 3.0's
+# constraints, finished as the flow variant r3_clock, whose final database
+# is 3.0's.
 R3_ECO_DIR := $(R3_DIR)/clock_eco
 R3_ECO_ROUND1 := $(R3_ECO_DIR)/round1
 R3_ECO_ROUND2 := $(R3_ECO_DIR)/round2
@@ -1026,29 +1112,6 @@ R3_ECO_SCRIPTS := flow/clock_eco.tcl flow/load_corner.tcl flow/fastroute.tcl flo
 	flow/clock_tree_report.tcl scripts/clock_tree_report.py flow/config.mk $(R3_MODE_SDCS) $(R3_FLOW_SDC) tools/tools.mk
 
 .PHONY: r3-clock-eco
-
-# $(1) is a DEF, $(2) gets one SPEF for each corner in $(3), named as in a
-# sign-off run, so that the clock tree report reads them the same way
-CORNER_FILES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-
-define extract-corners
-	@mkdir -p $(2)
-	for pair in $(filter $(addsuffix :%,$(3)),$(CORNER_FILES)); do \
-		corner=$${pair%%:*}; \
-		EXTRACT_DEF=$(abspath $(1)) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(abspath $(2))/$${pair#*:}.spef $(EXTRACT) \
-			> $(2)/extract_$$corner.log 2>&1 || { tail -20 $(2)/extract_$$corner.log; exit 1; }; \
-		grep -E '^extracted' $(2)/extract_$$corner.log; \
-	done
-endef
-
-# One round on the routed database $(1) with its DEF $(2), in the folder $(3)
-define clock-eco-round
-	rm -rf $(3)
-	@mkdir -p $(3)/start
-	$(call extract-corners,$(2),$(3)/start/parasitics,slow fast)
-	$(call run-clock-tree-report,$(1),$(3)/start/clock_tree,$(abspath $(3))/start)
-	$(call run-clock-eco,$(1),$(3)/start,$(3),$(3)/$(DESIGN)_clock_eco.odb,$(3)/$(DESIGN)_clock_eco.def)
-endef
 
 $(R3_ECO_DIR)/round1.sum: $(R3_ROUTED_FINAL_DB) FORCE
 	$(call content-stamp,$(R3_ROUTED_FINAL_DB) $(R3_RESULTS)/6_final.def $(R3_ECO_SCRIPTS))

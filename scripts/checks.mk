@@ -126,8 +126,7 @@ check-outline:
 # The kit's main and maximal decks over the whole GDS, in tiles, with the
 # SRAM macros' own shapes: sign-off reads the macros as black boxes and, over
 # 10,000 cells, leaves the maximal deck out of a release. Each job holds up
-# to 2 GB, and the own checks of 1.0, 1.1 and 2.0 run beside their three
-# sign-off runs, so four jobs by default (about 400 core-minutes a release).
+# to 2 GB, and a release takes about 400 core-minutes.
 KIT_DRC_JOBS ?= 4
 
 check-kit-drc:

@@ -3,9 +3,9 @@ name = "axt_analyzer_eco1"
 design = "eco/design.json"
 
 # TIME-OUTS
-# Every check gets twice its usual time: the three releases are signed off
-# side by side, and the router's check of one tile ran past its time-out
-# under that load in run 12.
+# Every check gets twice its usual time: the kit's decks run beside each
+# sign-off run in make signoff, and the router's check of one tile ran past
+# its time-out under such load in run 12.
 patience = 2
 
 # Release 1.1: the 1.0 layout after a metal-only ECO, against the patched RTL

@@ -3,9 +3,9 @@ name = "axt_analyzer_r3"
 design = "r3/design.json"
 
 # TIME-OUTS
-# Every check gets twice its usual time: the releases are signed off side
-# by side, and the router's check of one tile ran past its time-out under
-# that load in run 12.
+# Every check gets twice its usual time: the kit's decks run beside each
+# sign-off run in make signoff, and the router's check of one tile ran past
+# its time-out under such load in run 12.
 patience = 2
 
 # CLOCKS
