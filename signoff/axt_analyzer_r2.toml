@@ -3,9 +3,9 @@ name = "axt_analyzer_r2"
 design = "eco/design.json"
 
 # TIME-OUTS
-# Every check gets twice its usual time: the three releases are signed off
-# side by side, and the router's check of one tile ran past its time-out
-# under that load in run 12.
+# Every check gets twice its usual time: the kit's decks run beside each
+# sign-off run in make signoff, and the router's check of one tile ran past
+# its time-out under such load in run 12.
 patience = 2
 
 # Release 2.0: the function of 1.1, laid out again from its RTL with a clock
@@ -20,6 +20,11 @@ gds = "build/r2/axt_analyzer_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 90.5
+
+# Setup slack of the functional mode at slow
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.5
 
 # FROZEN
 # The chip sees the outline, ports, pins and pin order of 1.0. Cells,
