@@ -123,24 +123,26 @@ Clocks and resets
   applied.
 * Inside the block the tree delivers the SRAM clock pins ahead of the registers
   (the SRAM lead), since the macros' read paths bind and their input setup is
-  negative. In 2.0 the lead is 1.14 ns at the slow corner and 0.48 ns at the fast
-  one on the mean of the macros, and at least 1.04 and 0.41 ns for each macro
-  against the earliest register that drives it (clock tree report, run 32). It is
+  negative. In 2.0 the lead is 1.41 ns at the slow corner and 0.56 ns at the fast
+  one on the mean of the macros, and at least 1.31 and 0.50 ns for each macro
+  against the earliest register that drives it (clock tree report, run 33). It is
   built into the block and needs nothing at the top.
-* Release 3.0 builds 2.0's tree and tunes it on the routed layout, which adds
-  0.41 ns of ``clk`` insertion at the slow corner and 0.15 ns at the fast one. A
-  chip balanced for 2.0 must re-balance ``clk`` for 3.0: against 2.0's views the
-  port arcs of 3.0 move by up to 0.65 ns at the fast corner, 1.08 ns at the
-  typical and 1.96 ns at the slow one (``make r3-liberty-compare``, run 32). The
-  SRAM lead of 3.0 is at least 1.44 and 0.52 ns per macro (mean 1.51 and 0.58 ns).
-* Release 2.0 has a clock tree of its own with far less insertion than 1.1. The
-  chip must re-balance ``clk`` and ``ring_clk`` for it: against a chip tree
-  balanced for 1.1, the outputs of 2.0 change 0.25 to 0.63 ns earlier at the fast
-  corner (``sp_ready`` 0.41 ns, the ``res_`` outputs 0.43 to 0.58 ns), and the
-  inputs need their data 0.24 to 0.71 ns earlier (run 13, Liberty comparison on
-  the layouts before run 32, not compared again). The insertion is the mean clock
-  arrival at the block's registers, from sign-off's extracted timing (run 32),
-  and the Liberty views carry it as their clock tree path arcs.
+* Releases 2.0 and 3.0 build a tree from the floorplan and tune it on the routed
+  layout with the same clock ECO. 3.0's ``clk`` insertion is 0.05 ns above 2.0's
+  at the slow corner and 0.04 ns at the fast one, and a chip balanced for 2.0
+  must still re-balance ``clk`` for 3.0: against 2.0's views the port arcs of
+  3.0 move by up to 0.65 ns at the fast corner, 1.09 ns at the typical and
+  1.96 ns at the slow one (``make r3-liberty-compare``, run 33). The SRAM lead of
+  3.0 is at least 1.37 and 0.50 ns per macro (mean 1.44 and 0.56 ns).
+* Release 2.0 has a clock tree of its own with less insertion than 1.1. The chip
+  must re-balance ``clk`` and ``ring_clk`` for it: against 1.1's views, the
+  clock-to-output arcs of the ``clk`` ports of 2.0 move by -0.44 to +0.04 ns at
+  the fast corner and -1.01 to +0.42 ns at the slow one, their setup by +0.03 to
+  +0.49 ns and -0.07 to +1.28 ns, and their hold by -0.50 to -0.04 ns and -1.43
+  to +0.14 ns. No arc moves by more than 0.63 ns at fast, 1.05 ns at typical and
+  1.92 ns at slow (``make r2-liberty-compare``, run 33). The insertion is the
+  mean clock arrival at the block's registers, from sign-off's extracted timing
+  (run 33), and the Liberty views carry it as their clock tree path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +155,23 @@ Clocks and resets
    * - ``clk``
      - slow
      - 2.749
-     - 1.798
-     - 2.211
+     - 2.083
+     - 2.134
    * - ``clk``
      - typical
      - 1.722
-     - 1.145
-     - 1.393
+     - 1.305
+     - 1.346
    * - ``clk``
      - fast
      - 1.155
-     - 0.772
-     - 0.917
+     - 0.855
+     - 0.891
    * - ``ring_clk``
      - slow
      - 0.977
-     - 0.871
-     - 0.869
+     - 0.872
+     - 0.868
    * - ``ring_clk``
      - typical
      - 0.640
@@ -214,9 +216,9 @@ on the block's instance, and read the mode SDC of that corner from
 Power and antennas
 ------------------
 
-* In the workload's last frame release 2.0 takes 90.4 mW, of which the macros take
-  37.0 mW and the clock network 9.6 mW, and 3.0 takes 90.2 mW with 9.0 mW in the
-  clock network (run 32; 1.1 takes 96.2 mW with 14.9 mW in the clock network). ``reports/power_ir.txt`` has the breakdown and the static
+* In the workload's last frame release 2.0 takes 90.0 mW, of which the macros take
+  37.0 mW and the clock network 9.3 mW, and 3.0 takes 90.2 mW with 9.0 mW in the
+  clock network (run 33; 1.1 takes 96.2 mW with 14.9 mW in the clock network). ``reports/power_ir.txt`` has the breakdown and the static
   drop with the ten taps as sources.
 * Each input pin has an ``sg13g2_antennanp`` diode placed beside it inside the
   block, so the chip's wire onto a pin is protected whatever its length. The
@@ -295,7 +297,7 @@ cycle, and the unload of one pattern overlaps the load of the next.
 
 The fault list holds stuck-at 0 and 1 on every pin of every functional cell and
 on every port. The clock network and the spare cells that no ECO has wired are
-counted apart. Results of run 15:
+counted apart. Results on run 33's layout:
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +305,30 @@ counted apart. Results of run 15:
    * - Class
      - Faults
    * - Detected
-     - 283,269
+     - 283,586
    * - Untestable, tied by tie cells (mostly ``RESET_B`` of flops without reset)
-     - 6,599
+     - 6,619
    * - Untestable, blocked by test-mode constants (reset bypass, ``test_mode``)
-     - 1,082
+     - 1,034
    * - Untestable, reach only SRAM inputs or clock-gate enables
-     - 6,642
+     - 6,870
    * - Untestable, redundant (no test exists)
-     - 479
+     - 445
    * - Not detected, need a known SRAM output
-     - 2,037
+     - 1,988
    * - Aborted
      - 4
    * - Total
-     - 300,112
+     - 300,546
    * - Clock network, not in the total
-     - 17,764
+     - 17,878
    * - Unwired spare cells, not in the total
-     - 6,636
+     - 6,384
 
-Fault coverage is 94.39% and test coverage 99.28% with 2,963 patterns (12 chain
-tests, 665 random, 2,286 deterministic), which shift in 48 ms at 25 MHz. Counted
+Fault coverage is 94.36% and test coverage 99.30% with 2,900 patterns (12 chain
+tests, 633 random, 2,255 deterministic), which shift in 47 ms at 25 MHz. Counted
 as testable, the faults that reach only SRAM inputs or clock-gate enables bring
-test coverage to 97.03%. These are not covered by scan: the logic in front of the
+test coverage to 96.97%. These are not covered by scan: the logic in front of the
 SRAMs is only exercised by functional traffic, since memory BIST drives the SRAMs
 through its own collar inputs, and the enable logic of the clock gates is masked
 in test mode, since each gate's test enable is ``test_mode`` and not ``scan_en``.
@@ -339,7 +341,8 @@ Patterns of 1.0 and 1.1
 ``make patterns`` and ``make eco-patterns`` generate and apply the patterns of
 1.0 (``build/handoff/test``) and 1.1 (``build/handoff_eco1/test``) in the same
 way. Patterns of 1.0 must not be applied to 1.1, since chain 8 grew by one flop.
-Results of run 15:
+Results on the layouts of run 32 (1.0 and 1.1) and run 33 (2.0 and 3.0), all
+measured in run 33:
 
 .. list-table::
    :header-rows: 1
@@ -348,23 +351,23 @@ Results of run 15:
      - Patterns
      - Fault coverage
      - Test coverage
-     - Conservative coverage (run 20)
+     - Conservative coverage
    * - 1.0
-     - 2,994
-     - 94.32%
-     - 99.34%
-     - 97.26%
+     - 2,972
+     - 94.00%
+     - 99.29%
+     - 96.89%
    * - 1.1
-     - 2,975
-     - 94.32%
-     - 99.34%
-     - 97.26%
+     - 2,919
+     - 94.00%
+     - 99.29%
+     - 96.89%
    * - 2.0
-     - 2,963
-     - 94.39%
-     - 99.28%
-     - 97.36%
-   * - 3.0 (run 32)
+     - 2,900
+     - 94.36%
+     - 99.30%
+     - 97.32%
+   * - 3.0
      - 3,021
      - 94.02%
      - 99.01%
@@ -381,7 +384,7 @@ Scan patterns of 3.0
 same format. The ATPG models each clock gate in capture, so a gated register
 holds unless its enable is true, and the bypass flops select the taps into the
 read capture registers. Two reset pulses follow the 3,019 capture patterns. All
-3,021 patterns pass on the final netlist (19.3 million bits compared, run 32).
+3,021 patterns pass on the final netlist (19.3 million bits compared, run 33).
 The conservative coverage of 97.29% misses the target of 98.5%: the faults left
 reach only SRAM inputs (4,159, on tie cells at constant SRAM pins and on repair
 and hold buffers between the pin flops and the macro pins), sit on the macro side
@@ -401,9 +404,9 @@ ports, pins, pin order and supply taps of 1.0 (runs 11 to 14). The chip receives
 new GDS and new views, and must re-balance its clocks for 2.0. Release 3.0 adds the
 test logic to 1.1's RTL, mends the three faults at the end of a measurement (see
 Known faults) and is laid out with 2.0's flow and a clock ECO in the same footprint
-(run 30). Run 32 laid all four releases out again with the middle accumulator
-macros two rows apart, so every release has a new GDS and new views from run 32
-on. Apart from those faults its functional ports behave as 2.0's, but its
+(run 30). Every release has the middle accumulator macros two rows apart and
+its GDS and views from run 32 on, and 2.0 and 3.0 have theirs from run 33, in
+which 2.0 got 3.0's clock ECO. Apart from those faults its functional ports behave as 2.0's, but its
 views and test setup are new.
 
 .. list-table::
@@ -428,8 +431,8 @@ views and test setup are new.
      - as placed
      - the same cells in the same places, fill and decap included; nine spare
        cells of four groups are wired
-     - placed and routed anew, with a new clock tree
-     - placed and routed anew with 2.0's flow, the tree tuned after routing
+     - placed and routed anew, with a new clock tree tuned after routing
+     - placed and routed anew with 2.0's flow and clock ECO
    * - Masks
      - as released
      - Metal1 to Metal4 and Via1 to Via3 change; the base layers, Via4, Metal5,
@@ -447,17 +450,16 @@ views and test setup are new.
      - ``views/axt_analyzer_*.lib``
      - ``views/eco1/axt_analyzer_*.lib``: no arc moves by more than 8 ps at the
        slow corner, 4 ps at the typical and 2 ps at the fast one
-     - ``views/r2/axt_analyzer_*.lib``: clock to output 0.25 to 0.63 ns earlier at
-       the fast corner and 0.71 to 1.88 ns at the slow one, input setup 0.24 to
-       0.71 ns and 0.88 to 2.14 ns larger, and hold 0.26 to 0.74 ns and 0.87 to
-       2.12 ns smaller (run 13, on the layouts before run 32)
+     - ``views/r2/axt_analyzer_*.lib``: against 1.1, port arcs move by up to
+       0.63 ns at fast, 1.05 ns at typical and 1.92 ns at slow (run 33, see Clocks
+       and resets)
      - ``views/r3/axt_analyzer_*.lib``: against 2.0, port arcs move by up to
-       0.65 ns at fast, 1.08 ns at typical and 1.96 ns at slow (run 32)
+       0.65 ns at fast, 1.09 ns at typical and 1.96 ns at slow (run 33)
    * - Clock insertion, ``clk``, slow and fast
      - 2.75 and 1.16 ns
      - 2.75 and 1.16 ns
-     - 1.80 and 0.77 ns
-     - 2.21 and 0.92 ns
+     - 2.08 and 0.86 ns
+     - 2.13 and 0.89 ns
    * - Scan
      - chain 8 of 405 flops
      - chain 8 of 406 flops
@@ -470,10 +472,12 @@ views and test setup are new.
      - ``build/handoff_r3``
 
 All four releases are built and judged by ``make signoff`` from the same
-checkout. 1.0, 1.1 and 2.0 are signed off. 3.0 is not signed off on two of its
-targets: its clock network power (8.96 mW against 8.40 mW) is an open goal of its
-sign-off, and its conservative scan coverage (97.29% against 98.5%) a row of the
-project's own. Both are listed with their causes in the overview, section
+checkout. In run 33, one such run on a clean clone gave SIGNOFF PASS on 1.0,
+1.1 and 2.0, with the project's own checks passing on all four, so 1.0, 1.1 and
+2.0 are signed off. 3.0 is not signed off on two of its targets: its clock
+network power (8.96 mW against 8.40 mW) is an open goal of its sign-off, which
+gave SIGNOFF OPEN with that goal alone, and its conservative scan coverage
+(97.29% against 98.5%) a row of the project's own. Both are listed with their causes in the overview, section
 "Not run, open or weak".
 
 Known faults of releases 1.0, 1.1 and 2.0

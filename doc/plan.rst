@@ -307,7 +307,8 @@ with the same cells and the fanout limit of 8:
 
 Repair after the tree aims 0.6 ns past zero, and power recovery then sizes down
 every cell whose paths keep 0.4 ns, so that setup stays above +0.5 ns after
-extraction.
+extraction. The routed layout then gets the clock ECO described under release
+3.0 (``make r2-clock-eco``), finished as the flow variant ``r2_clock``.
 
 Budgets at the slow corner:
 
@@ -470,20 +471,27 @@ Clock tree of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 3.0 builds 2.0's tree from the floorplan, with one change, and then
-tunes it on the routed layout (``flow/clock_eco.tcl``, ``make r3-clock-eco``). Runs 11 and 13 tuned
-2.0's tree on placement estimates, which misplace whole branches by about 0.04 ns
-against sign-off's SPEF, and left skew at 0.379 and 0.214 ns. The ECO reads the
-SPEF of the routed layout instead:
+tunes it on the routed layout (``flow/clock_eco.tcl``, ``make r3-clock-eco``), as
+2.0 now does too. Runs 11 and 13 tuned 2.0's tree on placement estimates, which
+misplace whole branches by about 0.04 ns against sign-off's SPEF, and left skew
+at 0.379 and 0.214 ns. The ECO reads the SPEF of the routed layout instead:
 
 * It walks the tree from the ``clk`` port and times every register and macro
   clock pin at slow, with the fast arrivals from the clock tree report, and
   scores both corners.
+* While the worst setup path is under +0.6 ns, the cell on it whose next one or
+  two sizes gain most is sized up, so that the setup guard below has room.
+* A buffer whose registers see more than 0.215 ns of slew at slow (sign-off's
+  150 ps at typical is about 0.224 ns) is sized up. A leaf whose registers spread
+  over more than 600 um is held instead, with its driver: there the wire sets the
+  slew, and a larger cell moves and lengthens it.
 * The registers furthest out at either end are taken in turn. One size step on
   each buffer above them (``buf_2`` to ``buf_16``) and a ``buf_2`` in front of a
   subtree that is early as a whole are tried, and the best change is kept.
 * Each change must keep the skew aims (0.19 ns slow, 0.10 ns fast), the gated
-  lateness of 0.15 ns, a clock slew of 0.20 ns at slow and a setup slack of
-  +0.55 ns. Power rounds then size every buffer above ``buf_2`` one step down
+  lateness of 0.15 ns, a register mean of 2.17 ns at slow (0.03 ns under the
+  insertion target, for the routing that follows), a clock slew of 0.20 ns at
+  slow and a setup slack of +0.55 ns. Power rounds then size every buffer above ``buf_2`` one step down
   under the same guards, alternating with the skew rounds, at most three times.
 * Only the changed cells are placed, each in the nearest free stretch of fill and
   decap, and only their nets are routed again. The SRAM taps and the tree above

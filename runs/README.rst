@@ -5,8 +5,8 @@ Each row is a run that decided something. Slacks are at the slow corner in the
 ``func`` mode unless the record says otherwise. ``signoff.csv`` holds the main
 figures of four configurations: release 1.0 (``axt_analyzer``), release 1.1
 (``axt_analyzer_eco1``), release 2.0 (``axt_analyzer_r2``) and release 3.0
-(``axt_analyzer_r3``), each written by a whole sign-off run with ``--record`` in
-run 32.
+(``axt_analyzer_r3``), each written by the whole sign-off runs of one ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean clone in run 33.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,15 @@ run 32.
      - 0
      - 0
      - 813,951 (3.0)
+   * - `33 <33-clock-eco-2.0.rst>`_
+     - 2.0 given 3.0's clock ECO, which now sizes the cells of paths under
+       +0.6 ns first and bounds the register mean; 2.0's setup goal in its
+       configuration; ``make signoff`` once on a clean clone: SIGNOFF PASS on 1.0,
+       1.1 and 2.0, OPEN on 3.0 with the goal ``clock_power_mw`` alone, own checks
+       and timing with fill passing on all four
+     - +0.662 (3.0), +0.759 (2.0)
+     - 0
+     - +0.068 (3.0), +0.097 (2.0)
+     - 0
+     - 0
+     - 813,956 (3.0)

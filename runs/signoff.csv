@@ -37,32 +37,32 @@ axt_analyzer_r2,bench_frame_cycles,1024
 axt_analyzer_r2,bench_power_window_end_ns,526653
 axt_analyzer_r2,bench_power_window_start_ns,517634
 axt_analyzer_r2,bench_result_latency_cycles,15
-axt_analyzer_r2,cell_area_um2,788284
+axt_analyzer_r2,cell_area_um2,787500
 axt_analyzer_r2,core_area_um2,4.43651e+06
 axt_analyzer_r2,die_area_um2,4.7104e+06
 axt_analyzer_r2,excepted_endpoints,686
 axt_analyzer_r2,exceptions,16
-axt_analyzer_r2,hold_slack_ns,0.08675
+axt_analyzer_r2,hold_slack_ns,0.096976
 axt_analyzer_r2,max_delays_ns,8.695
 axt_analyzer_r2,period_ns,8.695
-axt_analyzer_r2,power_mw,90.3933
-axt_analyzer_r2,setup_slack_ns,0.3823
+axt_analyzer_r2,power_mw,90.0397
+axt_analyzer_r2,setup_slack_ns,0.75872
 axt_analyzer_r2,synth_cells,37776
 axt_analyzer_r2,timed_endpoints,27613
-axt_analyzer_r2,wire_length_um,2.56242e+06
+axt_analyzer_r2,wire_length_um,2.56282e+06
 axt_analyzer_r3,bench_frame_cycles,1024
 axt_analyzer_r3,bench_power_window_end_ns,526653
 axt_analyzer_r3,bench_power_window_start_ns,517634
 axt_analyzer_r3,bench_result_latency_cycles,15
-axt_analyzer_r3,cell_area_um2,813951
+axt_analyzer_r3,cell_area_um2,813956
 axt_analyzer_r3,core_area_um2,4.43651e+06
 axt_analyzer_r3,die_area_um2,4.7104e+06
 axt_analyzer_r3,excepted_endpoints,6924
 axt_analyzer_r3,exceptions,13
-axt_analyzer_r3,hold_slack_ns,0.067694
+axt_analyzer_r3,hold_slack_ns,0.06764
 axt_analyzer_r3,max_delays_ns,13.045
 axt_analyzer_r3,period_ns,8.695
-axt_analyzer_r3,power_mw,90.2175
+axt_analyzer_r3,power_mw,90.2196
 axt_analyzer_r3,setup_slack_ns,0.662031
 axt_analyzer_r3,synth_cells,40210
 axt_analyzer_r3,timed_endpoints,34769

@@ -8,18 +8,19 @@ pair's power sum on the combination's last frame, and sends per-bin margins
 against the limit line out of its east edge. Two MAC lanes, two normalizer slices,
 a limit checker, a register ring node, memory BIST and 12 SRAM macros.
 
-![routed layout of release 3.0](runs/32-layout.png)
+![routed layout of release 3.0](runs/33-layout.png)
 
-![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/32-clock-tree.png)
+![clock tree of release 3.0: clock nets, tree buffers, clock gates and macros](runs/33-clock-tree.png)
 
-Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage, and its `clk` insertion is 11 ps over its target (see below). It has the function of 1.1 without 1.1's three
+Release **3.0** is the current release. It is not signed off on two of its targets, the clock network power and the scan coverage (see below). It has the function of 1.1 without 1.1's three
 faults at the end of a measurement (integration notes, Known faults of releases
 1.0, 1.1 and 2.0), with test logic at the SRAMs and clock gates (each gate's test enable on `scan_en`, a test bypass
 in every SRAM wrapper that observes the nets at the macro's input pins), laid out
 with 2.0's flow in 2.0's footprint and then given a clock ECO on the routed
 database (`flow/clock_eco.tcl`). `scan_en` is timed in shift. Releases 2.0, 1.1
-and 1.0 are still built and signed off from this checkout, and all four were laid
-out again in run 32 with the middle accumulator macros two rows apart (below).
+and 1.0 are still built and signed off from this checkout. All four have the
+middle accumulator macros two rows apart (run 32), and 2.0 gets the same clock
+ECO as 3.0 (run 33).
 `make signoff` builds 1.0 from the RTL, runs the metal-only ECO
 of 1.1 on its routed database, lays out 2.0 and 3.0 from their patched RTL, and
 signs off all four, each with its own configuration (`signoff/axt_analyzer.toml`,
@@ -31,41 +32,45 @@ Test).
 
 | Release | Layout | Sign-off | Run |
 | --- | --- | --- | --- |
-| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and a clock ECO | SIGNOFF OPEN without `--release`: 30 groups passed, the goal `clock_power_mw` open alone, `levels`, `faults` and `record` not applicable (run 32, with `--record`); a release run fails on that goal (run 31); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 32 |
-| 2.0 | the 1.1 function laid out anew, own clock tree | SIGNOFF PASS: 31 groups passed, `levels`, `faults` and `record` not applicable (run 32, with `--record`); its setup target of +0.5 ns is missed (+0.382 ns), which sign-off does not judge for 2.0 | 32; first released in run 14 |
-| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 31 groups passed, `levels`, `faults` and `record` not applicable (run 32, with `--record`) | 32; first released in run 10 |
-| 1.0 | the full flow from the RTL | SIGNOFF PASS: 30 groups passed, `frozen`, `levels`, `faults` and `record` not applicable (run 32, with `--record`) | 32; first released in run 08 |
+| 3.0 | the 1.1 function without its end-of-measurement faults, with test logic, 2.0's flow, a leaf gap in the `clk` tree and the clock ECO | SIGNOFF OPEN: 29 groups passed, the goal `clock_power_mw` open alone, `lock`, `levels`, `faults` and `record` not applicable; a release run fails on that goal (run 31); scan coverage missed, which sign-off does not measure (`signoff/pending`) | 33 |
+| 2.0 | the 1.1 function laid out anew, own clock tree and the clock ECO | SIGNOFF PASS: 30 groups passed (its setup goal among them), `lock`, `levels`, `faults` and `record` not applicable | 33; first released in run 14 |
+| 1.1 | 1.0 after a metal-only ECO (`flow/eco1.tcl`) | SIGNOFF PASS: 30 groups passed, `lock`, `levels`, `faults` and `record` not applicable | 33 (layout of run 32); first released in run 10 |
+| 1.0 | the full flow from the RTL | SIGNOFF PASS: 29 groups passed, `lock`, `frozen`, `levels`, `faults` and `record` not applicable | 33 (layout of run 32); first released in run 08 |
 
-Run 32 (`runs/32-macro-gap.rst`) laid all four releases out again. On run 31's
-layouts the kit's main deck finds NW.b and M2.b where the two middle macros of
-each accumulator column abutted, and its maximal deck finds TM2Fil.a on every
-4.9 um TopMetal2 fill piece. Sign-off did not show them, since its `drc` reads
-the kit's macros as black boxes and the configurations leave the maximal deck
-out, as a release does over 10,000 cells. The south macro of each pair now
-stands two rows (7.56 um) lower, TopMetal2 fill is drawn 5 um wide, and the own
-check `check-kit-drc` runs both of the kit's decks, unchanged, over each whole
-GDS with the macros' own shapes (`signoff/pending`, row `axt_analyzer-kit-decks`).
-On run 32's layouts it finds no marker but the 2,560 that the kit's single-port
-macros show alone. Each release was signed off on its new layout with
-`--record`, one configuration at a time, with the own checks beside; `make
-signoff` as one invocation from a clean clone was last run in run 31 (2 h 30
-min), before the new layouts and `check-kit-drc`.
+The verdicts come from one `make -j4 signoff SIGNOFF_FLAGS=--record` on a clean
+clone of 4623e3d (run 33, `runs/33-clock-eco-2.0.rst`), which also ran the
+own checks of all four releases, their timing with fill, the mask comparison
+and the flag proof: all of them passed, and `check-kit-drc` found 0 markers on
+all four GDS files. A clean clone has no locked limits beside it, so
+sign-off printed `lock` as not applicable there; `signoff lock` in the
+development checkout passed (21 locked files, run 33). **1.0, 1.1 and 2.0 are
+signed off. 3.0 is not signed off** on its clock network power and its scan
+coverage.
+
+All four releases have the middle accumulator macros two rows apart and 5 um
+TopMetal2 fill (run 32). Sign-off's `drc` reads the kit's macros as black
+boxes, and a release leaves the kit's maximal deck out over 10,000 cells, so
+the own check `check-kit-drc` runs both of the kit's decks, unchanged, over each
+whole GDS with the macros' own shapes (`signoff/pending`, row
+`axt_analyzer-kit-decks`). 2.0 and 3.0 share a clock ECO on the routed layout,
+which first sizes the cells of paths under +0.6 ns of setup and holds the
+register mean 0.03 ns under the 2.2 ns insertion target (run 33).
 
 3.0's configuration carries 2.0's goals that sign-off measures (run 27):
 workload power, clock network power, skew over all registers and func setup at
-slow. The clock network power is missed at 8.96 mW against 8.40 mW (run 32) after three
+slow. The clock network power is missed at 8.96 mW against 8.40 mW (run 33) after three
 attempts (runs 11 and 13, run 19, and the tree trials of run 26, whose best
 reached 8.57 mW on run 19's layout). It stands in `signoff/pending` as sign-off's
 own row, so a run without `--release` gives **SIGNOFF OPEN with that goal
 alone**, and a release run cannot pass 3.0 until it is met. The conservative
-scan coverage is missed at 97.29% against 98.5% (run 32) after three attempts
+scan coverage is missed at 97.29% against 98.5% (run 33) after three attempts
 on run 19's layout, which reached 97.23% (runs 20 and 24). Sign-off has no
 figure for it, so its row in `signoff/pending` is the project's own, and `make
 r3-patterns` fails on it. **3.0 is not signed off on those two rows.**
-`runs/signoff.csv` holds the record rows of all four releases from run 32. The
-figures below come from run 32, unless a row names another run; a figure from
-run 31 or earlier was measured on the layouts before run 32 and was not measured
-again. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
+`runs/signoff.csv` holds the record rows of all four releases from run 33. The
+figures below come from run 33, unless a row names another run. 1.0 and 1.1
+keep run 32's layouts, and a figure from run 31 or earlier was measured on the
+layouts before run 32 and was not measured again. Run 18 (`runs/18-bench-3.0.rst`) records the bench and specification
 work for 3.0, run 20 (`runs/20-scan-patterns-3.0.rst`) the scan patterns and the
 conservative coverage of all four releases, run 21
 (`runs/21-timed-bench-3.0.rst`) the bench with delays on 2.0 and 3.0, and run 24
@@ -75,41 +80,41 @@ conservative coverage of all four releases, run 21
 
 | Target | Requirement | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.670 ns (func), +2.592 ns (shift) | +0.670 ns (func), +2.260 ns (shift) | +0.382 ns (func), **missed** against +0.5 ns; +2.526 ns (shift) | +0.662 ns (func), +5.329 ns (shift, `scan_en` timed) |
-| Hold | slow and fast corners, both modes | +0.057 ns (func and shift, fast) | +0.057 ns (func and shift, fast) | +0.087 ns (func and shift, fast) | +0.068 ns (func and shift, fast) |
-| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 96.2 mW | 96.2 mW | 90.4 mW | 90.2 mW |
-| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | 14.9 mW | 14.9 mW | 9.63 mW (69%), **missed**, see `signoff/pending` | 8.96 mW (64%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW on run 19's layout (run 26) |
-| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 2.74 ns (1.23 ns fast, clock report) | as 1.0 | 1.798 ns (0.772 ns fast) | 2.211 ns (0.917 ns fast), **missed** by 11 ps |
-| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's at its release (0.216 and 0.108 ns) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.400 and 0.173 ns, **missed**, see `signoff/pending` | `clk` 0.211 and 0.093 ns, `ring_clk` 0.143 and 0.060 ns; sign-off's goal `clock_skew_ns` (0.211 ns) passes |
-| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns |  |  | 0.093 ns (0.058 ns fast) | 0.088 ns (0.042 ns fast) |
-| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.934 ns slow, 0.407 ns fast (clock report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns (run 10), not measured again on run 32's layout | at least 1.038 and 0.414 ns, mean 1.143 ns slow | at least 1.439 and 0.523 ns, mean 1.513 ns slow |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, extracted; 2.0 and 3.0 at least +0.5 ns | +0.670 ns (func), +2.592 ns (shift) | +0.670 ns (func), +2.260 ns (shift) | +0.759 ns (func); +2.525 ns (shift) | +0.662 ns (func), +5.410 ns (shift, `scan_en` timed) |
+| Hold | slow and fast corners, both modes | +0.057 ns (func and shift, fast) | +0.057 ns (func and shift, fast) | +0.097 ns (func and shift, fast) | +0.068 ns (func and shift, fast) |
+| Workload power | 2.0 and 3.0 at most 90.5 mW (5% under 1.1) | 96.2 mW | 96.2 mW | 90.0 mW | 90.2 mW |
+| Clock network power | 2.0 and 3.0 at most 60% of 1.1's (8.40 mW) | 14.9 mW | 14.9 mW | 9.30 mW (66%), **missed**, see `signoff/pending` | 8.96 mW (64%), **missed**: sign-off's goal `clock_power_mw` stands open in `signoff/pending` after three attempts, best trial 8.57 mW on run 19's layout (run 26) |
+| `clk` insertion, slow, register mean | 2.0 and 3.0 at most 2.2 ns | 2.74 ns (1.23 ns fast, clock report) | as 1.0 | 2.083 ns (0.855 ns fast) | 2.134 ns (0.891 ns fast) |
+| Skew over all registers, slow and fast | 2.0 and 3.0 no larger than 1.1's at its release (0.216 and 0.108 ns) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.261 ns slow (sign-off's `clock_skew_ns`) | 0.213 ns slow, met; 0.115 ns fast, **missed** by 7 ps, see `signoff/pending` | `clk` 0.211 and 0.093 ns, `ring_clk` 0.143 and 0.060 ns; sign-off's goal `clock_skew_ns` (0.2115 ns) passes |
+| Latest gated register against the free mean, slow | 2.0 and 3.0 at most 0.15 ns |  |  | 0.086 ns (0.046 ns fast) | 0.088 ns (0.042 ns fast) |
+| SRAM lead, per macro against its earliest driving register | at least 0.76 ns slow and 0.29 ns fast, about 1.0 ns slow on the mean | 0.934 ns slow, 0.407 ns fast (clock report, against the register mean) | at least 0.889 and 0.381 ns, mean 0.961 ns (run 10), not measured again on run 32's layout | at least 1.314 and 0.498 ns, mean 1.409 ns slow | at least 1.367 and 0.502 ns, mean 1.441 ns slow |
 | Scan shift | 25 MHz | met at every corner, 16 chains flushed (6,324 flops, at most 405 a chain) | met at every corner, 16 chains flushed (at most 406 flops a chain) | met at every corner, 16 chains flushed (at most 406 flops a chain) | met at every corner, `scan_en` timed at every flop and gate; 16 chains flushed (at most 407 flops a chain) |
-| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.77 ns, hold +0.197 ns (run 29), not measured again on run 32's layout | worst setup +20.41 ns, hold +0.163 ns at the flops; +23.24 and +0.460 ns at the 59 gates |
-| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,994 patterns, conservative 97.26% (runs 15 and 20), not measured again on run 32's layout | 2,975 patterns, conservative 97.26% (runs 15 and 20), not measured again on run 32's layout | 2,963 patterns, conservative 97.36% (runs 15 and 20), not measured again on run 32's layout | 3,021 patterns (two of them reset pulses), conservative coverage 97.29% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch |
-| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast |  |  | 36 of 36 (runs 21 and 23), not measured again on run 32's layout | 36 of 36, the end tests among them (run 30), not measured again on run 32's layout |
+| `scan_en` | timed in shift with the shift budget at every scan flop and gate, slow and fast (3.0's shift constraints on every layout) | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.30 ns, hold +0.074 ns (run 29), not measured again on run 32's layout | worst setup +26.79 ns, hold +0.166 ns (run 33) | worst setup +20.42 ns, hold +0.166 ns at the flops; +23.25 and +0.460 ns at the 59 gates (run 33) |
+| Scan patterns | full scan, stuck-at; 3.0 at least 98.5% on the conservative count (only tied, unused and redundant faults left out) | 2,972 patterns, conservative 96.89%, test coverage 99.29% (run 33); no mismatch | 2,919 patterns, conservative 96.89%, test coverage 99.29% (run 33); no mismatch | 2,900 patterns, conservative 97.32%, test coverage 99.30% (run 33); no mismatch | 3,021 patterns (two of them reset pulses), conservative coverage 97.29% against 98.5%, **missed**, see `signoff/pending`; fault coverage 94.02%, test coverage 99.01%; no mismatch (run 33) |
+| Timed bench | the functional bench on the final netlist with SDF, slow, typical and fast |  |  | 36 of 36 (runs 21 and 23) on the layout before run 32; not run on run 33's layout | 36 of 36 on run 33's layout with its windows, the end tests among them (run 33) |
 | Throughput | 1,024 cycles per frame | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles |
 | Latency | at most 16 cycles | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result | 15 cycles on every result |
 | Die | 4,710,500 um2 at most (the RTL-freeze outline) | 3039.36 x 1549.80 um, 4,710,400 um2 | the same outline, pins and pin order | the same outline, ports, pins, pin order and taps (frozen against 1.0) | the same outline, ports, pins, pin order and taps (frozen against 1.0) |
 | Utilization | 53% at RTL freeze, aspect about 2:1 | 52.72% by the synthesized netlist, 57.6% placed | the same cells in the same places | 52.73% by the synthesized netlist | 53.29% by the synthesized netlist |
 | Cells | about 31,000 logic cells (ceiling 62,000) | 35,862 logic cells, 37,791 synthesized | 0 added, removed, moved or resized (35,809 in the resynthesized 1.1 RTL) | 35,809 logic cells, 37,776 synthesized | 37,997 logic cells, 40,210 synthesized |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.19% at 96.2 mW | 1.19% at 96.2 mW | 1.14% at 90.4 mW | 1.13% at 90.2 mW |
-| Decap | at least half of the free row area | 97.0% | 97.0% | 96.9% | 96.6% |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 1.19% at 96.2 mW | 1.19% at 96.2 mW | 1.13% at 90.0 mW | 1.13% at 90.2 mW |
+| Decap | at least half of the free row area | 97.0% | 97.0% | 96.8% | 96.6% |
 | Spare groups | every flop within 150 um of an unused one | farthest flop 109.6 um, 220 groups | farthest flop 145.6 um, 216 unused groups (4 taken) | farthest flop 111.2 um, 228 groups | farthest flop 119.1 um, 222 groups |
 | Masks changed by 1.1 | Metal1 to Metal4, Via1 to Via3 at most |  | Metal1 to Metal4, Via1 to Via3; 26 nets routed again by the ECO (27 by sign-off's count) | every mask (a new layout) | every mask (a new layout) |
 | DRC, LVS on the merged GDS | clean | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers, LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros | sign-off: 0 markers (main rules and density), LVS clean; `check-kit-drc`: 0 markers in the main and maximal decks with the macros |
-| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 13) | sign-off's check passed; the strict deck found 0 markers in 31 rules |
-| Timing with fill | no negative slack | func slow setup +0.913 to +0.814 ns with fill (run 08), not measured again on run 32's layout | func slow setup +0.913 to +0.814 ns with fill (run 09), not measured again on run 32's layout | func slow setup +0.607 to +0.516 ns with fill (run 13), not measured again on run 32's layout | func slow setup +0.661 to +0.569 ns with fill |
+| Antenna | no violation | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 | sign-off's check passed; the strict deck found 0 markers on the layout before run 32 (run 13) | sign-off's check passed; the strict deck found 0 markers in 31 rules on run 32's layout and was not run on run 33's |
+| Timing with fill | no negative slack | func slow setup +0.670 to +0.574 ns with fill, hold at fast +0.056 to +0.073 ns; no negative slack in either mode (run 33) | func slow setup +0.670 to +0.574 ns, shift slow +2.260 to +2.004 ns; no negative slack (run 33) | func slow setup +0.759 to +0.705 ns, hold at fast +0.095 to +0.087 ns; no negative slack (run 33) | func slow setup +0.661 to +0.569 ns, hold at fast +0.068 to +0.071 ns; no negative slack (run 33) |
 | Paths through the ECO's cells | no negative slack |  | worst setup +3.609 ns, worst hold +0.223 ns (run 09), not measured again on run 32's layout |  |  |
 | `STATUS.rejected` | the OR of the three counters being non-zero, at every edge | | proved by induction on the patched RTL (`make eco-proofs`); the bench run `rejected` fails 18 times on the 1.0 RTL | the same RTL as 1.1 | the same RTL as 1.1 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.4% |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; seed 2 on run 18's RTL: 28 of 30, 20 of 20 (run 18) |
 
 `signoff/pending` holds five rows, each with its figure, cause and
-attempts: four of the project's own, for 2.0's skew over all registers and clock
-network power (runs 11 to 13), 3.0's conservative scan coverage (runs 20 and
+attempts: four of the project's own, for 2.0's skew over all registers at the
+fast corner and its clock network power (runs 11, 13 and 33), 3.0's conservative scan coverage (runs 20 and
 24), and the kit's decks that sign-off cannot run on the macros or at a release
-(`axt_analyzer-kit-decks`, a `tool:` row with `check-kit-drc` standing in, run
-32), and sign-off's goal `clock_power_mw` of 3.0 (runs 19, 26 and 27).
+(`axt_analyzer-kit-decks`, a `tool:` row with `check-kit-drc` standing in, runs
+32 and 33), and sign-off's goal `clock_power_mw` of 3.0 (runs 19, 26 and 27).
 
 ## Not run, open or weak
 
@@ -120,13 +125,13 @@ Release 3.0:
   left are 4,159 that reach only SRAM inputs (on tie cells at constant SRAM pins
   and on repair and hold buffers between the pin flops and the macro pins),
   2,946 that need a known SRAM output, and 1,156 blocked by the test-mode
-  constants (run 32). Three attempts were made on run 19's layout: the bypass
+  constants (run 33). Three attempts were made on run 19's layout: the bypass
   itself, a tap ECO that moves the taps onto the buffered macro pin nets
   (97.75%, a trial that does not feed the release, run 20), and reset pulses in
   the patterns, which reach only the synchronizer flops because `test_mode`
   holds the reset trees inactive (12 faults more, run 24). Observing the
   constant pins was not tried.
-- Clock network power is 8.96 mW against 8.40 mW (run 32; 9.18 mW on run 30's
+- Clock network power is 8.96 mW against 8.40 mW (run 33; 9.18 mW on run 30's
   layout and 9.14 mW on run 19's).
   It is sign-off's goal `clock_power_mw`, open in `signoff/pending`, and 3.0 is
   not signed off on that row. Three attempts were made: 2.0's tree sized for
@@ -136,22 +141,22 @@ Release 3.0:
   reached 8.57 mW, and its `ring_clk` skew rose to 0.228 ns, over the skew goal.
   About 5.5 mW of the network is in the leaf nets, the register clock pins and
   their wires, which the tree's shape barely moves.
-- Workload power is 90.22 mW against 90.5 mW (run 32). The first layout of the
+- Workload power is 90.22 mW against 90.5 mW (run 33). The first layout of the
   mended RTL took 91.01 mW, and the leaf gap that mended its clock slew brought it
   under the goal (run 30). The margin is 0.28 mW.
-- `clk` insertion at the slow corner is 2.211 ns on the register mean against
-  the target of at most 2.2 ns (run 32; 2.134 ns on run 30's layout). The clock
-  ECO pads early branches to hold the skew goal (0.211 ns against 0.216 ns) and
-  has no bound on the mean. The chip re-balances `clk` to the views' insertion
-  in any case.
+- `clk` insertion at the slow corner is 2.134 ns on the register mean against
+  the target of at most 2.2 ns (run 33). The clock ECO holds the mean at 2.17 ns
+  on its own extraction, 0.03 ns under the target, since sign-off's parasitics
+  put it up to 0.013 ns later. Skew over all registers is 0.2115 ns against the
+  goal of 0.216 ns, 4.5 ps inside it.
 - The leaf gap of 300 um for `clk` was chosen from four trials on run 30's
-  placement and not tried again on run 32's. The ring tree keeps 2.0's grouping and no ECO tunes it.
+  placement and not tried again on later ones. The ring tree keeps 2.0's grouping and no ECO tunes it.
 - In shift the two clocks are timed together and hold between the domains is
   not checked (`scan_en` is timed against each domain's own clock), which rests
   on the tester driving both from one clock in phase and on a capture pulsing
   only one of them (run 19). The chip's test program must do so.
 - The clock slew at the typical corner is 126.4 ps against sign-off's limit of
-  150 ps, and the mean SRAM lead is 1.513 ns, above the aim of about 1.0 ns,
+  150 ps, and the mean SRAM lead is 1.441 ns, above the aim of about 1.0 ns,
   since the ECO delays the registers and leaves the taps alone.
 - About 2,500 cells were added against the plan's 1,700, since synthesis builds
   each read mux bit as an AOI gate and an inverter and buffers the bypass nets.
@@ -164,7 +169,7 @@ Release 3.0:
   result latency. The bench covers every START edge from K + 2 to K + 13
   (`end_restart`), and no proof covers it.
 - Sign-off's `rtl` check compares 317 of its 22,655 points (the MAC lanes'
-  product bits among them) by 20,000 random cycles, not by proof (run 32). The
+  product bits among them) by 20,000 random cycles, not by proof (run 33). The
   `equiv` group proves the final netlist equal to the RTL with `scan_en` at 0.
 - The kit's decks with the macros: sign-off's `drc` reads the kit's macros as
   black boxes, and its release leaves the maximal deck out over 10,000 cells.
@@ -172,10 +177,8 @@ Release 3.0:
   `signoff/pending`). It judges the 2,560 `metal1_pin_Offgrid` markers on the
   single-port macros' pins as the kit's own, since each macro alone shows them;
   they are not the project's to mend.
-- Not run on run 32's layout of 3.0: the timed bench with SDF (36 of 36 on run
-  30's layout) and `make handoff`. Not run at all:
-  transition-fault patterns, and `make signoff` in one invocation with
-  `check-kit-drc` in the own checks, whose time is not measured.
+- Not run on run 33's layout of 3.0: the strict antenna deck and `make
+  handoff`. Not run at all: transition-fault patterns.
 
 Release 2.0:
 
@@ -186,49 +189,52 @@ Release 2.0:
   write taken 2 to 10 cycles after it changes the limit half of the results
   still in flight. The integration notes give the workarounds. 3.0 mends them
   (run 29).
-- Func setup at the slow corner is +0.382 ns against 2.0's target of +0.5 ns
-  (run 32; +0.607 ns on the layout before). The worst path, into the lane 1
-  normalizer, runs through two long nets that repair left on small drivers (an
-  `inv_1` into 154 fF with 0.96 ns of slew, and a `buf_2` into 212 fF). No ECO
-  was run for it; 3.0, laid out from the same floorplan, meets its +0.5 ns.
-- Skew over all registers is 0.400 and 0.173 ns against 1.1's 0.216 and 0.108 ns
-  at its release, and the clock network takes 9.63 mW against the aim of
-  8.40 mW (60% of 1.1's 14.0 mW) (run 32).
-  Both stand in `signoff/pending` with their causes. The tree is tuned on
-  placement estimates, which place whole branches a little early or late
-  against sign-off's SPEF (0.04 ns per register, one standard deviation), and
-  no early branch is padded with delay cells. Cloning the wide gates by location
-  was not tried.
-- The latest gated register comes 0.093 ns after the free mean at the slow
+- Func setup at the slow corner is +0.759 ns against 2.0's target of +0.5 ns
+  (run 33), which 2.0's configuration now holds as a goal. The clock ECO's setup
+  step sized one buffer of the lane 1 normalizer (`buf_2` into 212 fF, to
+  `buf_8`). The `inv_1` into 154 fF on the same path was left, since the path no
+  longer binds.
+- Skew over all registers is 0.213 ns at slow, inside 1.1's 0.216 ns, and
+  0.115 ns at fast, 7 ps over 1.1's 0.108 ns. The clock network takes 9.30 mW
+  against the aim of 8.40 mW (60% of 1.1's 14.0 mW) (run 33). Both misses stand
+  in `signoff/pending` with their causes and attempts: the tree tuned on
+  placement estimates (runs 11 and 13) and the clock ECO on the routed layout
+  (run 33), whose second round ends at 0.115 ns fast with no move left inside
+  its guards.
+- The ECO holds the leaf `clk_gate_56_l1_16` and its driver as they are. Its
+  eight registers span 1,319 um, and its clock slew is 145.6 ps at the typical
+  corner against sign-off's 150 ps. Sizing it up or padding it took the slew over
+  the limit (run 33). Splitting the leaf was not tried.
+- The latest gated register comes 0.086 ns after the free mean at the slow
   corner (0.15 ns target).
-- The mean SRAM lead is 1.143 ns at the slow corner, above the aim of about
-  1.0 ns. Every macro clears its lower bound, and feeding the taps one stage
-  later would cost hold buffers on the macro inputs.
+- The mean SRAM lead is 1.409 ns at the slow corner, above the aim of about
+  1.0 ns, since the ECO delays the registers and leaves the taps alone. Every
+  macro clears its lower bound.
 - The tree script decides on placement estimates, and legalization moves its
   cells after a trial build is timed (review R18). The final figures come from
   sign-off's SPEF.
 - `make signoff SIGNOFF_FLAGS=--release` cannot write record rows (sign-off
   refuses `--release` with `--record`). The rows of all four releases were
-  written by runs with `--record` in run 32.
-- The three sign-off runs of 1.0, 1.1 and 2.0 need about 40 GB together. In run
-  13, with the strict antenna deck running beside them, the machine's 47 GB ran
-  out and the kernel stopped 1.1's run. `make signoff` gives each of them four
-  jobs, runs 3.0 alone after them with eight, and nothing else may run beside it.
-- The scan patterns were not generated again on run 32's layouts of 1.0, 1.1
-  and 2.0. On the layouts before, they (run 15) leave 4,385 faults that reach only SRAM inputs and
-  152 on clock-gate enables, since test mode has no observation point in front
-  of the SRAMs and each clock gate's test enable is `test_mode`, and 2,037 faults
-  that need a known SRAM output: 97.36% on the conservative count (run 20).
-  Only stuck-at patterns exist, simulated without delays, and 2,963 patterns is
-  more than a commercial ATPG would give. The same holds for the patterns of 1.0
-  and 1.1 (97.26%).
+  written by `make signoff SIGNOFF_FLAGS=--record` in run 33.
+- Three sign-off runs side by side need about 40 GB together. In run 13, with
+  the strict antenna deck running beside them, the machine's 47 GB ran out and
+  the kernel stopped 1.1's run. `make signoff` runs one sign-off at a time
+  beside the kit's decks (twelve jobs of up to 2.4 GB), and nothing else may run
+  beside it.
+- The scan patterns leave 4,545 faults that reach only SRAM inputs and 220 on
+  clock-gate enables, since test mode has no observation point in front of the
+  SRAMs and each clock gate's test enable is `test_mode`, and 1,988 faults that
+  need a known SRAM output: 97.32% on the conservative count (run 33). Only
+  stuck-at patterns exist, simulated without delays, and 2,900 patterns is more
+  than a commercial ATPG would give. The same holds for the patterns of 1.0 and
+  1.1 (96.89% on run 32's layouts, measured in run 33).
 - The functional bench with delays on 2.0 failed 6 of 24 runs in run 16, on the
   bench's own port timing and SRAM models. With the reset windows, the crossing
   windows and SRAM models timed at their own clock pins it passes 36 of 36 at
   slow, typical and fast (run 21), on the layout before run 32. It was not run
-  on run 32's layout.
-- Not run on run 32's layout: the strict antenna deck, fill timing, the
-  `scan_en` report and the Liberty comparison with 1.1.
+  on the layouts of runs 32 and 33. `tb/sdf/windows.csv` holds the windows of
+  run 33's layout, with which the bench has not run.
+- Not run on run 33's layout: the strict antenna deck and `make handoff`.
 
 Release 1.1:
 
@@ -341,17 +347,17 @@ checks run in its full sign-off, not in CI.
 Other targets:
 
 - `make signoff` rebuilds release 1.0 from a clean checkout to the final GDS,
-  runs the ECO of release 1.1 on its routed database, lays out 2.0 and 3.0,
-  writes the hand-off views of all four, and runs the whole sign-off of each
-  configuration in two waves (1.0, 1.1 and 2.0, then 3.0), the project's own
-  checks on all four layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`,
-  `own-checks-r3`), the mask comparison (`eco-mask-diff`) and the flag proof. It
-  took 2 h 30 min in run 31 (the builds about half an hour, the first wave until
-  about 105 minutes in, 3.0's sign-off and own checks 43 minutes), before the own
-  checks held `check-kit-drc`, which runs both of the kit's decks over each GDS
-  in tiles (`KIT_DRC_JOBS`, four by default, since the own checks of 1.0, 1.1
-  and 2.0 run beside their sign-off runs; about 400 core-minutes a release in
-  run 32) and runs in the own checks of every release. `SIGNOFF_FLAGS=--record` renews
+  runs the ECO of release 1.1 on its routed database, lays out 2.0 and 3.0 with
+  their clock ECO, writes the hand-off views of all four, and runs the whole
+  sign-off of each configuration, one after the other with eight threads
+  (`SIGNOFF_CORES`). Beside them run the project's own checks on all four
+  layouts (`own-checks`, `own-checks-eco`, `own-checks-r2`, `own-checks-r3`),
+  the timing with fill of all four (`fill-timing`, `eco-fill-timing`,
+  `r2-fill-timing`, `r3-fill-timing`), the mask comparison (`eco-mask-diff`) and
+  the flag proof. The kit's decks of `check-kit-drc` (about 400 core-minutes a
+  release) run for all four releases at once at the lowest priority, three jobs
+  each (`KIT_DRC_SIGNOFF_JOBS`). It took 2 h 12 min in run 33 on 15 cores and
+  47 GB (`make -j4 signoff`). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `--release` applies the release bars. With 3.0's clock
   power goal open, `--release` fails 3.0 on that goal and the recipe exits with an
   error after all four sign-offs and every own check have run (run 31).
@@ -376,6 +382,10 @@ Other targets:
   final netlist with each, with the drive times and reset windows of
   `tb/sdf/windows.csv` (`make r2-sdf-windows`, `make r3-sdf-windows` derive
   them), about an hour at four runs side by side (`SDF_JOBS`).
+- Release 2.0's stages: `make r2-floorplan` to `make r2-finish`, the clock ECO
+  (`make r2-clock-eco`) and `make r2-final` (its finish, GDS and fill), then
+  `make r2-views`, `make r2-patterns`, `make r2-clock-tree-report` and
+  `make r2-fill-timing`.
 - Release 3.0's stages: `make r3-src` writes its patched RTL and bench whole into
   `build/r3/src`, `make r3-synth`, `make r3-final` (layout, clock ECO, finish,
   fill), `make r3-views`, `make r3-patterns` (with the coverage check at 98.5%),
